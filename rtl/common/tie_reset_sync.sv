@@ -1,0 +1,25 @@
+module tie_reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  // assertion is asynchronous, release takes two edges of clk
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // scan shift holds every domain out of reset
+  assign rst_n = stage2_q | test_mode;
+
+endmodule
