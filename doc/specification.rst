@@ -1,0 +1,1106 @@
+=========================
+Yadkin-TIE specification
+=========================
+
+Yadkin-TIE is the jitter engine of an eight-channel real-time oscilloscope acquisition chip. Each of
+its eight lanes takes one ADC's sample stream of a serial-data signal, finds the signal's edges,
+timestamps them to a fraction of a sample and runs them through a model of the receiver's clock
+recovery. The difference between each edge and the model's ideal edge is the edge's time interval
+error (TIE). Statistics kept per seven-bit preceding pattern give data-dependent jitter (DDJ). Edges
+whose TIE or DDJ break programmed limits are marked, and the marks leave the block on a 64-bit
+AXI4-Stream toward acquisition memory. A four-phase register port controls the block and reads its
+memories.
+
+The block is built in ASAP7 for a 900 MHz core clock at SS (0.63 V, 100 C). It holds about 224,000
+standard cells and 18 SRAM macros. Every figure in this document that rests on the SRAM macros'
+timing is an estimate, because their only timing view is typical and they have no layout.
+
+The ports, registers, record formats and handshakes are given in *Yadkin-TIE interface*. This
+document gives the function behind them, the floorplan, the clocking and the derivation of the main
+sizes and margins.
+
+
+Levels
+======
+
+The design has two levels of hierarchy. The lane is hardened once and placed eight times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Level
+     - Module
+     - Contents
+   * - lane
+     - ``tie_lane``
+     - One channel from ADC capture to marks. It holds no macro but drives both ports of its own
+       pattern table and edge ring, which stand in the top directly above it.
+   * - top
+     - ``tie_top``
+     - Eight lanes (``u_lane0`` to ``u_lane7``, all in orientation R0), all 18 SRAM macros, the mark
+       merger, the mark lists and stream, the register port, the timebase, and clock and reset
+       control.
+
+The timestamp fraction width ``tie_pkg::FRAC_BITS`` (written F below) is the one sizing parameter.
+It may be 8 to 12 and is set to 10. It sets the interpolation dividers and every timestamp and
+error width behind them. Throughput does not depend on it. Neither module has a
+parameter of its own, and the top places the lane without an override.
+
+The SRAM macros are wrapped as ``tie_sram_128x64`` and ``tie_sram_64x64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 26 20 20
+
+   * - Instances
+     - Macro
+     - Use
+     - Write side
+     - Read side
+   * - ``u_pattern_table0`` to ``u_pattern_table7``
+     - 128x64
+     - pattern statistics, one per lane
+     - lane, ``core_clk``
+     - lane, ``core_clk``
+   * - ``u_edge_ring0`` to ``u_edge_ring7``
+     - 64x64
+     - last 64 edges, one per lane
+     - lane, ``core_clk``
+     - lane, ``core_clk``
+   * - ``u_mark_list_a``, ``u_mark_list_b``
+     - 128x64
+     - mark lists, double-buffered
+     - merger, ``core_clk``
+     - stream, ``mem_clk``
+
+A read on the same edge as a write to the same address returns the old word.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 22 36
+
+   * - Clock
+     - Period
+     - Frequency
+     - Source and entry
+     - Drives
+   * - ``core_clk``
+     - 1.111 ns
+     - 900 MHz
+     - system PLL, top north edge centre
+     - every lane after the input FIFO, every top register except the stream side, every macro
+       clock except the mark lists' read side
+   * - ``adc_clk0`` to ``adc_clk7``
+     - 2.56 ns
+     - 390.625 MHz
+     - forwarded by ADC n, top south edge under lane n
+     - lane n capture register and input FIFO write side
+   * - ``mem_clk``
+     - 2.0 ns
+     - 500 MHz
+     - memory controller, top north edge
+     - mark lists' read side and the stream
+   * - ``scan_clk``
+     - 10.0 ns
+     - 100 MHz
+     - test pin, top north edge
+     - every root in scan shift
+
+The core clock, the memory clock and the eight ADC clocks are asynchronous to one another. Setup
+uncertainty is 3% of each period (33.3 ps, 76.8 ps, 60 ps and 300 ps). Hold uncertainty is 8 ps.
+Setup is closed at SS and FF, and hold at SS, TT and FF.
+
+The design has two modes. In ``func`` the clocks above run from their sources. In ``shift``,
+``test_mode`` and ``scan_en`` are 1, and a clock multiplexer in front of every root
+(``u_core_clock_mux``, ``u_mem_clock_mux`` and ``u_adc_clock_mux0`` to ``u_adc_clock_mux7``)
+selects ``scan_clk``. A lane then receives ``scan_clk`` on both its ``core_clk`` and ``adc_clk``
+ports, and its shift-mode constraints define one clock ``scan_clk`` on both. While ``test_mode`` is 1
+every reset synchronizer holds its domain out of reset, and every clock gate is transparent while
+``scan_en`` is 1.
+
+Signals cross between clocks at the following places only. Each crossing uses a two-stage
+synchronizer on a single bit or a Gray code, or data held stable and qualified by a synchronized
+toggle or level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Crossing
+     - Clocks
+     - Method
+   * - lane input FIFO
+     - ``adc_clk`` to ``core_clk``
+     - Gray pointers, each synchronized into the other side
+   * - ADC enable and its return
+     - ``core_clk`` to ``adc_clk`` and back
+     - level, synchronized each way
+   * - reset-active terms
+     - each domain to the other side of every crossing it touches
+     - level, synchronized
+   * - mark list hand-over and return
+     - ``core_clk`` to ``mem_clk`` and back
+     - toggle pairs, entry count held stable until acknowledged
+   * - register port
+     - asynchronous to ``core_clk``
+     - ``reg_req`` synchronized, address and data held stable by the requester
+
+
+Lane function
+=============
+
+The lane's pipeline runs as follows. Every step after the input FIFO runs on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Step
+     - Clock
+     - Function
+   * - capture
+     - ``adc_clk``
+     - 96-bit register near the south pins, with hold delay cells in front of it
+   * - input FIFO
+     - ``adc_clk`` to ``core_clk``
+     - eight words with an 8-bit sequence number each
+   * - crossing detection
+     - ``core_clk``
+     - hysteresis over eight samples a word, up to two crossings a cycle
+   * - interpolation
+     - ``core_clk``
+     - two pipelined dividers, F quotient bits each
+   * - timestamp
+     - ``core_clk``
+     - word count, sample index and fraction
+   * - edge queue
+     - ``core_clk``
+     - 16 edges, up to two in and one out a cycle
+   * - tracking loop
+     - ``core_clk``
+     - one edge a cycle, TIE, run length and pattern
+   * - pattern statistics
+     - ``core_clk``
+     - read-update-write of the pattern table, DDJ check
+   * - limits, edge ring and marks
+     - ``core_clk``
+     - TIE check, ring write and freeze, mark queue of four entries
+
+Capture and input FIFO
+----------------------
+
+A word holds eight unsigned 12-bit samples, sample 0 the oldest, taken 320 ps apart, so a word
+spans 2.56 ns. The capture register takes one word each ``adc_clk`` cycle. While its enable is high
+the ADC side writes one word a cycle into the input FIFO, an eight-entry asynchronous FIFO with Gray
+pointers. The enable is the lane's run state, synchronized into ``adc_clk``.
+
+The ADC side counts every word in an 8-bit sequence counter, including a word that it cannot write
+because the FIFO is full. The counter restarts at 0 when the enable rises. Each FIFO entry carries
+the word with its sequence number.
+
+The core side keeps ``w_local``, the 48-bit count of words since arming. Its expected sequence
+number starts at 0. When it reads a word with sequence number s, it forms
+``gap = (s - expected) mod 256``. A gap above zero means that words were lost at a full FIFO. The
+core then advances ``w_local`` by the gap before this word, adds the gap to ``LOST_WORDS``, and
+restarts the hysteresis and the loop. It then sets ``expected = s + 1``. Timestamps after a loss
+therefore stay correct. The core reads at least one word every four cycles while armed, so a gap
+stays far below 256.
+
+Crossing detection
+------------------
+
+The detector compares each sample with two thresholds ``thr_lo < thr_hi``. Its state is ``known``,
+``level`` and the last sample of the previous word. After arming and after a restart ``known`` is 0.
+Every sample ``s_i`` is taken in order, with ``s_-1`` the previous word's ``s_7``:
+
+- While ``known`` is 0, a sample at or above ``thr_hi`` sets ``known`` and ``level`` to 1, and a
+  sample at or below ``thr_lo`` sets ``known`` to 1 and ``level`` to 0. Neither gives a crossing.
+- With ``level`` 0, a sample at or above ``thr_hi`` is a rising crossing at i, interpolated at
+  ``thr_hi``, and ``level`` becomes 1.
+- With ``level`` 1, a sample at or below ``thr_lo`` is a falling crossing at i, interpolated at
+  ``thr_lo``, and ``level`` becomes 0.
+
+The state is formed for all eight samples in one cycle by a parallel prefix and carried to the next
+word. Two crossings are passed on each cycle. A word with three or four crossings takes a second
+cycle and holds back the next FIFO read. Crossings after the fourth of a word are dropped and added
+to ``DROPPED_CROSSINGS``, while the hysteresis state still follows every sample.
+
+The detector also counts words since the last crossing, kept or dropped. When 1,024 or more words
+have passed since the previous crossing, or since arming or a restart, the next crossing is a restart
+edge for the loop. 1,024 words are 8,192 samples, which is more than the longest run the loop can
+measure (31.5 times the largest unit interval, 8,064 samples) and keeps the loop's 16-bit sample
+count from wrapping between two edges.
+
+Interpolation
+-------------
+
+A rising crossing at sample i gives ``num = s_i - thr_hi`` and ``den = s_i - s_(i-1)``. A falling
+crossing gives ``num = thr_lo - s_i`` and ``den = s_(i-1) - s_i``. The fraction is
+
+``q = floor(num * 2^F / den)``, at most ``2^F - 1``.
+
+With correctly programmed thresholds ``num < den`` always holds. Where it does not, or ``den`` is
+zero, q is ``2^F - 1``. Two non-restoring dividers produce two or three quotient bits a stage, so
+two crossings are interpolated each cycle.
+
+Timestamps
+----------
+
+An edge's time counts back from sample i by the fraction. In the lane's own word count it is
+
+``TL = ((8 * w_local + i) << F) - q``, in units of 2^-F samples.
+
+The reported word number is ``word_report = (w_local + offset) mod 2^48``, and the reported
+timestamp is
+
+``T = ((8 * word_report + i) << F) - q``, modulo 2^(51+F), which is 61 bits at F = 10.
+
+The loop uses its own time, in 16.16 samples and modulo 2^32, which the start strobe never moves:
+
+``t = (((8 * w_local + i) << 16) - (q << (16 - F))) mod 2^32``.
+
+The lane's timebase register is ungated and is cleared only by a core reset. A start strobe stores
+the epoch and sets ``strobe_pending``. At the next FIFO word that the detector reads while armed
+(the first word after arming if the strobe came while disarmed), the lane sets
+``offset = epoch - w_local`` of that word, sets ``ts_valid`` and clears ``strobe_pending``. That word
+is numbered ``epoch``. Edges of earlier words keep their earlier offset and ``ts_valid``. Before the
+first strobe the offset is 0 and ``ts_valid`` is 0. A second strobe before that word is read replaces
+the stored epoch.
+
+Arming clears ``ts_valid`` but keeps a pending strobe. An ADC-side reset also clears ``ts_valid``,
+because the words lost during it cannot be counted.
+
+Edge queue
+----------
+
+The queue holds 16 edges. Each holds the polarity, the restart flag, the loop time t, the reported
+timestamp T and ``ts_valid`` (96 bits at F = 10). Up to two edges enter and one leaves a cycle. The
+detector reads a FIFO word only when the queue, counting the edges already in detection and in the
+dividers, has room for four more, so the queue never overflows. The loop takes the head each cycle
+unless it is held for one cycle by a bounded table read (see `Register access in the lane`_).
+
+Tracking loop
+-------------
+
+The loop models a second-order clock recovery with power-of-two gains. It takes one edge a cycle
+and keeps the following state, all in samples with 16 fraction bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Name
+     - Format
+     - Meaning
+   * - P
+     - 32 bits, modular
+     - ideal time of the previous edge, corrected
+   * - U
+     - 24 bits unsigned, 8.16
+     - unit interval
+   * - e1
+     - 32 bits signed
+     - TIE of the previous edge
+   * - valid
+     - 1 bit
+     - P has been set since arming or a restart
+
+Arming sets ``U = UNIT_INTERVAL``, ``valid = 0``, ``e1 = 0`` and the history count ``C = 0``. The gains
+are ``KP`` (0 to 15) and ``KI`` (0 to 31). For an edge at loop time t with new level ``pol`` (1 for
+rising), the loop first tells a restart edge. That is the first edge while ``valid`` is 0, the first
+edge after a FIFO gap or an ADC-side reset, or the first edge under the quiet rule. A restart edge
+sets
+
+::
+
+    tie_valid = 0    TIE = 0    P = t    e1 = 0    valid = 1    C = 0
+
+and leaves U and the history bits H unchanged. Any other edge measures its distance from P and
+compares it with the half-odd multiples of U:
+
+::
+
+    d    = (t - P) mod 2^32                  unsigned
+    half = U >> 1
+    T_m  = m * U + half                      m = 1 .. 31, exact
+
+A distance of ``T_31`` or more is a long run. The loop sets ``tie_valid = 0``, ``TIE = 0``, ``P = t``
+and ``e1 = 0``, fills the history with seven copies of the level before the edge, sets ``C = 7`` and
+adds one to ``LONG_RUN_COUNT``. U is unchanged. An edge earlier than P gives a distance that wraps
+to a large unsigned value, so it is handled as a long run too.
+
+Otherwise the run length and the error are
+
+::
+
+    n      = 1 + (number of m in 1 .. 30 with d >= T_m)        1 .. 31
+    ideal  = (P + n * U) mod 2^32
+    tie    = (t - ideal) mod 2^32, read as signed 32-bit       tie_valid = 1
+    P'     = (ideal + (e1 >>> KP)) mod 2^32
+    U'     = clamp(U + (e1 >>> KI), 0x020000, 0xFFFFFF)        formed wide and signed
+    e1'    = tie
+
+The correction at each edge uses the error of the previous edge. This one edge of loop delay lets
+the next U and its 31 multiples be formed a cycle before they are needed. The loop's own path in a
+cycle is then a bank of compares, a priority select, a 32-way multiplexer and a three-input add,
+about 650 ps at SS against the 1,078 ps left after uncertainty. ``EDGE_COUNT`` counts every edge the
+loop takes, restart and long-run edges included. A positive TIE means a late edge.
+
+The reported TIE is taken down to the timestamp's resolution and limited to 18 bits:
+
+::
+
+    tie_f  = tie >>> (16 - F)                      floor, 2^-F samples
+    TIE18  = saturate(tie_f, 18-bit signed)        0 when tie_valid is 0
+
+TIE18 spans plus or minus 128 samples (41 ns) at F = 10.
+
+Run length and pattern
+----------------------
+
+The history H holds the last seven bits of the signal, bit 0 the newest, and C counts how many of
+them are known (0 to 7). The level before the edge is ``L = !pol``. An edge with run length n shifts
+in ``k = min(n, 7)`` copies of L:
+
+::
+
+    H' = ((H << k) | (L ? (2^k - 1) : 0)) & 7'h7F
+    C' = min(C + n, 7)
+
+The edge's pattern is H after its own update, so bits 6:0 are the seven bits before the edge, bit 0
+the one nearest to it. A run of 31 unit intervals or fewer is measured exactly. A longer run is a
+long run as described above.
+
+Pattern statistics
+------------------
+
+Each lane's pattern table holds one 64-bit entry per pattern: a 12-bit count, a 22-bit signed sum of
+TIE and a 30-bit unsigned sum of squares. The bit layout is in *Yadkin-TIE interface*, section
+Pattern table entry.
+
+The table accumulates a scaled and clipped TIE. ``TIE_SCALE`` gives a right shift s (0 to 15) with
+rounding, applied to ``tie_f`` before any limit:
+
+::
+
+    r       = tie_f                              when s = 0
+    r       = (tie_f + (1 << (s - 1))) >>> s     when s > 0
+    tie10   = saturate(r, 10-bit signed)
+    clipped = (r != tie10)
+
+tie10 is in units of 2^(s-F) samples. At s = 0 and F = 10 it spans plus or minus 0.5 samples
+(160 ps), and each step of s doubles that. Every update that changes an entry with ``clipped`` set
+adds one to ``CLIPPED_COUNT`` and sets the sticky ``STATUS.tie_clipped``. An edge on a frozen entry
+counts nothing. The DDJ limit is given in the same
+scaled unit, so one setting of s serves both.
+
+An edge updates the table when ``tie_valid`` is 1 and C is 7 after its own history update. The lane
+reads the entry of the edge's pattern, taking the value from younger updates still in the pipeline,
+and then:
+
+- If the count is below 4,095 it writes back ``count + 1``, ``sum + tie10`` and
+  ``sumsq + tie10^2``.
+- If the count is 4,095 the entry is frozen. It is not changed and no DDJ check is made.
+
+A DDJ mark is made when the entry was updated, ``count_new > DDJ_MIN_COUNT`` and
+``|sum_new| > DDJ_LIMIT * count_new``. That is, the pattern's mean scaled TIE exceeds the limit once
+enough edges have been seen.
+
+The read-update-write round trip, counted in core cycles from the edge's pattern register (c0), is
+fixed at four cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Action
+   * - c0.5
+     - a falling-edge lane register drives ``pt_raddr``
+   * - c1
+     - the macro samples the address, data out 218 ps later (240 ps with the 10% derate)
+   * - c2
+     - the lane registers ``pt_rdata``
+   * - c2 to c3
+     - forwarding from younger updates, add, clip check
+   * - c3.5
+     - falling-edge lane registers drive ``pt_waddr``, ``pt_wdata`` and ``pt_wen``
+   * - c4
+     - the macro writes
+
+An edge on the same pattern in each of the next three cycles, and a register read that meets the
+write on the same edge, take the value from the update pipeline and never from the macro.
+
+Limits and marks
+----------------
+
+Every edge is checked against two limits:
+
+- ``tie_mark`` is set when ``tie_valid`` is 1 and ``|TIE18| > TIE_LIMIT``.
+- ``ddj_mark`` is set by the pattern update as above.
+
+An edge with either set is a mark. ``MARK_COUNT`` counts every mark made. The mark goes to a
+four-entry mark queue toward the top. A mark that finds the queue full is dropped and counted in the
+lane's ``MARKS_DROPPED``. The reset values of ``TIE_LIMIT`` and ``DDJ_LIMIT`` disable both marks,
+since ``|TIE18|`` never exceeds 131,072 and ``count_new`` never exceeds 4,095.
+
+Edge ring
+---------
+
+Every edge that the loop takes, restart and long-run edges included, is written as a 64-bit edge
+record to the ring at ``ring_wptr``, which then advances by one modulo 64. The ring therefore holds
+the last 64 edges. ``ring_wptr`` is 0 after arming. The ring freezes right after it is written with
+an edge that is a mark, so that edge is the newest entry and ``ring_wptr`` points one past it. While
+frozen the ring takes no writes and ``ring_wptr`` holds, but marks still go to the mark queue.
+``RING_CTRL.release`` or arming releases the freeze. After a release the ring resumes at
+``ring_wptr``. The ring is never cleared, so a slot not written since arming holds an earlier record.
+
+Arm, clear and disarm
+---------------------
+
+A lane is idle after a core reset. Writing ``CTRL.arm`` with 1 while idle arms it in this order:
+
+1. ``STATUS.armed`` becomes 1 with the write.
+2. The FIFO state (both pointers equal, expected sequence number 0), the hysteresis, the loop, the
+   history, the counters, ``ts_valid`` and ``STATUS.tie_clipped`` are cleared, and the ring freeze
+   is released with ``ring_wptr = 0``.
+3. CLEAR writes zero to all 128 pattern table entries in 128 cycles, with the core and macro clock
+   gates open. ``STATUS.clearing`` is 1 meanwhile.
+4. The ADC enable rises and is synchronized into ``adc_clk``. The first word written is word 0 of
+   ``w_local``.
+
+Timestamps are valid from the first start strobe after arming, or from a strobe still pending when
+the lane arms.
+
+Writing ``CTRL.arm`` with 0 disarms the lane by draining it. The ADC side stops writing at a word
+boundary and reports the stop back to the core. The core runs until the FIFO, the detection and
+divider stages, the edge queue, the loop, the pattern updates and the mark queue are empty, and
+``STATUS.draining`` is 1 meanwhile. The lane then sets ``STATUS.idle`` and closes its core and macro
+clock gates. A drain ends only when the mark queue has emptied into the merger, so a stream held by
+``mark_tready`` delays it.
+
+Writing 1 to ``CTRL.arm`` while the lane drains is held and arms the lane when the drain ends. A
+write of 0 before then cancels it. Writing 0 during CLEAR lets CLEAR finish and then drains the lane,
+which ends at once because the ADC side never started. Writing the state the lane is already in has
+no effect.
+
+The lane's core clock gate is open while the lane is armed, clearing or draining, while its mark
+queue holds a mark, while a register access to gated logic is pending and while the core domain's
+reset is active. Each macro's gate (``pt_clk_en``, ``ring_clk_en``) is open while the lane is armed,
+clearing or draining, while a register access to that macro is pending and while the core domain's
+reset is active. The configuration registers, the register path, the timebase register and the
+synchronizers are never gated. ``mark_active`` is high while the lane is armed, clearing or
+draining.
+
+Register access in the lane
+---------------------------
+
+The top reaches each lane's registers, pattern table and edge ring over the lane's ``cfg_*`` bus,
+one access at a time.
+
+A 64-bit entry is read as two 32-bit words. Reading the low word of a table entry or a ring slot
+copies the whole entry into a snapshot register, one for the table and one for the ring, and returns
+bits 31:0. Reading a high word returns bits 63:32 of that snapshot. Both halves of one entry
+therefore always come from the same value.
+
+A table read shares the table's read port with the edges. While the table is in use (armed or
+draining) the read waits for a cycle with no edge in the read slot. At full load at least 13% of
+cycles are free, so the wait is normally a few cycles. After 16 cycles of waiting the lane holds the
+edge queue's output for one cycle and the read takes that slot. The wait is therefore bounded
+however busy the input is, and a register read costs the loop at most one cycle. The value returned
+includes the update of every edge that reached the loop before the read took its slot, through the
+same forwarding path as an edge. During CLEAR a table read waits until CLEAR ends. On a disarmed lane
+the macro gate opens for the access.
+
+Ring reads use the ring's read port, which the edges never use, so they never wait.
+
+
+Top function
+============
+
+Timebase
+--------
+
+``timebase_start`` and ``timebase_epoch`` are registered at the west edge, in ungated registers, and
+reach every lane's ``timebase_*`` ports through the same number of pipeline stages, so every lane
+sees a strobe in the same cycle.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake, asynchronous to every clock of
+the block. ``reg_req`` is synchronized into ``core_clk``. An access starts in a cycle in which the
+synchronized request is 1, the port's copy of it from the previous cycle is 0 and the core domain is
+out of reset. ``reg_addr[15:12]`` from 0 to 7 selects that lane's ``cfg_*`` bus with
+``reg_addr[11:0]`` as the offset. From 8 to 15 it selects the global registers with the same offset.
+``reg_rdata`` is registered and stable one core cycle before ``reg_ack`` rises. ``reg_ack`` falls in
+the cycle after the synchronized request is seen low. The exact handshake, and the rule for a
+request that meets a core reset, are in *Yadkin-TIE interface*, section Register port.
+
+Mark merger, lists and stream
+-----------------------------
+
+The merger takes at most one beat a cycle from the lanes' mark queues, round robin, starting after
+the lane served last. It prefixes the lane number to the lane's 61 bits and writes the beat to the
+active mark list at its fill index.
+
+A list goes to the stream side when it holds 128 beats, or when it holds at least one and
+``MARK_CTRL`` gives a timeout of T core cycles that have passed since its last write. A timeout of
+0 hands a list over only when full. The hand-over is a toggle through a two-stage synchronizer, and
+the list's entry count is held stable until the stream side acknowledges it. The merger then
+continues in the other list if the core owns it, and stalls while the stream side owns both.
+
+The stream side reads its lists in the order they were handed over, each as one AXI4-Stream packet
+from the first beat to the last, with ``mark_tlast`` on the last beat. It then returns the list to
+the core with a second toggle pair. While the merger stalls, the lanes' mark queues fill and further
+marks are dropped and counted in the lanes. Edges are never lost to a full mark path.
+
+The merger's and the stream side's clock gates are open while any lane's ``mark_valid`` or
+``mark_active`` is high, while any list is not empty and while the reset of the gate's own domain
+is active. With a timeout of 0 a partly filled list keeps them open until it fills, so a disarmed
+block should run with a timeout above 0.
+
+
+Resets
+======
+
+Each clock domain has its own active-low reset input. Assertion is asynchronous. Release passes
+through a two-stage synchronizer in the domain that it releases. Every other flip-flop has a
+synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Reset input
+     - Level
+     - Domain
+     - Minimum length
+   * - ``core_rst_n``
+     - top and every lane
+     - ``core_clk``
+     - 64 ns (57.6 cycles)
+   * - ``adc_rst_n0`` to ``adc_rst_n7``
+     - top, lane n's ``adc_rst_n``
+     - ``adc_clk<n>``
+     - 64 ns (25 cycles)
+   * - ``mem_rst_n``
+     - top
+     - ``mem_clk``
+     - 64 ns (32 cycles)
+
+A domain's reset-active term is its synchronized reset, held for eight cycles of that domain after
+release. Every clock gate's enable includes the term, so synchronous resets act even behind a gate
+that is otherwise closed, and pipelines without reset flush while the gate stays open. The term also
+crosses, synchronized, to the other side of every crossing that the domain touches, and the other
+side treats it as described below. ``reg_ack``, ``mark_tvalid`` and each lane's ``mark_valid`` are
+held low by their domain's term, so no port accepts a transfer while the logic behind it is in
+reset.
+
+Minimum reset length
+--------------------
+
+Every reset input, alone or together with others, must be held low for at least 64 ns. The length
+covers the following chain, taken one step after another at the slowest clock (``adc_clk``,
+2.56 ns), which bounds any overlap between the steps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Step
+     - Cycles
+     - Time
+   * - the clock gate passes its first edge after the term rises
+     - 1
+     - 2.56 ns
+   * - the eight-cycle flush of pipelines without reset
+     - 8
+     - 20.48 ns
+   * - the term crosses a two-stage synchronizer to the other side
+     - 3
+     - 7.68 ns
+   * - the other side's gate opens and its first edge acts
+     - 2
+     - 5.12 ns
+   * - the handshake returns to idle (FIFO pointers or list toggles, one crossing each way,
+       ``adc_clk`` and ``core_clk``)
+     - 3 + 3
+     - 11.01 ns
+   * - total
+     -
+     - 46.85 ns
+
+64 ns is 25 cycles of the slowest clock and leaves 17 ns for the input's own path and phase.
+Finishing a stream packet after a core reset is not part of it, since the stream side does that on
+its own after the reset is released (see `Core reset alone`_).
+
+Core reset alone
+----------------
+
+``core_rst_n`` resets every ``core_clk`` register of the top and of all eight lanes:
+
+- Every lane is disarmed and idle, its registers return to their reset values and its counters,
+  timebase register, ``strobe_pending``, ``ts_valid``, ring freeze and ``ring_wptr`` are cleared.
+  Pattern tables and edge rings keep their contents. The next arming clears the tables.
+- Each lane's ADC side sees the core reset synchronized, holds its write pointer at 0 and writes
+  nothing. Both FIFO pointers restart together after both sides are out of reset.
+- The mark queues and the merger's state are cleared, and their marks are lost uncounted.
+- ``reg_ack`` is low during the reset. A register access in progress is abandoned.
+- The stream side finishes the list that it is sending, through ``mark_tlast``, with the entry
+  count held in ``mem_clk``. It discards a second list that waits, equalizes the toggle pairs and
+  only then returns both lists. After its reset the core fills no list until both have returned,
+  which waits on ``mark_tready`` for the rest of the packet. The discarded list is not counted,
+  since the core's counters were reset.
+
+ADC reset alone
+---------------
+
+``adc_rst_n<n>`` resets lane n's capture register, FIFO write side, sequence counter and ADC enable
+synchronizer:
+
+- The core side of lane n sees the reset synchronized. It holds the FIFO empty with its read pointer
+  at 0 and its expected sequence number at 0. Both pointers restart together after both sides are
+  out of reset. No stale, duplicated or phantom word is read.
+- If the lane is armed, it stays armed. The hysteresis and the loop restart and ``ts_valid`` is
+  cleared, since the words lost during the reset cannot be counted. Writing resumes with sequence
+  number 0 when the synchronized enable rises again. Timestamps are valid again from the next start
+  strobe.
+- If the lane drains, the ADC side counts as stopped and the drain completes.
+- If the lane is idle, nothing is seen.
+
+Memory-clock reset alone
+------------------------
+
+``mem_rst_n`` resets the stream side:
+
+- The stream stops at once. ``mark_tvalid`` is low during the reset, so a packet in progress ends
+  without ``mark_tlast``. The receiver is expected to be reset with it.
+- Every list owned by the stream side returns to the core empty and is counted in
+  ``LISTS_DROPPED``, with all its beats counted in the global ``MARKS_DROPPED``.
+- The toggle pairs are equalized. No list is sent twice after the reset, and no beat is offered
+  during it.
+- The merger continues into a list that the core owns.
+
+Resets together
+---------------
+
+Any combination of resets, each at its minimum length, returns every crossing it touches to idle.
+With all resets together the block comes up disarmed and idle, both lists empty with the core, and
+every control output defined, even when every lane was disarmed and every gate closed before the
+reset.
+
+
+Beyond the limits
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Condition
+     - What happens
+     - Seen as
+   * - three or four crossings in a word
+     - the word takes a second detection cycle and holds back the next FIFO read, no edge is lost
+     - nothing
+   * - more than four crossings in a word
+     - crossings after the fourth are dropped, the hysteresis follows every sample and the next run
+       length spans the dropped crossings
+     - ``DROPPED_CROSSINGS``
+   * - run longer than 31 unit intervals
+     - long run, TIE not valid, P set to the edge, history filled with the old level, no table
+       update
+     - ``LONG_RUN_COUNT``, edge record with ``tie_valid`` 0
+   * - 1,024 or more words without a crossing
+     - the next edge is a restart edge, TIE not valid, history count cleared
+     - edge record with ``tie_valid`` 0
+   * - more edges than the loop takes (above 2.304 a word)
+     - the edge queue fills, then the FIFO. Words arriving at a full FIFO are lost, the timestamp is
+       corrected from the sequence number and the hysteresis and loop restart
+     - ``LOST_WORDS``
+   * - full edge queue
+     - the detector stops reading the FIFO, no edge is lost in the queue
+     - nothing until the FIFO fills
+   * - full mark queue
+     - the mark is dropped, the ring still freezes on it
+     - lane ``MARKS_DROPPED``
+   * - both mark lists with the stream
+     - the merger stalls, the mark queues fill and drop marks, edges go on
+     - ``MARK_STATUS`` merger stalled
+   * - TIE beyond 18 bits
+     - TIE18 saturates, the mark check uses the saturated value
+     - edge record
+   * - scaled TIE beyond 10 bits
+     - tie10 saturates
+     - ``CLIPPED_COUNT``, ``STATUS.tie_clipped``
+   * - pattern count at 4,095
+     - the entry is frozen, with no update and no DDJ check on that pattern until the next arming
+     - count field reads 4,095
+   * - unit interval update out of range
+     - U is clamped to 0x020000 to 0xFFFFFF (2 to 256 samples)
+     - nothing
+   * - a counter at 0xFFFFFFFF
+     - the counter stays at its maximum
+     - counter reads 0xFFFFFFFF
+   * - word count at 2^48
+     - ``word_report`` and T wrap
+     - timestamps
+
+The accumulation window of a pattern entry is 4,095 edges. A PRBS7 signal at full load
+(781 M edges/s) puts one edge in 64 on each pattern, so every entry freezes after about 0.34 ms.
+Because the fields cannot overflow before the count reaches 4,095 (see `Accumulator widths`_), the
+entry freezes as a whole and a frozen entry causes no DDJ mark.
+
+
+Floorplan
+=========
+
+Lane
+----
+
+The lane's cells at the estimate take about 3,400 um2 (26,000 cells at 0.13 um2 a cell, a fifth of
+them scan flip-flops). At 58% starting utilization that needs 5,830 um2, and a 1:2 outline (width to
+height) gives 54 x 108 um. That is exactly 1,000 sites of 0.054 um by 400 rows of 0.27 um. The
+lane's outline and core are the same.
+
+The capture registers and the FIFO write side sit along the south edge next to the ADC pins. The
+detection, interpolation and edge queue sit in the middle. The tracking loop, the pattern logic and
+the ring logic sit near the north edge under the pins that face the macros.
+
+The south edge carries ``adc_clk``, ``adc_rst_n`` and ``adc_data``, spread evenly along it. Every
+other pin is on the north edge. North pins alternate between M3 and M5 at a 0.072 um step, which
+puts a pin on every fourth M3 track and every third M5 track. From west to east the north pins are
+grouped as follows: ``timebase_*``, scan and ``cfg_*``, then ``pt_*`` under the pattern table,
+``core_clk`` and ``core_rst_n`` at the centre, ``ring_*`` under the edge ring, and ``mark_*``.
+
+Top
+---
+
+The die is about 512 x 172 um. From south to north it holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Band
+     - Height
+     - Contents
+   * - south strip
+     - 6 um
+     - ADC input buffers and each ADC clock's scan multiplexer, under its lane
+   * - lanes
+     - 108 um
+     - ``u_lane0`` to ``u_lane7`` in channel order, west to east, in R0, 10 um apart
+   * - gap
+     - 8 um
+     - the ``core_clk`` trunk and the fan-out between lanes and macros
+   * - macro band
+     - 33.6 um
+     - each lane's pattern table and edge ring, and the two mark lists at the centre
+   * - north strip
+     - 16.4 um
+     - merger, stream side, register port, clock and reset control
+
+The eight lanes take 8 x 54 um plus seven 10 um channels, 502 um, which leaves 5 um at each side.
+Lane n's west edge is at 5 + 64n um, and its south edge 6 um above the die's. The channels between
+lanes are 10 um wide, within the limit of 12 um.
+
+The 128x64 macro is 8.36 x 33.6 um and the 64x64 macro 8.36 x 28.0 um, both with their pins on M4
+along the west edge in R0. Above lane n, the pattern table in MY (pins east) and the edge ring in R0 (pins
+west) face each other across a 14 um channel centred on the lane's centre line at 32 + 64n um. Both
+stand on the band's south edge. The pair spans 30.7 um, inside the lane's width, and each macro's
+nets fall almost straight down to the lane pins below its half. The two mark lists stand between
+the pairs of lanes 3 and 4, list A in MY (pins east) and list B in R0 (pins west), facing each
+other across a 10 um channel that lies over the channel between those lanes, on the die's centre
+line. Each stands 3.3 um from the neighbouring pair. Their pins face the stream logic in the north
+strip and the ``mark_*`` pins at the north edge's centre. The merger, register port and clock control
+fill the band's free space and the north strip.
+
+The die's size is set by the lanes, the macro band and the pins, not by the top's own cells. Those
+take about 2,100 um2 (16,000 cells), about 6% of the 36,700 um2 outside lanes and macros.
+
+All positions are nominal. The floorplan script snaps each origin to the track grid of the layers
+that carry the pins at that edge.
+
+Pins against edges
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 12 52
+
+   * - Edge
+     - Length
+     - Pins
+     - Check
+   * - lane north
+     - 54 um
+     - 492
+     - 35.4 um at a 0.072 um step, 66% of the edge
+   * - lane south
+     - 54 um
+     - 98
+     - about one pin every 0.5 um
+   * - top south
+     - 512 um
+     - 784
+     - 98 under each lane, at the lane's own pin positions
+   * - top north
+     - 512 um
+     - 165
+     - stream, register port, clocks, resets and test, gathered at the centre
+   * - top west
+     - 172 um
+     - 49
+     - timebase
+
+The lane's north count is 145 for the pattern table port and its gate enable, 143 for the ring, 64
+for the mark port, 79 for the configuration bus, 49 for the timebase, 10 for test and 2 for the core
+clock and reset.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Signals
+     - Power
+   * - lane
+     - M1 to M5 (M1 and M2 follow-pin rails)
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+   * - top
+     - M1 to M7, top pins on M5 (north and south) and M4 (west)
+     - M1 and M2 rails, M7 straps to the lanes' M6 and the macros' M4 supplies, M8 and M9 mesh
+
+Power grid and IR budget
+------------------------
+
+The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is divided between the levels, because
+their drops add. The lane may drop 1% (6.3 mV) from its M6 supply pins to any cell. The top may drop
+2% (12.6 mV) from its supply sources to any lane pin, macro pin or top cell. The supply sources model
+the chip's bump array, each rail's bumps 50 um apart with 16 um pads, the two rails' grids offset by
+25 um in both directions. For IR analysis each 128x64 macro draws 3 mW and each 64x64 macro 2 mW,
+46 mW in all (73 mA a rail). Strap widths and pitches are set in the power grid script to meet the
+budget.
+
+
+Clocking
+========
+
+Clock trees
+-----------
+
+``core_clk`` enters at the north edge's centre and runs as a balanced trunk along the gap above the
+lanes to each lane's ``core_clk`` pin, each macro's clock gate and the top's flip-flops. The top's
+sinks are delayed to meet the lanes' internal insertion, which the top reads from timing views of
+the routed lane written without a driving cell. Each ``adc_clk<n>`` enters under lane n, passes its
+input buffer and scan multiplexer in the south strip and enters the lane at its south edge, where one
+balanced tree serves the capture register and the FIFO write side. ``mem_clk`` enters at the north
+edge next to the stream logic. Clock buffers are LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 26 22 24
+
+   * - Figure at SS
+     - Top
+     - Lane
+     - Limit
+   * - ``core_clk`` insertion
+     - 300 ps
+     - 250 ps
+     - 600 ps through the hierarchy
+   * - ``adc_clk`` insertion
+     - 110 ps (buffer, multiplexer, wire)
+     - 220 ps
+     - 350 ps
+   * - ``core_clk`` skew
+     - lane pins within 20 ps, macros and top flip-flops within 15 ps of the lanes' mean register
+       arrival
+     - 50 ps
+     - 100 ps through the hierarchy
+   * - ``adc_clk`` skew
+     - one path per lane
+     - 60 ps
+     - 80 ps
+
+The ``core_clk`` insertion adds to 550 ps, 50 ps under the limit. The ``adc_clk`` insertion adds to
+330 ps, 20 ps under the limit. The top's part (driving cell 28 ps, port buffer 31 to 48 ps, scan
+multiplexer 30 to 50 ps) is 89 to 126 ps, so 110 ps is its budget at SS and the lane keeps 220 ps.
+Two lane registers in different lanes differ by at most 50 + 20 = 70 ps of ``core_clk`` skew. A macro
+or top flip-flop lies within 15 ps of the lanes' mean, so at most 15 + 25 + 10 = 50 ps from any lane
+register. The remaining 30 ps covers the difference between the lane's timing view and the routed
+lane, and the trunk's shift between SS and FF. Each ADC domain lives in one lane, so its skew is the
+lane's 60 ps.
+
+Clock gates
+-----------
+
+Clock gates (ICG) stand next to each root. Each lane gates its core and ADC branches inside the lane
+at its clock pins. The top gates each macro's clock (both ports) next to the trunk's tap for that
+lane, the merger, and the stream side. The enables are given in `Arm, clear and disarm`_ and
+`Mark merger, lists and stream`_. The ADC gate's enable is the run state synchronized into
+``adc_clk``, or the ADC reset-active term. The register path and the synchronizers that drive the
+gates stay ungated.
+
+Port timing margins
+-------------------
+
+The port budgets are listed in *Yadkin-TIE interface*, section Port timing. The main margins at SS
+are these:
+
+- ADC bus. Data from 150 to 1,150 ps after the clock at the pin is captured on the next rising edge,
+  2,560 ps later, through about 330 ps of clock insertion. Setup keeps about 1.3 ns after
+  uncertainty, delay cells and the strip. Hold needs about 190 ps of data delay behind the 150 ps
+  minimum, which the lane's delay cells give.
+- Timebase. 450 ps of input delay against the 1,078 ps left after uncertainty, with the west-edge
+  register's clock at about 300 ps.
+- Mark stream. 1,000 ps of output delay against 1,940 ps after uncertainty. The receiver's 50 ps of
+  hold is met by the ``mem_clk`` insertion alone.
+- Macro pins. Addresses and write data leave on the falling edge and reach the macro half a period
+  (555 ps) before its rising edge, which leaves about 300 ps of setup after the macro's 55 ps setup,
+  wire and skew, and half a period of hold margin. Read data arrive 240 ps after the macro's clock
+  and are registered on the next rising edge, which leaves about 870 ps for wire and setup.
+
+
+Sizes and margins
+=================
+
+Cell estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Cells
+     - Area
+     - Share
+   * - lane
+     - 26,000
+     - 3,400 um2
+     - 58% of the lane core
+   * - eight lanes
+     - 208,000
+     - 27,000 um2
+     -
+   * - top logic
+     - 16,000
+     - 2,100 um2
+     - 6% of the top's free area
+   * - all
+     - 224,000
+     - 29,100 um2
+     -
+   * - macros
+     - 18
+     - 4,680 um2
+     - 5% of the die
+
+F moves the lane's size most. Each bit lengthens both dividers and widens every timestamp, queue
+entry and error after them.
+
+Throughput and FIFO depth
+-------------------------
+
+A word lasts 2.56 ns, or 2.304 core cycles. At two edges a word every lane offers its loop
+2 / 2.304 = 86.8% of the core cycles, which leaves 13.2%, or 0.304 free loop cycles a word. The
+throughput run measures the busiest lane's loop load over at least 8,192 words with a stimulus of
+two edges a word or slightly more on every lane (for example a unit interval just under four samples,
+so the phase drifts) and must show 86.8% or a little above, with no edge lost.
+
+A word with three or four crossings puts one or two edges more than the average into the queue. The
+queue's 16 entries, less the four kept free for the word in detection, hold 12 edges of backlog,
+which the loop works off at 0.304 edges a word. The FIFO must first cover its own pointer round trip.
+A written word reaches the core side's synchronizer in at most three core cycles (1.3 words), and a
+read slot returns to the ADC side in at most three ADC cycles plus a core cycle (3.4 words), 4.7
+words in all. The eight entries leave three words more to hold input while the detector waits for
+room in the queue. A stimulus that offers more than 2.304 edges a word for long, such as a 1010
+pattern at 1 Gb/s (2.56 edges a word), fills about 12 + 3 x 2.56 = 20 edges of storage in about 80
+words, after which words are lost and counted.
+
+Pattern table round trip
+------------------------
+
+The read-update-write round trip is fixed at four core cycles (see `Pattern statistics`_), within the
+limit of seven. Driving every macro input from falling-edge registers gives those pins half a period
+of hold margin, so the macros' 50 ps hold needs no buffers.
+
+Accumulator widths
+------------------
+
+A count of 4,095 edges with ``|tie10|`` at most 512 gives a sum within plus or minus 2,096,640,
+inside the 22-bit signed range (2,097,152), and a sum of squares of at most 1,073,479,680, inside the
+30-bit range (1,073,741,824). The fields therefore never overflow, and freezing the entry at 4,095
+is the only limit that the table needs.
+
+The loop time wraps every 65,536 samples (8,192 words, 21 us). The quiet rule restarts the loop
+before two successive edges can be that far apart. The 48-bit word count wraps after about 8.3 days.
+The edge record keeps T modulo 2^34 (5.4 ms of span at F = 10) and the mark beat keeps T in 2^-8
+samples modulo 2^50 (about 1,400 s).
+
+Hold budget
+-----------
+
+Hold buffers must stay under 8% of the cell area in a lane (about 270 um2) and 10% at the top (about
+210 um2). Four sources draw on that budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Source
+     - Treatment
+     - Area
+   * - ADC bus, 150 ps minimum
+     - worst at SS, where the capture clock arrives about 330 ps after the pin. About four BUFx2 a bit
+       stand inside the lane in front of the capture register, none in the top's strip.
+     - lane, 384 cells, 28 um2 (0.8%)
+   * - lane pins facing macros
+     - falling-edge launch, no buffers. Read data return 218 ps after the macro's clock.
+     - none
+   * - gated branches near roots
+     - gates placed at the root and balanced by the tree builder
+     - none
+   * - scan across lanes and domains
+     - half-period links at lane boundaries, DLLx1 lockup latches between rising-edge flip-flops of
+       two trees, chains stitched inside clock-tree clusters
+     - latches, not buffers
+
+This leaves about 7% of the lane and the whole top budget for ordinary hold repair at FF.
+
+
+Scan
+====
+
+Four chains run from ``scan_in[n]`` through lanes 0 to 7 in order, then through the top's own
+flip-flops, to ``scan_out[n]``. The lane's scan ports stand in its RTL, with the outputs tied low, so
+that its abstract and RTL agree. In each chain segment the falling-edge flip-flops come first, so a
+segment ends on rising-edge flip-flops, and a rising-edge to falling-edge link is a half-period path
+that needs no lockup. That covers every lane boundary. Where a chain passes between rising-edge
+flip-flops of two clock trees (ADC to core inside a lane, lane to top, core to memory clock), a DLLx1
+lockup latch stands in front of the receiving flip-flop. No lockup stands in front of a falling-edge
+flip-flop. Stitching follows placement within each clock-tree cluster, and no chain ends on a
+synchronizer's first stage.
+
+
+Idle power
+==========
+
+A disarmed lane stops its core and ADC branches and its macros' clocks. The top stops the merger and
+the stream side once no lane is armed, clearing or draining, every mark queue is empty and both lists
+are empty. What still toggles is the trunk above the gates, the register port, the timebase
+registers, the synchronizers and leakage. With the channels disarmed and the clocks running at their
+sources, standard-cell power must be at most 15% of full-load power. RVT is the default threshold
+voltage, with LVT and SLVT only where timing needs them, and SLVT at most 28% of the cells at each
+level.
