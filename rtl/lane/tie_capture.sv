@@ -4,7 +4,8 @@ module tie_capture (
   input  logic        adc_reset,
   input  logic [95:0] adc_data,
   input  logic        run_request,
-  input  logic        core_reset,
+  input  logic        core_reset_flag,
+  output logic        adc_reset_flag,
   output logic        adc_gate_enable,
   output logic        run_active,
   output logic        word_offer,
@@ -18,6 +19,7 @@ module tie_capture (
   logic        adc_blocked;
   logic        run_hold_q;
   logic        adc_reset_q;
+  logic        adc_reset_flag_q;
   logic [95:0] capture_q;
   logic [7:0]  sequence_q;
 
@@ -30,9 +32,16 @@ module tie_capture (
 
   tie_sync2 u_core_reset_sync (
     .clk (adc_clk),
-    .d   (core_reset),
+    .d   (core_reset_flag),
     .q   (core_reset_sync)
   );
+
+  // registered copy of the reset-active term for the core side's synchronizer
+  always_ff @(posedge adc_clk) begin
+    adc_reset_flag_q <= adc_reset;
+  end
+
+  assign adc_reset_flag = adc_reset_flag_q;
 
   assign adc_blocked = adc_reset | core_reset_sync;
 

@@ -2,26 +2,35 @@ module tie_capture_control (
   input  logic core_clk,
   input  logic core_gclk,
   input  logic core_reset,
-  input  logic adc_reset,
+  input  logic adc_reset_flag,
   input  logic adc_run,
   input  logic run_active,
   output logic run_request,
   output logic adc_stopped,
   output logic read_hold,
-  output logic adc_reset_seen
+  output logic adc_reset_seen,
+  output logic core_reset_flag
 );
 
   logic adc_reset_sync;
   logic run_active_sync;
   logic run_request_q;
   logic run_echo_q;
+  logic core_reset_flag_q;
 
   // crossings into the core domain
   tie_sync2 u_adc_reset_sync (
     .clk (core_clk),
-    .d   (adc_reset),
+    .d   (adc_reset_flag),
     .q   (adc_reset_sync)
   );
+
+  // registered copy of the reset-active term for the ADC side's synchronizer
+  always_ff @(posedge core_clk) begin
+    core_reset_flag_q <= core_reset;
+  end
+
+  assign core_reset_flag = core_reset_flag_q;
 
   tie_sync2 u_run_active_sync (
     .clk (core_clk),

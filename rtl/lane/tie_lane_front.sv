@@ -41,6 +41,8 @@ module tie_lane_front
   logic                    write_clear;
   logic                    read_hold;
   logic                    adc_reset_seen;
+  logic                    adc_reset_flag;
+  logic                    core_reset_flag;
   logic                    restart_clear;
   logic                    read_ready;
   logic                    read_enable;
@@ -98,7 +100,8 @@ module tie_lane_front
     .adc_reset       (adc_reset),
     .adc_data        (adc_data),
     .run_request     (run_request),
-    .core_reset      (core_reset),
+    .core_reset_flag (core_reset_flag),
+    .adc_reset_flag  (adc_reset_flag),
     .adc_gate_enable (adc_gate_enable),
     .run_active      (run_active),
     .word_offer      (word_offer),
@@ -108,16 +111,17 @@ module tie_lane_front
   );
 
   tie_capture_control u_capture_control (
-    .core_clk       (core_clk),
-    .core_gclk      (core_gclk),
-    .core_reset     (core_reset),
-    .adc_reset      (adc_reset),
-    .adc_run        (adc_run),
-    .run_active     (run_active),
-    .run_request    (run_request),
-    .adc_stopped    (adc_stopped),
-    .read_hold      (read_hold),
-    .adc_reset_seen (adc_reset_seen)
+    .core_clk        (core_clk),
+    .core_gclk       (core_gclk),
+    .core_reset      (core_reset),
+    .adc_reset_flag  (adc_reset_flag),
+    .adc_run         (adc_run),
+    .run_active      (run_active),
+    .run_request     (run_request),
+    .adc_stopped     (adc_stopped),
+    .read_hold       (read_hold),
+    .adc_reset_seen  (adc_reset_seen),
+    .core_reset_flag (core_reset_flag)
   );
 
   tie_input_fifo u_input_fifo (

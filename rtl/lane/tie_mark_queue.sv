@@ -16,13 +16,24 @@ module tie_mark_queue (
   logic [2:0]  fill_q;
   logic        pop;
   logic        accept;
+  logic        dropped_q;
 
   // a slot freed by this cycle's pop takes a new mark
-  assign not_empty = (fill_q != 3'd0);
-  assign mark_valid = not_empty && !reset;
+  assign not_empty = (fill_q != 3'd0) || dropped_q;
+  assign mark_valid = (fill_q != 3'd0) && !reset;
   assign pop = mark_valid && mark_ready;
   assign accept = push && ((fill_q != 3'd4) || pop);
-  assign dropped = push && !accept;
+
+  // the drop is counted a cycle later, off the path from mark_ready
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dropped_q <= 1'b0;
+    end else begin
+      dropped_q <= push && !accept;
+    end
+  end
+
+  assign dropped = dropped_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
