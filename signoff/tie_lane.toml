@@ -1,0 +1,95 @@
+include = "signoff/tie_lane.limits.toml"
+design = "designs/tie_lane.json"
+
+[files]
+synth = "build/tie_lane/synth.v"
+def = "build/tie_lane/final.def"
+gds = "build/tie_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tie_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tie_lane_shift.sdc"]
+
+# port budgets, shared out from the top's
+[[timing.port]]
+name = "adc_data*"
+modes = ["func"]
+input_ns = [0.05, 1.16]
+against = "pin"
+
+[[timing.port]]
+name = ["pt_rdata*", "ring_rdata*"]
+modes = ["func"]
+input_ns = [0.18, 0.355]
+
+[[timing.port]]
+name = ["pt_ren", "pt_raddr*", "pt_wen", "pt_waddr*", "pt_wdata*", "ring_ren", "ring_raddr*", "ring_wen", "ring_waddr*", "ring_wdata*"]
+modes = ["func"]
+output_ns = [-0.06, 0.175]
+
+[[timing.port]]
+name = ["cfg_*", "mark_*", "timebase_*", "pt_clk_en", "ring_clk_en"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "lane registers are word aligned and none is wider than 28 bits"
+
+[[allow]]
+what = "unread_input"
+names = ["timebase_epoch[39]", "timebase_epoch[40]", "timebase_epoch[41]", "timebase_epoch[42]", "timebase_epoch[43]", "timebase_epoch[44]", "timebase_epoch[45]", "timebase_epoch[46]", "timebase_epoch[47]"]
+reason = "the lane keeps timestamps modulo 2^(FRAC_BITS + 42), which takes the epoch's low 39 bits whatever FRAC_BITS is"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops, lockup latches and the chains are added after placement, and functional use keeps scan_en and test_mode low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_rst_n"]
+reason = "asynchronous reset inputs, each released through the two-stage reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_input_fifo.write_gray_q", "u_front.u_input_fifo.read_gray_q"]
+reason = "input FIFO write and read pointers, Gray coded, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_capture_control.run_request_q", "u_front.u_capture.run_hold_q"]
+reason = "the run request into the ADC domain and its answer back, levels held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_hold.hold_count_q", "u_core_reset_sync.stage2_q", "u_adc_reset_hold.hold_count_q", "u_adc_reset_sync.stage2_q"]
+reason = "each domain's reset-active term into the other domain, so that both sides of the FIFO restart together"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_front.u_input_fifo.entry_q"]
+reason = "FIFO words, written one ADC cycle before the write pointer moves and read only below the synchronized write pointer"
