@@ -244,13 +244,23 @@ def workload():
     return case
 
 
+def at_fraction(value):
+    # limits in 2^-FRAC_BITS samples, written for FRAC_BITS = 10
+    return round(value * 2.0 ** (tie_model.FRAC_BITS - 10))
+
+
+def scale_at_fraction(shift):
+    # TIE_SCALE that keeps the table's resolution of FRAC_BITS = 10
+    return max(0, shift - (10 - tie_model.FRAC_BITS))
+
+
 def limits_marks():
     words = 1600
     case = Case("limits_marks", words)
     settings = [
-        LaneConfig(unit_interval=0x050000, tie_limit=560, tie_scale=1),
-        LaneConfig(unit_interval=0x050000, ddj_limit=30, ddj_min_count=4, tie_scale=1),
-        LaneConfig(unit_interval=0x050000, tie_limit=760, ddj_limit=45, ddj_min_count=6, tie_scale=2),
+        LaneConfig(unit_interval=0x050000, tie_limit=at_fraction(560), tie_scale=scale_at_fraction(1)),
+        LaneConfig(unit_interval=0x050000, ddj_limit=30, ddj_min_count=4, tie_scale=scale_at_fraction(1)),
+        LaneConfig(unit_interval=0x050000, tie_limit=at_fraction(760), ddj_limit=45, ddj_min_count=6, tie_scale=scale_at_fraction(2)),
     ]
     for lane, config in enumerate(settings):
         rng = random.Random(2000 + lane)
@@ -426,7 +436,7 @@ def table_read():
     wave.ddj = 0.08
     wave.time = 2.2
     wave.bits(prbs7(math.ceil(words * SAMPLES_PER_WORD / unit) + 4, state=0x33), unit)
-    config = LaneConfig(unit_interval=0x044000, tie_scale=1)
+    config = LaneConfig(unit_interval=0x044000, tie_scale=scale_at_fraction(1))
     case = Case("table_read", words)
     case.add(lane, config, wave.render(words))
     case.simulate()
