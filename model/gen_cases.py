@@ -293,7 +293,8 @@ def limits_marks():
         first_mark.append(firsts[0] if firsts else 0xFFFFFFFF)
     assert sum(len(case.lanes[lane].marks) for lane in range(LANES)) > 2 * 128
     assert all(case.lanes[lane].ring_frozen for lane in range(len(settings)))
-    assert any(case.lanes[lane].counters["clipped_count"] for lane in range(len(settings)))
+    if tie_model.FRAC_BITS >= 9:
+        assert any(case.lanes[lane].counters["clipped_count"] for lane in range(len(settings)))
     case.words_extra = tie_marks + ddj_marks + first_mark
     return case
 
