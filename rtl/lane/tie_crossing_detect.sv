@@ -29,7 +29,7 @@ module tie_crossing_detect (
   logic        state_known_q;
   logic        state_level_q;
   logic        restart_pending_q;
-  logic [9:0]  quiet_words_q;
+  logic [10:0] quiet_words_q;
   logic [2:0]  dropped_q;
 
   logic [7:0]       sample_high;
@@ -126,8 +126,8 @@ module tie_crossing_detect (
     end
   end
 
-  // quiet rule: 1023 words without a crossing make the next crossing a restart edge
-  assign quiet = &quiet_words_q;
+  // quiet rule: 1024 words without a crossing make the next crossing a restart edge
+  assign quiet = quiet_words_q[10];
 
   always_ff @(posedge clk) begin
     if (reset || arm_clear) begin
@@ -138,7 +138,7 @@ module tie_crossing_detect (
       if (crossing_count != 4'd0) begin
         quiet_words_q <= '0;
       end else if (!quiet) begin
-        quiet_words_q <= quiet_words_q + 10'd1;
+        quiet_words_q <= quiet_words_q + 11'd1;
       end
     end else if (restart_clear) begin
       restart_pending_q <= 1'b1;
