@@ -1,0 +1,309 @@
+  // resets of one domain alone, all together, at the minimum length, from traffic
+
+  localparam real RESET_NS = 64.0;
+
+  // sparse edges whose marks cover every lane without filling the stream
+  task automatic start_marked_traffic(int mask, real unit, int tie_limit_value, longint unsigned epoch);
+    for (int n = 0; n < 8; n++) begin
+      if (mask[n]) begin
+        set_wave(n, unit, 0.3, 0, tie_limit_value);
+        configure(n, model[n]);
+      end
+    end
+    global_write(MARK_CTRL, 32);
+    strobe(epoch);
+    for (int n = 0; n < 8; n++) if (mask[n]) arm(n);
+    for (int n = 0; n < 8; n++) if (mask[n]) wait_armed(n);
+    for (int n = 0; n < 8; n++) begin
+      if (mask[n]) begin
+        u_adc.start_wave(n);
+        wave_start[n] = u_adc.index[n];
+      end
+    end
+  endtask
+
+  task automatic adc_reset_pulse(int n, real delay);
+    #(delay);
+    adc_rst_n[n] = 1'b0;
+    ts_invalid_allowed[n] = 1;
+    #(RESET_NS);
+    adc_rst_n[n] = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse();
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic mem_reset_pulse();
+    mem_rst_n = 1'b0;
+    #(RESET_NS);
+    mem_rst_n = 1'b1;
+  endtask
+
+  // a register read raised in the first core cycle after a release
+  task automatic first_access_after_release(int offset, logic [31:0] expected, string where);
+    logic [31:0] value;
+    bit acknowledged;
+    u_reg.raise(1'b0, 16'(offset), 32'h0);
+    u_reg.finish_raised(value, acknowledged);
+    if (value !== expected) fail($sformatf("%s: first access read 0x%08h at 0x%04h, expected 0x%08h", where, value,
+                                           offset, expected));
+  endtask
+
+  function automatic void check_all_marks();
+    for (int n = 0; n < 8; n++) check_marks_against_stimulus(n);
+  endfunction
+
+  task automatic expect_lane_reset_state(int n, string where);
+    int offsets [14] = '{CTRL, STATUS, THRESHOLD, UNIT_INTERVAL, LOOP_GAIN, TIE_LIMIT, DDJ_LIMIT, TIE_SCALE,
+                         EDGE_COUNT, LOST_WORDS, DROPPED_CROSSINGS, MARK_COUNT, MARKS_DROPPED, CLIPPED_COUNT};
+    logic [31:0] values [14] = '{32'h0, 32'h4, 32'h0900_0700, 32'h0004_0000, 32'h0000_0A04, 32'h0003_FFFF,
+                                 32'h0FFF_03FF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+    logic [31:0] value;
+    for (int k = 0; k < 14; k++) begin
+      lane_read(n, offsets[k], value);
+      if (value !== values[k]) fail($sformatf("lane %0d %s: register 0x%03h reads 0x%08h, reset value 0x%08h", n,
+                                              where, offsets[k], value, values[k]));
+    end
+  endtask
+
+  task automatic expect_global_reset_state(string where);
+    int offsets [6] = '{ID, MARK_CTRL, MARK_STATUS, LISTS_SENT, LISTS_DROPPED, GLOBAL_MARKS_DROPPED};
+    logic [31:0] values [6] = '{32'h0001_0000 | F, 32'd1024, 32'h0, 32'h0, 32'h0, 32'h0};
+    logic [31:0] value;
+    for (int k = 0; k < 6; k++) begin
+      global_read(offsets[k], value);
+      if (value !== values[k]) fail($sformatf("%s: global register 0x%03h reads 0x%08h, reset value 0x%08h", where,
+                                              offsets[k], value, values[k]));
+    end
+  endtask
+
+  // ADC resets alone in mid-traffic, the assertion swept over the cycles of a FIFO word transfer
+  task automatic test_reset_adc();
+    logic [31:0] value;
+    int marks_before [8];
+    watchdog_ns = 40000.0;
+    start_marked_traffic(8'hFF, 16.0, (100 << F) >> 10, 48'h7_0000);
+    wait_words(0, 200);
+    for (int round = 0; round < 2; round++) begin
+      @(posedge adc_clk[0]);
+      fork
+        adc_reset_pulse(0, (round * 8 + 0) * 0.37);
+        adc_reset_pulse(1, (round * 8 + 1) * 0.37);
+        adc_reset_pulse(2, (round * 8 + 2) * 0.37);
+        adc_reset_pulse(3, (round * 8 + 3) * 0.37);
+        adc_reset_pulse(4, (round * 8 + 4) * 0.37);
+        adc_reset_pulse(5, (round * 8 + 5) * 0.37);
+        adc_reset_pulse(6, (round * 8 + 6) * 0.37);
+        adc_reset_pulse(7, (round * 8 + 7) * 0.37);
+      join
+      #150;
+      for (int n = 0; n < 8; n++) marks_before[n] = u_stream.beats[n].size();
+      strobe(48'h8_0000 + 48'h1_0000 * round);
+      wait_words(0, 400);
+      for (int n = 0; n < 8; n++) begin
+        if (u_stream.beats[n].size() == marks_before[n]) fail($sformatf("lane %0d: no mark after its ADC reset and strobe", n));
+      end
+    end
+    check_all_marks();
+
+    // every lane again on time, counting no loss, with its newest records dense
+    for (int n = 0; n < 8; n++) begin
+      read_status(n, value);
+      if (!value[0] || !value[5]) fail($sformatf("lane %0d: STATUS 0x%08h after the ADC resets and a strobe", n, value));
+      lane_read(n, LOST_WORDS, value);
+      if (value != 0) fail($sformatf("lane %0d: LOST_WORDS %0d after ADC resets at light load", n, value));
+      lane_write(n, TIE_LIMIT, 'h3FFFF);
+      lane_write(n, RING_CTRL, 1);
+    end
+    wait_words(0, 60);
+    for (int n = 0; n < 8; n++) u_adc.set_mid(n);
+    wait_words(0, 30);
+    for (int n = 0; n < 8; n++) check_newest_records(n, 16, "after the ADC resets");
+  endtask
+
+  // core resets alone: across FIFO transfers, register handshakes and mark-list hand-overs
+  task automatic test_reset_core();
+    logic [31:0] value;
+    int acks;
+    bit acknowledged;
+    longint packets_before;
+    watchdog_ns = 80000.0;
+
+    // mid-traffic, the assertion swept over a FIFO word transfer
+    for (int round = 0; round < 8; round++) begin
+      start_marked_traffic(8'h0F, 16.0, (200 << F) >> 10, longint'(round + 1) << 36);
+      wait_words(0, 80);
+      @(posedge adc_clk[0]);
+      #(round * 0.37);
+      core_reset_pulse();
+      first_access_after_release(STATUS | ((round % 4) << 12), 32'h4, $sformatf("core reset round %0d", round));
+      for (int n = 0; n < 4; n++) u_adc.set_mid(n);
+      #300;
+      check_all_marks();
+    end
+    expect_lane_reset_state(0, "after core resets");
+
+    // the assertion swept over a register-port handshake
+    note("core resets across register handshakes");
+    for (int step = 0; step < 12; step++) begin
+      @(posedge core_clk);
+      #0.3;
+      acks = u_reg.ack_rises;
+      u_reg.raise(1'b0, 16'(GLOBAL | ID), 32'h0);
+      #(step * 0.9);
+      core_reset_pulse();
+      if (u_reg.ack_rises == acks) begin
+        u_reg.finish_raised(value, acknowledged);
+        if (value !== (32'h0001_0000 | F)) fail($sformatf("read across a core reset (step %0d) gave 0x%08h", step, value));
+      end else begin
+        u_reg.drop_raised();
+      end
+      global_read(ID, value);
+      if (value !== (32'h0001_0000 | F)) fail($sformatf("ID reads 0x%08h after a core reset (step %0d)", value, step));
+    end
+
+    // mark-list hand-overs and stream packets in flight, the assertion swept after a list's last beat
+    note("core resets across list hand-overs");
+    u_stream.ready_mode = u_stream.READY_RANDOM;
+    packets_before = u_stream.packets_after_core_reset;
+    for (int round = 0; round < 12; round++) begin
+      global_write(MARK_CTRL, 24);
+      start_marked_traffic(8'h0F, 16.0, 0, longint'(round + 9) << 36);
+      wait_words(0, 120);
+
+      // even rounds just after a list's last beat, odd ones a few beats into a packet
+      forever begin
+        @(posedge mem_clk);
+        if (round % 2 == 0 && mark_tvalid && mark_tready && mark_tlast) break;
+        if (round % 2 == 1 && u_stream.packet_open && u_stream.packet_beats >= round) break;
+      end
+      #(round * 0.45);
+      core_reset_pulse();
+      for (int n = 0; n < 4; n++) u_adc.set_mid(n);
+      first_access_after_release(GLOBAL | MARK_CTRL, 32'd1024, $sformatf("hand-over round %0d", round));
+      #400;
+      check_all_marks();
+    end
+    u_stream.ready_mode = u_stream.READY_ALWAYS;
+    #2000;
+    check_all_marks();
+    if (u_stream.packet_open) fail("a packet open across core resets never ended with tlast");
+    note($sformatf("%0d packets ended with tlast after a core reset in mid-packet",
+                   u_stream.packets_after_core_reset - packets_before));
+    if (u_stream.packets_after_core_reset == packets_before) fail("no core reset met a packet in flight");
+  endtask
+
+  // mem resets alone: idle, in mid-list after even and odd list counts, swept over a list's first beats
+  task automatic test_reset_mem();
+    logic [31:0] value;
+    logic [31:0] lists_dropped;
+    logic [31:0] marks_dropped;
+    longint made;
+    longint received;
+    int resets_in_packet;
+    watchdog_ns = 60000.0;
+
+    mem_reset_pulse();
+    first_access_after_release(GLOBAL | LISTS_DROPPED, 32'h0, "mem reset while idle");
+
+    u_stream.ready_mode = u_stream.READY_RANDOM;
+    start_marked_traffic(8'h03, 16.0, 0, 48'hA_0000);
+    resets_in_packet = 0;
+    for (int round = 0; round < 10; round++) begin
+      forever begin
+        @(posedge mem_clk);
+        if (u_stream.packet_open && u_stream.packet_count % 2 == round % 2 && u_stream.packet_beats >= 1 + 4 * round) break;
+      end
+      #(round * 0.3);
+      if (u_stream.packet_open) resets_in_packet++;
+      u_stream.ready_mode = u_stream.READY_ALWAYS;
+      mem_reset_pulse();
+      #40;
+      u_stream.ready_mode = u_stream.READY_RANDOM;
+      wait_words(0, 60);
+    end
+    for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+    wait_words(0, 20);
+    for (int n = 0; n < 2; n++) disarm(n);
+    for (int n = 0; n < 2; n++) wait_idle(n);
+    u_stream.ready_mode = u_stream.READY_ALWAYS;
+    #3000;
+    check_all_marks();
+
+    global_read(LISTS_DROPPED, lists_dropped);
+    global_read(GLOBAL_MARKS_DROPPED, marks_dropped);
+    made = 0;
+    for (int n = 0; n < 2; n++) begin
+      lane_read(n, MARK_COUNT, value);
+      made += value;
+      lane_read(n, MARKS_DROPPED, value);
+      made -= value;
+    end
+    received = u_stream.beats[0].size() + u_stream.beats[1].size();
+    note($sformatf("%0d marks made, %0d received, %0d lists and %0d marks dropped at mem resets, %0d beats of cut packets",
+                   made, received, lists_dropped, marks_dropped, u_stream.cut_beats_total));
+    if (lists_dropped < resets_in_packet || lists_dropped > 2 * 10) begin
+      fail($sformatf("LISTS_DROPPED %0d after %0d mem resets in mid-packet", lists_dropped, resets_in_packet));
+    end
+    if (made > received + marks_dropped || made < received + marks_dropped - u_stream.cut_beats_total) begin
+      fail($sformatf("marks made %0d, received %0d, dropped at mem resets %0d: some mark is lost or counted twice",
+                     made, received, marks_dropped));
+    end
+    global_read(LISTS_SENT, value);
+    if (value < u_stream.packet_count) fail($sformatf("LISTS_SENT %0d, %0d packets received", value, u_stream.packet_count));
+  endtask
+
+  // all resets together from a random state, then from a disarmed one, then normal work
+  task automatic test_reset_all();
+    int mask;
+    longint beats;
+    int first_beat [2];
+    logic [31:0] value;
+    watchdog_ns = 40000.0;
+
+    mask = 1 + ($urandom % 255);
+    u_stream.ready_mode = ($urandom % 2) ? u_stream.READY_RANDOM : u_stream.READY_LOW;
+    global_write(MARK_CTRL, 16 + $urandom % 200);
+    start_marked_traffic(mask, 4.0 + 4.0 * ($urandom % 4), (($urandom % 400) << F) >> 10, 48'hC_0000);
+    #(300 + $urandom % 900);
+    all_resets(RESET_NS);
+    first_access_after_release(STATUS | (($urandom % 8) << 12), 32'h4, "all resets from traffic");
+    beats = u_stream.beat_count;
+    for (int n = 0; n < 8; n++) u_adc.set_mid(n);
+    for (int n = 0; n < 8; n++) expect_lane_reset_state(n, "after all resets");
+    expect_global_reset_state("after all resets");
+    u_stream.ready_mode = u_stream.READY_ALWAYS;
+    #2000;
+    if (u_stream.beat_count != beats) fail("marks came out after all resets with nothing armed");
+    check_all_marks();
+
+    // every lane disarmed
+    all_resets(RESET_NS);
+    first_access_after_release(GLOBAL | ID, 32'h0001_0000 | F, "all resets while disarmed");
+    for (int n = 0; n < 8; n++) expect_lane_reset_state(n, "after all resets while disarmed");
+    expect_global_reset_state("after all resets while disarmed");
+
+    // normal work afterwards, checked edge by edge
+    for (int n = 0; n < 2; n++) begin
+      set_wave(n, 3.99, 0.08, 53, ('h300 << F) >> 10);
+      configure(n, model[n]);
+      clear_offsets(n, 0);
+    end
+    global_write(MARK_CTRL, 64);
+    strobe(48'hD_0000);
+    for (int n = 0; n < 2; n++) first_beat[n] = u_stream.beats[n].size();
+    for (int n = 0; n < 2; n++) arm_and_start(n, 1'b1);
+    wait_words(0, 300);
+    for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+    wait_words(0, 30);
+    for (int n = 0; n < 2; n++) disarm(n);
+    for (int n = 0; n < 2; n++) wait_idle(n);
+    #1500;
+    for (int n = 0; n < 2; n++) begin
+      sync_model(n, "after all resets");
+      compare_with_model(n, "after all resets", first_beat[n]);
+    end
+  endtask

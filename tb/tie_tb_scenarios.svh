@@ -1,0 +1,187 @@
+  // scenarios on the bench's own waveforms
+
+  int wave_start [8];
+
+  task automatic set_wave(int n, real unit, real jitter, int short_every, int tie_limit_value);
+    u_adc.unit_samples[n] = unit;
+    u_adc.ramp_samples[n] = (unit < 3.0) ? 0.5 : 1.6;
+    u_adc.jitter_samples[n] = jitter;
+    u_adc.short_every[n] = short_every;
+    u_adc.short_samples[n] = 2.0;
+    u_adc.pattern[n] = u_adc.PATTERN_CLOCK;
+    model[n] = new();
+    model[n].unit_interval = int'(unit * 65536.0);
+    model[n].tie_limit = tie_limit_value;
+  endtask
+
+  // arm with a strobe pending or not, wait out CLEAR, then start the waveform
+  task automatic arm_and_start(int n, bit strobe_pending);
+    arm(n);
+    model[n].arm(strobe_pending);
+    model[n].keep_history = 1;
+    preamble(n);
+    u_adc.start_wave(n);
+    wave_start[n] = u_adc.index[n];
+    model_fed[n] = wave_start[n];
+  endtask
+
+  // feed the model until it has taken as many edges as the lane
+  task automatic sync_model(int n, string where);
+    logic [31:0] count;
+    lane_read(n, EDGE_COUNT, count);
+    while (model[n].edge_count < count && model_fed[n] < u_adc.index[n]) feed_model(n, model_fed[n] + 1);
+    if (model[n].edge_count != count) begin
+      fail($sformatf("lane %0d %s: the lane took %0d edges, which ends inside a word (model %0d)", n, where, count,
+                     model[n].edge_count));
+    end
+  endtask
+
+  function automatic bit in_entry_history(int n, int pattern, logic [63:0] entry);
+    if (entry == 0) return 1;
+    foreach (model[n].entry_history[pattern][k]) if (model[n].entry_history[pattern][k] == entry) return 1;
+    return 0;
+  endfunction
+
+  // disarm in mid-traffic with marks and edges in flight, re-arm, and strobes while disarmed and while tracking
+  task automatic test_arm_disarm();
+    logic [31:0] status;
+    logic [63:0] entry;
+    logic [63:0] record;
+    int first_beat [8];
+    int p;
+
+    watchdog_ns = 60000.0;
+    for (int n = 0; n < 4; n++) begin
+      set_wave(n, 3.99 - 0.01 * n, 0.08, 61 + 10 * n, ('h300 << F) >> 10);
+      configure(n, model[n]);
+      first_beat[n] = 0;
+    end
+    clear_offsets(0, 1);
+    clear_offsets(1, 0);
+    clear_offsets(2, 2);
+    clear_offsets(3, 2);
+    global_write(MARK_CTRL, 64);
+
+    strobe(48'h1000);
+    for (int n = 0; n < 4; n++) arm_and_start(n, 1'b1);
+    wait_words(0, 400);
+
+    // strobe with every loop tracking
+    strobe(48'h20000);
+    wait_words(0, 300);
+
+    // lane 1 quiet, then disarm and arm again while it drains
+    u_adc.set_mid(1);
+    wait_words(1, 8);
+    disarm(1);
+    arm(1);
+
+    // lane 0 disarmed mid-traffic, read in the first cycle after disarm
+    p = 'h55;
+    disarm(0);
+    read_table(0, p, entry);
+    read_ring(0, 5, record);
+    u_adc.set_mid(0);
+    strobe(48'h300000);
+    wait_idle(0);
+    sync_model(0, "after disarm");
+    if (!in_entry_history(0, p, entry)) fail($sformatf("lane 0: entry %0d read after disarm gave 0x%016h", p, entry));
+    #1500;
+    compare_with_model(0, "disarmed mid-traffic", 0);
+    read_table(0, p, entry);
+    if (entry !== model[0].table_entry[p]) fail($sformatf("lane 0: entry %0d on the disarmed lane 0x%016h, expected 0x%016h",
+                                                          p, entry, model[0].table_entry[p]));
+
+    // lane 1 arms once its drain ends, with the strobe pending
+    model[1].arm(1'b1);
+    model[1].keep_history = 1;
+    wait_armed(1);
+    #300;
+    first_beat[1] = u_stream.beats[1].size();
+    wait_words(1, 16);
+    u_adc.start_wave(1);
+    wave_start[1] = u_adc.index[1];
+    model_fed[1] = wave_start[1];
+
+    // lane 0 again: nothing of the first acquisition may come back
+    first_beat[0] = u_stream.beats[0].size();
+    clear_offsets(0, 0);
+    arm_and_start(0, 1'b1);
+    wait_words(0, 300);
+
+    for (int n = 0; n < 4; n++) u_adc.set_mid(n);
+    wait_words(0, 40);
+    for (int n = 0; n < 4; n++) disarm(n);
+    for (int n = 0; n < 4; n++) wait_idle(n);
+    #2000;
+    for (int n = 0; n < 4; n++) begin
+      sync_model(n, "at the end");
+      compare_with_model(n, "after re-arming", first_beat[n]);
+    end
+  endtask
+
+  // words lost at a full input FIFO, and table reads at full edge load
+  task automatic test_overload();
+    logic [31:0] value;
+    logic [63:0] entry;
+    logic [31:0] lost [2];
+    logic [31:0] taken [2];
+    real longest;
+    int crossings;
+
+    watchdog_ns = 40000.0;
+    for (int n = 0; n < 2; n++) begin
+      set_wave(n, 4.0, 0.05, 0, 'h3FFFF);
+      configure(n, model[n]);
+    end
+    strobe(48'h5_0000);
+    for (int n = 0; n < 2; n++) arm_and_start(n, 1'b1);
+    wait_words(0, 150);
+    for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+    wait_words(0, 60);
+    for (int n = 0; n < 2; n++) check_newest_records(n, 8, "before the overload");
+
+    // four crossings a word, more than the loop can take
+    for (int n = 0; n < 2; n++) begin
+      u_adc.unit_samples[n] = 2.0;
+      u_adc.ramp_samples[n] = 0.5;
+      u_adc.jitter_samples[n] = 0.0;
+      u_adc.start_wave(n);
+    end
+    wait_words(0, 40);
+    longest = 0.0;
+    for (int k = 0; k < 12; k++) begin
+      lane_read(0, TABLE_BASE + 8 * ((k % 2) ? 'h2A : 'h55), value);
+      if (u_reg.last_latency_ns > longest) longest = u_reg.last_latency_ns;
+      lane_read(0, TABLE_BASE + 8 * ((k % 2) ? 'h2A : 'h55) + 4, value);
+    end
+    note($sformatf("longest table read at full edge load %0.1f ns (%0.1f core cycles)", longest,
+                   longest / core_period));
+    if (longest > 48.0 * core_period) fail($sformatf("table read waited %0.1f ns at full edge load", longest));
+    wait_words(0, 200);
+
+    // back to two edges a word
+    for (int n = 0; n < 2; n++) begin
+      u_adc.unit_samples[n] = 4.0;
+      u_adc.ramp_samples[n] = 1.6;
+      u_adc.jitter_samples[n] = 0.05;
+      u_adc.start_wave(n);
+    end
+    wait_words(0, 150);
+    for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+    wait_words(0, 60);
+
+    for (int n = 0; n < 2; n++) begin
+      check_newest_records(n, 48, "after the loss");
+      lane_read(n, LOST_WORDS, lost[n]);
+      lane_read(n, EDGE_COUNT, taken[n]);
+      crossings = 0;
+      foreach (catalogue[n].edge_word[k]) if (catalogue[n].edge_word[k] >= wave_start[n]) crossings++;
+      note($sformatf("lane %0d: %0d words lost, %0d of %0d crossings taken", n, lost[n], taken[n], crossings));
+      if (lost[n] == 0) fail($sformatf("lane %0d: no word counted lost at a full FIFO", n));
+      if (crossings - int'(taken[n]) < 4 * int'(lost[n]) - 8 || crossings - int'(taken[n]) > 5 * int'(lost[n]) + 8) begin
+        fail($sformatf("lane %0d: %0d crossings missing for %0d lost words of four crossings", n,
+                       crossings - int'(taken[n]), lost[n]));
+      end
+    end
+  endtask
