@@ -87,12 +87,13 @@ set_max_delay 2560 -ignore_clock_latency -from [get_ports adc_rst_n*]
 set_false_path -hold -from [get_ports {core_rst_n mem_rst_n adc_rst_n*}]
 
 # scan ports
-# With scan_en low the chains carry no functional data, so their ports need only settle within half a scan period,
-# which is what a chain's first flip-flop, clocked on the falling edge, allows in shift.
-# The chains are stitched after placement, and until then these ports reach nothing.
-if {[llength [get_fanout -from [get_ports scan_in*] -endpoints_only -flat]]} {
-  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in*]
+# In functional operation the test controller holds the scan inputs at 0, and with scan_en low no flip-flop
+# takes them, so they are held constant here rather than timed against a clock they never follow.
+set_case_analysis 0 [get_ports scan_in*]
+# The last flip-flop of each chain also drives functional logic, so scan_out toggles in functional operation.
+# It needs only to settle within half a scan period, which a chain's first flip-flop, clocked on the falling
+# edge, allows in shift. The chains are stitched after placement, and until then these ports are driven by a tie.
+if {[llength [get_fanin -to [get_ports scan_out*] -startpoints_only -flat]]} {
   set_max_delay 5000 -ignore_clock_latency -to [get_ports scan_out*]
-  set_false_path -hold -from [get_ports scan_in*]
   set_false_path -hold -to [get_ports scan_out*]
 }
