@@ -1,0 +1,5 @@
+# Port budgets count from the built tree, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+repair_timing_helper
+detailed_placement

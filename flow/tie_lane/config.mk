@@ -1,0 +1,41 @@
+export PLATFORM = asap7
+export DESIGN_NAME = tie_lane
+export DESIGN_NICKNAME = tie_lane
+
+export SDC_FILE = $(PROJECT_SDC)
+export SYNTH_NETLIST_FILES = $(PROJECT_BUILD)/synth/tie_lane/tie_lane.v
+
+# corners and threshold voltages
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan: a 1:2 outline at 58% of the scan netlist's cell area
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scripts/pre_floorplan.tcl
+export OUTLINE_TCL = $(PROJECT_FLOW_DIR)/scripts/outline.tcl
+export OUTLINE_UTILIZATION = 58
+export OUTLINE_ASPECT = 2.0
+export OUTLINE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(PROJECT_FLOW_DIR)/tie_lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(PROJECT_FLOW_DIR)/tie_lane/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/dont_use.tcl
+
+# clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.01

@@ -1,0 +1,56 @@
+export PLATFORM = asap7
+export DESIGN_NAME = tie_top
+export DESIGN_NICKNAME = tie_top
+
+export SDC_FILE = $(PROJECT_SDC)
+export SYNTH_NETLIST_FILES = $(PROJECT_BUILD)/synth/tie_top/tie_top.v
+
+# the lane as a hardened block, and the memories
+MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(MEMORY_LEFS) $(PROJECT_BUILD)/tie_lane/tie_lane.lef
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners and threshold voltages
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_BUILD)/tie_lane/tie_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_BUILD)/tie_lane/tie_lane_fast.lib
+
+# floorplan: lanes on the south edge, the macro band over them
+export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scripts/pre_floorplan.tcl
+export OUTLINE_TCL = $(PROJECT_FLOW_DIR)/tie_top/outline.tcl
+export OUTLINE_MARGIN = 1.08
+export DIE_SIDE_STRIP = 5.0
+export DIE_SOUTH_STRIP = 6.0
+export DIE_NORTH_STRIP = 14.0
+export LANE_CHANNEL = 10.0
+export BAND_GAP = 8.0
+export MEMORY_CHANNEL = 14.0
+export MARK_LIST_CHANNEL = 12.0
+export NORTH_PIN_SPAN = 200.0
+export FOOTPRINT_TCL = $(PROJECT_FLOW_DIR)/tie_top/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_FLOW_DIR)/tie_top/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(PROJECT_FLOW_DIR)/tie_top/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/dont_use.tcl
+
+# clock tree and later stages
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.01
