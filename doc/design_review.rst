@@ -9,7 +9,13 @@ first review showed twelve faults. The plan was corrected, and a second review o
 showed six more. Each fault held, and each was fixed in the plan as given in
 *Yadkin-TIE specification* and *Yadkin-TIE interface*.
 
-Bench runs are named by their ``+test=`` argument to the top-level testbench.
+Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs
+(``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
+``arm_disarm``, ``overload``, ``reset_adc``, ``reset_core``, ``reset_mem``, and ``reset_all`` with
+``+seed=1`` and ``+seed=2``) pass on the RTL. The scan shift simulation, the four-state reset
+simulation, the flat skew and insertion script, the hold-buffer area script, sign-off timing in
+shift mode and the floorplan and scan check have not been run yet, and the cases that rest on them
+are planned, not passed.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +32,8 @@ Bench runs are named by their ``+test=`` argument to the top-level testbench.
      - high
      - Each macro's gate and the lane's read path open while a register access to that macro is
        pending, as well as while armed or draining.
-     - ``+test=disarm`` reads the table and ring on a disarmed lane and in the first cycle
-       after disarming
+     - ``+test=arm_disarm`` and ``+test=table_read`` read the table and ring in the first cycle
+       after disarming and on the disarmed lane
    * - 2
      - Disarming in mid-traffic stops the gates at once. FIFO words, pipeline edges, table writes
        and queued marks freeze, and the next arming replays them with a stale word count and loop.
@@ -36,8 +42,8 @@ Bench runs are named by their ``+test=`` argument to the top-level testbench.
      - Disarming drains the lane before the gates close. Arming clears the FIFO, hysteresis, loop
        and history. The merger and stream stay open while marks remain. The timebase register is
        ungated.
-     - ``+test=disarm`` disarms with a mark and edges in flight, strobes while disarmed and
-       re-arms
+     - ``+test=arm_disarm`` disarms with marks and edges in flight, strobes while disarmed, arms
+       while draining and re-arms, checked against the model
    * - 3
      - A signal at four samples a unit interval with jitter and a drifting phase puts three
        crossings into some words. Dropping the third loses edges and corrupts the next run length
@@ -45,14 +51,17 @@ Bench runs are named by their ``+test=`` argument to the top-level testbench.
      - high
      - Two crossings are interpolated a cycle, and a word with three or four takes a second cycle.
        Only crossings after the fourth are dropped and counted.
-     - ``+test=workload`` with jitter and drift, ``lost_edges`` 0, and ``+test=crossings``
+     - ``+test=workload`` at full load on every lane (87.01% loop load, no edge lost) and
+       ``+test=crossings_runs`` with one to eight crossings a word
    * - 4
      - With every lane disarmed at power-up the gated branches see no edge during reset, so
        synchronous resets never act and ``mark_tvalid`` is unknown after reset.
      - high
      - Every clock gate's enable includes its domain's reset-active term, held eight cycles after
        release. The minimum reset length covers it.
-     - ``+test=resets`` from a random start state, and the four-state reset simulation
+     - ``+test=reset_all +seed=1`` and ``+seed=2`` from a random state and from a disarmed one. The
+       four-state half (no control output unknown after reset) needs the four-state reset
+       simulation, which is planned and not yet run.
    * - 5
      - ``adc_rst_n2`` alone in mid-traffic resets only the write pointer. The core reads stale words,
        every later timestamp is shifted, and a false full then drops real words. A core reset alone
@@ -60,46 +69,47 @@ Bench runs are named by their ``+test=`` argument to the top-level testbench.
      - high
      - Each reset crosses to the other side of the FIFO, which holds it empty, and both pointers
        restart together.
-     - ``+test=resets`` and ``+test=reset_cycles``, each reset alone at minimum length in each
-       cycle of a FIFO transfer
+     - ``+test=reset_adc`` and ``+test=reset_core``, each reset alone at 64 ns in mid-traffic,
+       the assertion swept over the cycles of a FIFO word transfer
    * - 6
      - ``mem_rst_n`` alone after an odd number of lists makes a false release and resends an old
        list. In mid-list it frees marks unsent and uncounted, and a beat can transfer in reset.
      - high
-     - The hand-over resets as one unit. Lists with the stream return empty and are counted,
-       toggles are equalized, and ``mark_tvalid``, ``reg_ack`` and ``mark_valid`` are held low in
-       reset.
-     - ``+test=resets``, ``+test=reset_cycles`` and ``+test=marks``, with a memory reset idle and
-       in mid-list after even and odd list counts and a core reset during a hand-over
+     - The hand-over uses Gray hand and return pointers. A memory reset steps the return pointer
+       over every list with the stream, which is counted, and ``mark_tvalid``, ``reg_ack`` and
+       ``mark_valid`` are held low in reset.
+     - ``+test=reset_mem``, idle and in mid-list after even and odd list counts, swept over a
+       list's first beats, and ``+test=reset_core`` with hand-overs in flight
    * - 7
      - The two halves of a table entry, read about 25 cycles apart, straddle an update on a busy
        pattern, and the assembled sum is off by about 2^20.
      - medium
      - Reading the low word copies the whole entry, through the forwarding path, into a snapshot
        that the high word reads.
-     - ``+test=regport``, two-word read with an update between the halves
+     - ``+test=table_read``, the halves of busy entries read about 25 core cycles apart
    * - 8
      - On PRBS7 at full load a count reaches 4,095 in 0.34 ms. If fields saturate separately the
        sum grows on, and every later edge on the pattern breaks the DDJ limit.
      - medium
      - The entry freezes as a whole at a count of 4,095 with no DDJ check. The fields are sized not
        to overflow before that.
-     - ``+test=saturation``, one pattern driven past 4,095 edges
+     - ``+test=saturation``, entries driven past 4,095 edges from a 3.0 ns ADC clock, since the
+       case offers 2.5 edges a word
    * - 9
      - A lockup latch in front of the next lane's falling-edge first flip-flop turns a half-period
        link into a same-edge race, about -58 ps of shift-mode hold at FF.
      - medium
      - No lockup on a rising-to-falling-edge link. DLLx1 only in front of a rising-edge flip-flop
        on another tree.
-     - sign-off timing at FF in shift mode, scan shift simulation through every chain, floorplan
-       and scan check
+     - planned, not yet run: sign-off timing at FF in shift mode, the scan shift simulation through
+       every chain, and the floorplan and scan check
    * - 10
      - ADC hold delay cells placed in the top's south strip count against the top, taking 27% to
        130% of its 10% hold-buffer budget.
      - medium
      - The delay cells stand inside the lane in front of the capture register. The strip holds
        only input buffers and scan multiplexers.
-     - hold-buffer area script, per level
+     - planned, not yet run: the hold-buffer area script on each level
    * - 11
      - The top's ADC clock path is 89 to 126 ps against an 80 ps share, breaking 350 ps. A separate
        shallow capture branch leaves 120 ps of spread in one domain and about -45 ps of hold into
@@ -107,7 +117,8 @@ Bench runs are named by their ``+test=`` argument to the top-level testbench.
      - medium
      - Top share 110 ps and lane 220 ps, one balanced ADC tree per lane within 60 ps, LVT clock
        buffers, hold cells sized for the real insertion.
-     - own flat skew script on ``adc_clk`` at SS, through both levels
+     - planned, not yet run: the project's flat skew and insertion script on ``adc_clk`` at SS,
+       through both levels
    * - 12
      - With 80 ps of skew inside each lane, the top keeps 20 ps for lane pins, 34 macro clock pins
        and its flip-flops, against view errors of 25 to 40 ps and a trunk that shifts 10 to 15 ps
@@ -115,50 +126,52 @@ Bench runs are named by their ``+test=`` argument to the top-level testbench.
      - medium
      - Lane skew 50 ps, lane pins within 20 ps, macros and top flip-flops within 15 ps of the
        lanes' mean, lane views from the routed lane without a driving cell.
-     - own flat skew script on ``core_clk`` at SS and FF over every sink of both levels
+     - planned, not yet run: the project's flat skew and insertion script on ``core_clk`` at SS
+       and FF over every sink of both levels
    * - 13
      - A 1010 signal at 1 Gb/s offers 2.56 edges a word, more than the loop takes, so the table's
        read slot is never free. A table read waits for ever and locks the only register port.
      - high
-     - A table read waits at most 16 cycles. The lane then holds the edge queue's output for one
-       cycle and the read takes its slot.
-     - ``+test=overload`` with table reads, and ``+test=regport``
+     - In its 17th waiting cycle a table read holds the edge queue's output for one cycle and takes
+       the freed slot in the next.
+     - ``+test=overload``, table reads at four crossings a word within 48 core cycles, and
+       ``+test=table_read``
    * - 14
      - A start strobe after arming moved the timestamps but not the loop's predicted edge, so the
        next TIE jumped by the epoch step.
      - high
      - The loop runs on a word count that no strobe changes. The epoch offset applies only to
        reported timestamps, from the first word read after the strobe.
-     - ``+test=workload`` with a strobe in mid-traffic and ``+test=disarm`` with a strobe while
-       disarmed, TIE unchanged by either
+     - ``+test=arm_disarm``, a strobe while every loop tracks and one while disarmed, each edge's
+       TIE checked against the model
    * - 15
      - Nothing cleared the pattern tables, so a new acquisition accumulated onto old or power-up
        statistics.
      - medium
      - Arming runs CLEAR, which writes zero to all 128 entries and releases the ring freeze before
        the ADC side starts.
-     - ``+test=disarm``, every entry reads zero and the ring is not frozen after a re-arm
+     - ``+test=arm_disarm``, the re-armed lane's table, ring and marks checked against the model,
+       nothing of the first acquisition coming back
    * - 16
      - Words lost at a full input FIFO went unnoticed, so every later timestamp was early by the
        lost words.
      - high
      - Each word carries a sequence number counted on the ADC side for every word. At a gap the
        core corrects its word count, restarts hysteresis and loop, and counts the loss.
-     - ``+test=overload``, with ``LOST_WORDS`` and every timestamp after a gap checked against
-       the model
+     - ``+test=overload``, with ``LOST_WORDS`` counted and the records after the loss checked
    * - 17
      - A core reset alone while the stream sent a list cut the AXI4-Stream packet without
        ``mark_tlast``.
      - high
      - The stream side finishes its current list through ``mark_tlast`` with the count held in
        ``mem_clk``, and returns the lists only afterwards.
-     - ``+test=resets`` and ``+test=reset_cycles``, core reset in mid-packet and the packet
-       complete
+     - ``+test=reset_core``, the assertion swept from a list's last beat to a few beats into a
+       packet
    * - 18
-     - Clipping TIE to 10 bits at 2^-10 samples limits the table to plus or minus 160 ps, so DDJ is
-       wrong for larger errors.
+     - Clipping TIE to 10 bits at 2^-F samples limits the table to plus or minus 2^(9-F) samples
+       (160 ps at the planned F = 10, 640 ps at F = 8), so DDJ is wrong for larger errors.
      - medium
      - ``TIE_SCALE`` shifts TIE right with rounding before clipping. The DDJ limit and the readout
        use the same scale, and clipping is flagged and counted.
-     - ``+test=scaling``, one input at two scales with ``CLIPPED_COUNT`` and
-       ``STATUS.tie_clipped`` checked
+     - ``+test=limits_marks``, lanes at two scales with clipping, ``CLIPPED_COUNT`` and
+       ``STATUS.tie_clipped`` checked against the model

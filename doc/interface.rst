@@ -5,7 +5,7 @@ Yadkin-TIE interface
 This document gives everything that is seen at the ports and registers of ``tie_top`` and
 ``tie_lane``: the ports and their timing, the handshakes, the register maps, the record formats and
 the outcome wherever two requests can meet on one address or resource. The function behind it is in
-*Yadkin-TIE specification*. F is ``tie_pkg::FRAC_BITS``, set to 10.
+*Yadkin-TIE specification*. F is ``tie_pkg::FRAC_BITS``, set to 8.
 
 
 Top ports
@@ -463,24 +463,25 @@ Requester:
 
 Port:
 
-1. ``reg_req`` is synchronized into ``core_clk`` by two registers. The port keeps a copy of the
-   synchronized request from the previous cycle. That copy is forced to 0 while the core domain's
-   reset is active.
-2. An access starts in a cycle in which the synchronized request is 1, the copy is 0 and the core
-   domain's reset is not active. The port samples ``reg_write``, ``reg_addr`` and ``reg_wdata`` in
-   that cycle.
-3. ``reg_addr[15:12]`` from 0 to 7 selects that lane, from 8 to 15 the global registers.
-   ``reg_addr[11:0]`` is the offset, with bits 1:0 ignored.
-4. ``reg_rdata`` is registered with the read data, or with 0 for a write, and is stable one core
-   cycle before ``reg_ack`` rises. It then holds until the next access registers its data.
-5. ``reg_ack`` stays high until the synchronized request is 0, and falls in the next cycle.
+1. ``reg_req`` is synchronized into ``core_clk`` by two registers. The port keeps a record of the
+   synchronized request from the previous cycle. That record is forced to 0 while the core domain's
+   reset-active term is high.
+2. An access starts in a cycle in which the synchronized request is 1, the record is 0 and the core
+   domain's reset-active term is low. The port samples ``reg_write``, ``reg_addr`` and ``reg_wdata``
+   in that cycle.
+3. ``reg_addr[15:12]`` from 0 to 7 selects that lane, from 8 to 15 the global registers, which
+   repeat at each of these values. ``reg_addr[11:0]`` is the offset, with bits 1:0 ignored.
+4. ``reg_rdata`` is loaded with the read data, or with 0 for a write, one core cycle before
+   ``reg_ack`` rises. It then holds until the next access loads it.
+5. ``reg_ack`` stays high until the synchronized request is 0, and falls on the third core edge
+   after ``reg_req`` falls.
 
 The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers the request's synchronization, the
 access and one cycle for ``reg_ack``, and it grows with a table read's wait (see
 `Lane configuration bus`_).
 
-``reg_ack`` is low while the core domain's reset is active, and no access starts then. Because the
-copy of the request is 0 at the end of a reset, a ``reg_req`` that is high when the reset ends starts
+``reg_ack`` is low while the core domain's reset-active term is high, and no access starts then.
+Because the record of the request is 0 at the end of the reset, a ``reg_req`` that is high when the reset ends starts
 one access. That includes a request raised during the reset and a request that was acknowledged just
 before the reset and has not yet been lowered. Such a request is served once more, so a read returns
 current data and a write writes its value again. An access that was in progress when the reset came
@@ -496,11 +497,16 @@ cycle one or more cycles later, with ``cfg_rdata`` valid in that cycle (0 for a 
 is acknowledged when its data are in the snapshot. ``cfg_ack`` is low while the lane's core reset is
 active.
 
-A table read on an armed or draining lane waits for a cycle in which no edge uses the table's read
-slot. After 16 cycles of waiting the lane holds the edge queue's output for one cycle and the read
-takes that slot, so a read takes its slot no more than 17 cycles after ``cfg_req``. During CLEAR a
-table read waits until CLEAR ends, at most 128 cycles. On a disarmed lane the macro's clock gate opens
-for the access. Ring reads never wait for an edge.
+A ``TABLE_LO`` read takes the table's read slot in the first cycle in which no edge is in the
+loop's output stage. The value includes the update of every edge that the loop took before that
+cycle and of none after. On an armed or draining lane the lane counts the waiting cycles, and in the
+17th it holds the edge queue's output for one cycle, so the read takes its slot at most 18 cycles
+after ``cfg_req``. ``cfg_ack`` follows four cycles after the slot, at most 22 cycles after
+``cfg_req``. During CLEAR a table read waits until CLEAR ends, at most 128 cycles, and then follows
+the same rule. On an idle lane the read opens the core and table clock gates and is issued at once.
+A ``RING_LO`` read opens the core and ring gates when idle and is never held. At the register port
+the testbench requires every read at full edge load to complete within 48 core cycles from
+``reg_req``. The longest it measured was about 27.
 
 
 Mark stream
@@ -509,7 +515,8 @@ Mark stream
 The stream follows AXI4-Stream with ``tdata``, ``tvalid``, ``tready`` and ``tlast`` only. A beat
 transfers on a rising edge of ``mem_clk`` on which ``mark_tvalid`` and ``mark_tready`` are both 1.
 Once ``mark_tvalid`` is 1, ``mark_tdata`` and ``mark_tlast`` hold and ``mark_tvalid`` stays 1 until
-the beat transfers. The one exception is a ``mem_rst_n`` reset, which drops ``mark_tvalid`` at once.
+the beat transfers. The one exception is a ``mem_rst_n`` reset, which drops ``mark_tvalid`` at once and ends
+a packet without ``mark_tlast``.
 
 Each packet is one mark list of 1 to 128 beats, with ``mark_tlast`` on its last beat. Lists are sent
 in the order they were handed over. Within a list the beats are in the order the merger took them,
@@ -568,7 +575,7 @@ Global registers
      - ``ID``
      - ro
      - [31:16] version 0x0001, [7:0] F
-     - 0x0001000A
+     - 0x00010008
    * - 0x004
      - ``MARK_CTRL``
      - rw
@@ -588,12 +595,12 @@ Global registers
    * - 0x010
      - ``LISTS_DROPPED``
      - ro
-     - lists returned unsent at a ``mem_rst_n`` reset
+     - lists with the stream side at a ``mem_rst_n`` reset, sent in part or not at all
      - 0
    * - 0x014
      - ``MARKS_DROPPED``
      - ro
-     - beats in those lists
+     - every beat of those lists, beats already streamed included
      - 0
 
 The global counters are 32 bits, saturate at 0xFFFFFFFF and are cleared only by a core reset.
@@ -712,9 +719,12 @@ Lane registers
      - 0
 
 The lane counters are 32 bits, saturate at 0xFFFFFFFF, and are cleared at arming and by a core
-reset. The lane keeps one snapshot for table reads and one for ring reads, both cleared by a core
-reset. A read of any ``TABLE_HI`` address returns the upper half of the last table entry read, and a
-read of any ``RING_HI`` address the upper half of the last ring slot read, whatever its index.
+reset. The lane keeps one snapshot for table reads and one for ring reads, both 0 after a core reset
+and kept through arming. A read of any ``TABLE_HI`` address returns the upper half of the entry read
+by the last ``TABLE_LO`` read, and a read of any ``RING_HI`` address the upper half of the slot read
+by the last ``RING_LO`` read, whatever the index. Writes to table and ring addresses are
+acknowledged and ignored. Offsets 0xE00 to 0xFFF read 0. ``CTRL`` reads back the arm bit last
+written.
 
 .. list-table::
    :header-rows: 1
@@ -725,7 +735,8 @@ read of any ``RING_HI`` address the upper half of the last ring slot read, whate
      - Meaning
    * - 0
      - ``armed``
-     - 1 from an arming write that acts until the next disarming write
+     - the arm bit while the lane is not draining. An arming write during a drain reads 0 until the
+       drain ends.
    * - 1
      - ``draining``
      - disarmed, still emptying
@@ -874,8 +885,8 @@ in, the order is free and either result shown is correct.
    * - table read that meets the write of the same entry on one edge
      - the read takes the value from the update pipeline, the new value
    * - table read at full load
-     - waits at most 16 cycles for a free slot, then takes the slot of the held edge queue output.
-       No edge is lost.
+     - in its 17th waiting cycle the lane holds the edge queue's output for one cycle, and the read
+       takes the freed slot in the next. No edge is lost.
    * - two halves of one table entry or ring slot
      - both come from the snapshot taken by the low-word read, whatever happens between them. A ring
        read between the halves of a table read, or the reverse, does not disturb it.
@@ -896,11 +907,12 @@ in, the order is free and either result shown is correct.
      - words before the ADC enable rises after CLEAR are not written. The first word written is word
        0 of the run, with sequence number 0.
    * - arming while draining
-     - held until the drain ends, then acts. A write of 0 before then cancels it.
+     - held until the drain ends, then acts, with ``STATUS.armed`` 0 until then. A write of 0 before
+       then cancels it.
    * - arming while armed or clearing, disarming while idle or while draining with no arming held
      - no effect
    * - disarming during CLEAR
-     - CLEAR finishes, then the lane drains and goes idle at once
+     - all 128 CLEAR writes finish, then the lane drains and goes idle at once
    * - disarming in mid-traffic
      - the ADC side stops at a word boundary. Every word written before the stop is processed,
        every pattern update completes and every mark reaches the merger. No edge or mark is left
@@ -914,8 +926,9 @@ in, the order is free and either result shown is correct.
    * - ``RING_CTRL.release`` in the cycle of a new mark's ring write
      - the release acts first and the new mark freezes the ring again
    * - mark while the mark queue is full
-     - the mark is dropped and counted in the lane's ``MARKS_DROPPED`` and ``MARK_COUNT``. The ring
-       still freezes on it.
+     - accepted if the head leaves in the same cycle. Otherwise the mark is dropped and counted in
+       the lane's ``MARKS_DROPPED`` one cycle later, and in ``MARK_COUNT``. The ring still freezes on
+       it.
    * - mark while both lists are with the stream
      - the merger stalls. The mark waits in its lane's queue, or is dropped and counted if the
        queue is full.
@@ -927,6 +940,8 @@ in, the order is free and either result shown is correct.
      - stored, ``strobe_pending`` set. It applies to the first word after the next arming.
    * - second strobe before the first has applied
      - the later epoch replaces the earlier one
+   * - strobe in the cycle in which a word takes the previous strobe
+     - the word takes the previous epoch, and the new strobe stays pending with its own epoch
    * - start strobe while armed
      - applies to the next FIFO word the lane reads. Edges of earlier words keep the earlier epoch.
        The loop is not affected.
@@ -934,11 +949,18 @@ in, the order is free and either result shown is correct.
      - registers, counters, table entries and ring slots read normally. The macro's clock gate opens
        for the access and closes after it.
    * - table read during CLEAR
-     - waits until CLEAR ends and returns the entry after it
+     - waits until CLEAR ends and returns 0, because the CLEAR writes pass through the forwarding
+       stages
    * - ring read during CLEAR
      - returns the ring's earlier contents, which CLEAR does not change
    * - ``reg_req`` during or across a core reset
      - see `Register port`_
+   * - ``mem_rst_n`` during a list hand-over
+     - the list is either returned as dropped and counted in ``LISTS_DROPPED`` and ``MARKS_DROPPED``,
+       or sent after the reset. It is never sent twice.
+   * - ``core_rst_n`` while a packet is on the stream
+     - the packet completes through ``mark_tlast``. A list waiting behind it is not sent and not
+       counted.
    * - any reset in mid-traffic
      - as given in *Yadkin-TIE specification*, section Resets
 

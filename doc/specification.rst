@@ -11,8 +11,9 @@ whose TIE or DDJ break programmed limits are marked, and the marks leave the blo
 AXI4-Stream toward acquisition memory. A four-phase register port controls the block and reads its
 memories.
 
-The block is built in ASAP7 for a 900 MHz core clock at SS (0.63 V, 100 C). It holds about 224,000
-standard cells and 18 SRAM macros. Every figure in this document that rests on the SRAM macros'
+The block is built in ASAP7 for a 900 MHz core clock at SS (0.63 V, 100 C). It holds 18 SRAM macros
+and, at its first full synthesis, about 264,000 standard cells against the 224,000 first estimated
+(see `Cell estimate`_). Every figure in this document that rests on the SRAM macros'
 timing is an estimate, because their only timing view is typical and they have no layout.
 
 The ports, registers, record formats and handshakes are given in *Yadkin-TIE interface*. This
@@ -43,9 +44,13 @@ The design has two levels of hierarchy. The lane is hardened once and placed eig
        control.
 
 The timestamp fraction width ``tie_pkg::FRAC_BITS`` (written F below) is the one sizing parameter.
-It may be 8 to 12 and is set to 10. It sets the interpolation dividers and every timestamp and
-error width behind them. Throughput does not depend on it. Neither module has a
-parameter of its own, and the top places the lane without an override.
+It may be 8 to 12 and is set to 8. It sets the interpolation dividers and every timestamp and
+error width behind them. Throughput does not depend on it. Widths and spans that depend on F are
+given for F = 8 or as expressions of F. Neither module has a parameter of its own, and the top
+places the lane without an override.
+
+F was planned at 10. The first full synthesis of the lane gave about 33,000 cells at every value
+from 8 to 12, so F moves the lane far less than planned, and the smallest value was taken.
 
 The SRAM macros are wrapped as ``tie_sram_128x64`` and ``tie_sram_64x64``.
 
@@ -125,7 +130,7 @@ every reset synchronizer holds its domain out of reset, and every clock gate is 
 
 Signals cross between clocks at the following places only. Each crossing uses a two-stage
 synchronizer on a single bit or a Gray code, or data held stable and qualified by a synchronized
-toggle or level.
+pointer or level.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +150,8 @@ toggle or level.
      - level, synchronized
    * - mark list hand-over and return
      - ``core_clk`` to ``mem_clk`` and back
-     - toggle pairs, entry count held stable until acknowledged
+     - a two-bit Gray hand pointer and a two-bit Gray return pointer, each synchronized into the
+       other side. List counts and dropped flags are held stable and qualified by the pointers.
    * - register port
      - asynchronous to ``core_clk``
      - ``reg_req`` synchronized, address and data held stable by the requester
@@ -174,7 +180,7 @@ The lane's pipeline runs as follows. Every step after the input FIFO runs on ``c
      - hysteresis over eight samples a word, up to two crossings a cycle
    * - interpolation
      - ``core_clk``
-     - two pipelined dividers, F quotient bits each
+     - two pipelined dividers, F quotient bits each, two bits a stage
    * - timestamp
      - ``core_clk``
      - word count, sample index and fraction
@@ -197,26 +203,36 @@ Capture and input FIFO
 A word holds eight unsigned 12-bit samples, sample 0 the oldest, taken 320 ps apart, so a word
 spans 2.56 ns. The capture register takes one word each ``adc_clk`` cycle. While its enable is high
 the ADC side writes one word a cycle into the input FIFO, an eight-entry asynchronous FIFO with Gray
-pointers. The enable is the lane's run state, synchronized into ``adc_clk``.
+pointers. The enable is the lane's run request, synchronized into ``adc_clk``. The ADC side writes
+while its synchronized request is high and echoes its own run state back to the core. The core
+keeps the request high until the echo has risen, so even a very short run writes a few words. The
+ADC side counts as stopped once the echo has fallen again.
 
 The ADC side counts every word in an 8-bit sequence counter, including a word that it cannot write
-because the FIFO is full. The counter restarts at 0 when the enable rises. Each FIFO entry carries
-the word with its sequence number.
+because the FIFO is full. The counter restarts at 0 at every start of writing, and after an ADC
+reset or a core reset. Each FIFO entry carries the word with its sequence number. Arming sets the
+core's read pointer to the synchronized write pointer, which drops any word left in the FIFO by an
+ADC reset while the core clock was gated.
 
-The core side keeps ``w_local``, the 48-bit count of words since arming. Its expected sequence
-number starts at 0. When it reads a word with sequence number s, it forms
+The core side counts words since arming in two counters. ``w_local`` is the count that the loop
+uses. Only its low 13 bits are kept, since only those reach the loop time. ``word_report`` is the
+48-bit word number of the timestamps. Both start so that the first word after arming is word 0. The
+expected sequence number starts at 0. When the core reads a word with sequence number s, it forms
 ``gap = (s - expected) mod 256``. A gap above zero means that words were lost at a full FIFO. The
-core then advances ``w_local`` by the gap before this word, adds the gap to ``LOST_WORDS``, and
+core then advances both counters by the gap before this word, adds the gap to ``LOST_WORDS``, and
 restarts the hysteresis and the loop. It then sets ``expected = s + 1``. Timestamps after a loss
 therefore stay correct. The core reads at least one word every four cycles while armed, so a gap
-stays far below 256.
+stays far below 256. ``LOST_WORDS`` and ``DROPPED_CROSSINGS`` are added one cycle after the word
+leaves detection.
 
 Crossing detection
 ------------------
 
 The detector compares each sample with two thresholds ``thr_lo < thr_hi``. Its state is ``known``,
 ``level`` and the last sample of the previous word. After arming and after a restart ``known`` is 0.
-Every sample ``s_i`` is taken in order, with ``s_-1`` the previous word's ``s_7``:
+A sample at or above ``thr_hi`` counts as high in every state. This differs from the rules below
+only when ``thr_lo >= thr_hi``, which is a programming error. Every sample ``s_i`` is taken in
+order, with ``s_-1`` the previous word's ``s_7``:
 
 - While ``known`` is 0, a sample at or above ``thr_hi`` sets ``known`` and ``level`` to 1, and a
   sample at or below ``thr_lo`` sets ``known`` to 1 and ``level`` to 0. Neither gives a crossing.
@@ -230,11 +246,15 @@ word. Two crossings are passed on each cycle. A word with three or four crossing
 cycle and holds back the next FIFO read. Crossings after the fourth of a word are dropped and added
 to ``DROPPED_CROSSINGS``, while the hysteresis state still follows every sample.
 
-The detector also counts words since the last crossing, kept or dropped. When 1,024 or more words
-have passed since the previous crossing, or since arming or a restart, the next crossing is a restart
-edge for the loop. 1,024 words are 8,192 samples, which is more than the longest run the loop can
-measure (31.5 times the largest unit interval, 8,064 samples) and keeps the loop's 16-bit sample
-count from wrapping between two edges.
+The detector also counts crossing-free words in an 11-bit counter that saturates at 1,024. A word
+with a crossing, kept or dropped, clears it, and so do arming and a restart. The next crossing is a
+restart edge for the loop when 1,024 or more words without a crossing lie between its word and the
+previous crossing's word (the quiet rule). 1,024 words are 8,192 samples, which is more than the
+longest run the loop can measure (31.5 times the largest unit interval, 8,064 samples) and keeps the
+loop's 16-bit sample count from wrapping between two edges.
+
+The restart flag goes on the first crossing of a word. Its causes are arming, an ADC reset, a gap
+in the sequence numbers of this word or of an earlier crossing-free word, and the quiet rule.
 
 Interpolation
 -------------
@@ -244,9 +264,12 @@ crossing gives ``num = thr_lo - s_i`` and ``den = s_(i-1) - s_i``. The fraction 
 
 ``q = floor(num * 2^F / den)``, at most ``2^F - 1``.
 
-With correctly programmed thresholds ``num < den`` always holds. Where it does not, or ``den`` is
-zero, q is ``2^F - 1``. Two non-restoring dividers produce two or three quotient bits a stage, so
-two crossings are interpolated each cycle.
+With correctly programmed thresholds ``0 <= num < den`` always holds. Where ``num >= den`` (which
+includes ``den`` zero) or ``num < 0``, q is ``2^F - 1``. A negative ``num`` can only arise when the
+thresholds change while crossings are in flight, because they are read at detection and again two
+cycles later at interpolation. Two non-restoring dividers, one per crossing slot, each take an input
+register and ``ceil(F / 2)`` stages of two quotient bits (four stages at F = 8), so two crossings are
+interpolated each cycle.
 
 Timestamps
 ----------
@@ -255,34 +278,44 @@ An edge's time counts back from sample i by the fraction. In the lane's own word
 
 ``TL = ((8 * w_local + i) << F) - q``, in units of 2^-F samples.
 
-The reported word number is ``word_report = (w_local + offset) mod 2^48``, and the reported
-timestamp is
+The reported word number ``word_report`` counts with ``w_local`` and is loaded with the epoch at a
+start strobe, as given below. The reported timestamp is
 
-``T = ((8 * word_report + i) << F) - q``, modulo 2^(51+F), which is 61 bits at F = 10.
+``T = ((8 * word_report + i) << F) - q``, modulo 2^(51+F), which is 59 bits at F = 8.
 
 The loop uses its own time, in 16.16 samples and modulo 2^32, which the start strobe never moves:
 
 ``t = (((8 * w_local + i) << 16) - (q << (16 - F))) mod 2^32``.
 
 The lane's timebase register is ungated and is cleared only by a core reset. A start strobe stores
-the epoch and sets ``strobe_pending``. At the next FIFO word that the detector reads while armed
-(the first word after arming if the strobe came while disarmed), the lane sets
-``offset = epoch - w_local`` of that word, sets ``ts_valid`` and clears ``strobe_pending``. That word
-is numbered ``epoch``. Edges of earlier words keep their earlier offset and ``ts_valid``. Before the
-first strobe the offset is 0 and ``ts_valid`` is 0. A second strobe before that word is read replaces
-the stored epoch.
+the epoch and sets ``strobe_pending``. The word that leaves the detection stage while
+``strobe_pending`` is 1 takes the strobe: ``word_report`` is loaded with the epoch for that word,
+``ts_valid`` is set and ``strobe_pending`` is cleared. That word is numbered ``epoch``, and
+``word_report`` counts on from it. The first such word is the first word after arming when the strobe
+came while disarmed. A new strobe in the cycle in which a word takes the previous one stays pending
+with its own epoch. A later strobe replaces a pending epoch. A strobe while the lane drains is taken
+by a drained word if one remains. Edges of earlier words keep their earlier word numbers and
+``ts_valid``. Before the first strobe ``word_report`` equals ``w_local`` and ``ts_valid`` is 0.
 
 Arming clears ``ts_valid`` but keeps a pending strobe. An ADC-side reset also clears ``ts_valid``,
-because the words lost during it cannot be counted.
+because the words lost during it cannot be counted. Both word counters carry on through it.
 
 Edge queue
 ----------
 
-The queue holds 16 edges. Each holds the polarity, the restart flag, the loop time t, the reported
-timestamp T and ``ts_valid`` (96 bits at F = 10). Up to two edges enter and one leaves a cycle. The
-detector reads a FIFO word only when the queue, counting the edges already in detection and in the
-dividers, has room for four more, so the queue never overflows. The loop takes the head each cycle
-unless it is held for one cycle by a bounded table read (see `Register access in the lane`_).
+The queue holds 16 edges. Each holds the polarity, the restart flag, ``ts_valid``, the low 13 bits
+of the edge's ``w_local`` and the reported timestamp T, 67 + F bits (75 at F = 8). The loop time t
+is rebuilt at the head from the 13 word bits and the low F + 3 bits of T. Up to two edges enter and
+one leaves a cycle.
+
+The queue keeps a credit count of the edges queued, the edges in flight between detection and the
+queue, and four for a word in detection. Reading a FIFO word adds four. A word leaving detection
+gives back four less its crossings (none for a word with four or more), each edge leaving the queue
+gives back one, and a word is read only while the count is at most 12. The queue therefore never
+overflows. An edge reaches the queue ``5 + ceil(F / 2)`` core cycles after its word is read (9 at
+F = 8): the read, detection, selection, the crossing slot, the divider input register and the
+divider stages. The loop takes the head each cycle unless it is held for one cycle by a bounded
+table read (see `Register access in the lane`_).
 
 Tracking loop
 -------------
@@ -310,7 +343,9 @@ and keeps the following state, all in samples with 16 fraction bits:
      - 1 bit
      - P has been set since arming or a restart
 
-Arming sets ``U = UNIT_INTERVAL``, ``valid = 0``, ``e1 = 0`` and the history count ``C = 0``. The gains
+Arming sets ``U = UNIT_INTERVAL``, ``valid = 0``, ``e1 = 0`` and the history ``H = 0`` and
+``C = 0``. ``UNIT_INTERVAL`` is loaded without the clamp below, so the first normal edge clamps U.
+The gains
 are ``KP`` (0 to 15) and ``KI`` (0 to 31). For an edge at loop time t with new level ``pol`` (1 for
 rising), the loop first tells a restart edge. That is the first edge while ``valid`` is 0, the first
 edge after a FIFO gap or an ADC-side reset, or the first edge under the quiet rule. A restart edge
@@ -358,7 +393,7 @@ The reported TIE is taken down to the timestamp's resolution and limited to 18 b
     tie_f  = tie >>> (16 - F)                      floor, 2^-F samples
     TIE18  = saturate(tie_f, 18-bit signed)        0 when tie_valid is 0
 
-TIE18 spans plus or minus 128 samples (41 ns) at F = 10.
+TIE18 spans plus or minus 2^(17-F) samples, 512 samples (164 ns) at F = 8.
 
 Run length and pattern
 ----------------------
@@ -393,11 +428,12 @@ rounding, applied to ``tie_f`` before any limit:
     tie10   = saturate(r, 10-bit signed)
     clipped = (r != tie10)
 
-tie10 is in units of 2^(s-F) samples. At s = 0 and F = 10 it spans plus or minus 0.5 samples
-(160 ps), and each step of s doubles that. Every update that changes an entry with ``clipped`` set
-adds one to ``CLIPPED_COUNT`` and sets the sticky ``STATUS.tie_clipped``. An edge on a frozen entry
-counts nothing. The DDJ limit is given in the same
-scaled unit, so one setting of s serves both.
+tie10 is in units of 2^(s-F) samples. At s = 0 it spans plus or minus 2^(9-F) samples, 2 samples
+(640 ps) at F = 8, and each step of s doubles that. Every update that changes an entry with
+``clipped`` set adds one to ``CLIPPED_COUNT`` and sets the sticky ``STATUS.tie_clipped``. Only an edge
+with ``tie_valid`` 1, C = 7 and a count below 4,095 before its update changes an entry, so an edge on
+a frozen entry counts nothing. The DDJ limit is given in the same scaled unit, so one setting of s
+serves both.
 
 An edge updates the table when ``tie_valid`` is 1 and C is 7 after its own history update. The lane
 reads the entry of the edge's pattern, taking the value from younger updates still in the pipeline,
@@ -430,11 +466,21 @@ fixed at four cycles:
      - forwarding from younger updates, add, clip check
    * - c3.5
      - falling-edge lane registers drive ``pt_waddr``, ``pt_wdata`` and ``pt_wen``
+   * - c3 to c4
+     - DDJ product ``DDJ_LIMIT * count_new``
    * - c4
      - the macro writes
+   * - c4 to c5
+     - DDJ compare
+   * - c5.5
+     - falling-edge lane registers drive the ring write port
+   * - c6
+     - the ring macro writes the edge record, and a mark enters the mark queue
 
-An edge on the same pattern in each of the next three cycles, and a register read that meets the
-write on the same edge, take the value from the update pipeline and never from the macro.
+The pattern register at c0 is the loop's output register, and ``pt_raddr`` leaves from a
+falling-edge register at c0.5. Forwarding takes the value from the updates at c3, c4 and c5. An edge
+on the same pattern in each of the next three cycles, and a register read that meets the write on
+the same edge, take the value from the update pipeline and never from the macro.
 
 Limits and marks
 ----------------
@@ -445,8 +491,9 @@ Every edge is checked against two limits:
 - ``ddj_mark`` is set by the pattern update as above.
 
 An edge with either set is a mark. ``MARK_COUNT`` counts every mark made. The mark goes to a
-four-entry mark queue toward the top. A mark that finds the queue full is dropped and counted in the
-lane's ``MARKS_DROPPED``. The reset values of ``TIE_LIMIT`` and ``DDJ_LIMIT`` disable both marks,
+four-entry mark queue toward the top. A mark that arrives while the queue is full is still accepted
+when the head leaves in the same cycle. Otherwise it is dropped and counted in the lane's
+``MARKS_DROPPED`` one cycle later, and the queue counts as busy until then. The reset values of ``TIE_LIMIT`` and ``DDJ_LIMIT`` disable both marks,
 since ``|TIE18|`` never exceeds 131,072 and ``count_new`` never exceeds 4,095.
 
 Edge ring
@@ -457,67 +504,84 @@ record to the ring at ``ring_wptr``, which then advances by one modulo 64. The r
 the last 64 edges. ``ring_wptr`` is 0 after arming. The ring freezes right after it is written with
 an edge that is a mark, so that edge is the newest entry and ``ring_wptr`` points one past it. While
 frozen the ring takes no writes and ``ring_wptr`` holds, but marks still go to the mark queue.
-``RING_CTRL.release`` or arming releases the freeze. After a release the ring resumes at
-``ring_wptr``. The ring is never cleared, so a slot not written since arming holds an earlier record.
+``RING_CTRL.release`` or arming releases the freeze. A release does not move ``ring_wptr``, so the
+ring resumes at the slot after the marked edge. When a marked edge is written in the same cycle as a
+release, the freeze wins and the ring stays frozen on the new mark. A record that arrives while the
+ring is frozen is not written. The ring is never cleared, so a slot not written since arming holds
+an earlier record.
 
 Arm, clear and disarm
 ---------------------
 
-A lane is idle after a core reset. Writing ``CTRL.arm`` with 1 while idle arms it in this order:
+A lane is idle after a core reset. ``CTRL.arm`` is a level, and ``CTRL`` reads back the bit last
+written. Writing 1 while idle arms the lane in this order:
 
-1. ``STATUS.armed`` becomes 1 with the write.
-2. The FIFO state (both pointers equal, expected sequence number 0), the hysteresis, the loop, the
-   history, the counters, ``ts_valid`` and ``STATUS.tie_clipped`` are cleared, and the ring freeze
-   is released with ``ring_wptr = 0``.
-3. CLEAR writes zero to all 128 pattern table entries in 128 cycles, with the core and macro clock
-   gates open. ``STATUS.clearing`` is 1 meanwhile.
-4. The ADC enable rises and is synchronized into ``adc_clk``. The first word written is word 0 of
-   ``w_local``.
+1. In the cycle after the write the lane clears the FIFO state (the read pointer set to the
+   synchronized write pointer, expected sequence number 0), the hysteresis, the quiet count, the
+   loop, the history, the counters, ``ts_valid`` and ``STATUS.tie_clipped``, and releases the ring
+   freeze with ``ring_wptr = 0``.
+2. CLEAR writes zero to the 128 pattern table entries, one a cycle for 128 cycles, with the core and
+   macro clock gates open. ``STATUS.clearing`` is 1 meanwhile. The writes pass through the same
+   forwarding stages as the edges' updates.
+3. After CLEAR the run request rises and is synchronized into ``adc_clk``. The first word written is
+   word 0.
 
 Timestamps are valid from the first start strobe after arming, or from a strobe still pending when
 the lane arms.
 
-Writing ``CTRL.arm`` with 0 disarms the lane by draining it. The ADC side stops writing at a word
-boundary and reports the stop back to the core. The core runs until the FIFO, the detection and
-divider stages, the edge queue, the loop, the pattern updates and the mark queue are empty, and
-``STATUS.draining`` is 1 meanwhile. The lane then sets ``STATUS.idle`` and closes its core and macro
-clock gates. A drain ends only when the mark queue has emptied into the merger, so a stream held by
-``mark_tready`` delays it.
+Writing 0 disarms the lane by draining it. The ADC side stops writing at a word boundary and reports
+the stop back to the core. The drain ends in the first cycle in which the ADC side has stopped, the
+FIFO, detection, dividers and edge queue are empty, the loop, pattern statistics and ring stages are
+idle, the mark queue is empty and no register read of the table or ring is pending.
+``STATUS.draining`` is 1 until then. The lane then sets ``STATUS.idle``, and its core and macro
+clock gates close in the next cycle. A drain ends only when the mark queue has emptied into the
+merger, so a stream held by ``mark_tready`` delays it.
 
-Writing 1 to ``CTRL.arm`` while the lane drains is held and arms the lane when the drain ends. A
-write of 0 before then cancels it. Writing 0 during CLEAR lets CLEAR finish and then drains the lane,
-which ends at once because the ADC side never started. Writing the state the lane is already in has
-no effect.
+``STATUS.armed`` is the arm bit while the lane is not draining. The other writes act as follows:
 
-The lane's core clock gate is open while the lane is armed, clearing or draining, while its mark
-queue holds a mark, while a register access to gated logic is pending and while the core domain's
-reset is active. Each macro's gate (``pt_clk_en``, ``ring_clk_en``) is open while the lane is armed,
-clearing or draining, while a register access to that macro is pending and while the core domain's
-reset is active. The configuration registers, the register path, the timebase register and the
-synchronizers are never gated. ``mark_active`` is high while the lane is armed, clearing or
-draining.
+- Writing 1 while the lane drains takes effect when the drain ends, and the lane arms as above.
+  ``STATUS.armed`` reads 0 until then. Writing 0 before then cancels it.
+- Writing 0 during CLEAR lets all 128 writes finish. The lane then drains, which ends at once because
+  the ADC side never started, and goes idle.
+- Writing 1 while armed or clearing, and 0 while idle, has no effect.
+
+The lane's core clock gate is open while the lane is clearing, armed or draining, while its mark
+queue holds a mark, while a table or ring read is pending, in the cycle of a ``RING_CTRL.release``
+write and while the core domain's reset is active. The pattern table's gate (``pt_clk_en``) is open
+while the lane is clearing, armed or draining, while a table read is pending and while the core
+reset is active. The edge ring's gate (``ring_clk_en``) follows the same rule with ring reads. A
+read on an idle lane thus opens the core gate and its macro's gate and is issued at once. The
+configuration registers, the register path, the timebase register and the synchronizers are never
+gated. ``mark_active`` is high while the lane is clearing, armed or draining.
 
 Register access in the lane
 ---------------------------
 
 The top reaches each lane's registers, pattern table and edge ring over the lane's ``cfg_*`` bus,
-one access at a time.
+one access at a time. A request in a cycle in which the lane's core reset is active is ignored, and
+``cfg_ack`` is held low by the reset.
 
 A 64-bit entry is read as two 32-bit words. Reading the low word of a table entry or a ring slot
-copies the whole entry into a snapshot register, one for the table and one for the ring, and returns
-bits 31:0. Reading a high word returns bits 63:32 of that snapshot. Both halves of one entry
-therefore always come from the same value.
+returns bits 31:0 and copies bits 63:32 into a snapshot register, one for the table and one for the
+ring. Reading any high-word address of that memory returns its snapshot, whatever the index, so both
+halves of one entry always come from the same value. The snapshots are 0 after a core reset and are
+not cleared by arming. Writes to the table and ring addresses are acknowledged and ignored.
 
-A table read shares the table's read port with the edges. While the table is in use (armed or
-draining) the read waits for a cycle with no edge in the read slot. At full load at least 13% of
-cycles are free, so the wait is normally a few cycles. After 16 cycles of waiting the lane holds the
-edge queue's output for one cycle and the read takes that slot. The wait is therefore bounded
-however busy the input is, and a register read costs the loop at most one cycle. The value returned
-includes the update of every edge that reached the loop before the read took its slot, through the
-same forwarding path as an edge. During CLEAR a table read waits until CLEAR ends. On a disarmed lane
-the macro gate opens for the access.
+A table read shares the table's read port with the edges. The read takes the read slot in the first
+cycle in which no edge is in the loop's output stage, and returns the entry with the update of every
+edge that the loop took before that cycle and of none after it, through the same forwarding path as
+an edge. While the lane is armed or draining it counts the cycles it waits. At full load at least
+13% of cycles are free, so the wait is normally a few cycles. In the 17th waiting cycle the lane
+holds the edge queue's output for one cycle, and the read takes the slot in the next cycle. The read
+therefore takes its slot at most 18 cycles after ``cfg_req``, and ``cfg_ack`` follows four cycles
+after the slot, at most 22 cycles after ``cfg_req``. A register read costs the loop at most one
+cycle however busy the input is. On an idle lane the read is issued at once.
 
-Ring reads use the ring's read port, which the edges never use, so they never wait.
+During CLEAR a table read does not wait for a slot and does not count. It waits until CLEAR ends, at
+most 128 cycles, and then follows the rule above. Since the CLEAR writes pass through the forwarding
+stages, a read right after CLEAR returns zero.
+
+Ring reads use the ring's read port, which the edges never use, so they are never held.
 
 
 Top function
@@ -526,44 +590,106 @@ Top function
 Timebase
 --------
 
-``timebase_start`` and ``timebase_epoch`` are registered at the west edge, in ungated registers, and
-reach every lane's ``timebase_*`` ports through the same number of pipeline stages, so every lane
-sees a strobe in the same cycle.
+``timebase_start`` and ``timebase_epoch`` are registered at the west edge and again in one stage at
+the die's centre, which drives every lane's ``timebase_*`` ports. Both stages are ungated, so every
+lane sees a strobe in the same cycle.
 
 Register port
 -------------
 
 The register port is a four-phase request and acknowledge handshake, asynchronous to every clock of
-the block. ``reg_req`` is synchronized into ``core_clk``. An access starts in a cycle in which the
-synchronized request is 1, the port's copy of it from the previous cycle is 0 and the core domain is
-out of reset. ``reg_addr[15:12]`` from 0 to 7 selects that lane's ``cfg_*`` bus with
-``reg_addr[11:0]`` as the offset. From 8 to 15 it selects the global registers with the same offset.
-``reg_rdata`` is registered and stable one core cycle before ``reg_ack`` rises. ``reg_ack`` falls in
-the cycle after the synchronized request is seen low. The exact handshake, and the rule for a
-request that meets a core reset, are in *Yadkin-TIE interface*, section Register port.
+the block. ``reg_req`` is synchronized into ``core_clk`` by two registers. An access starts in a
+cycle in which the synchronized request is 1, the request was 0 in the cycle before and the core
+domain's reset-active term is low. While that term is high the port's record of the previous request
+is forced to 0, so a ``reg_req`` that is high when the term falls is taken as a new request and
+served once. An access cut short by a reset is thus repeated if ``reg_req`` is still high.
 
-Mark merger, lists and stream
------------------------------
+``reg_addr[15]`` selects the lanes or the global registers. With bit 15 at 0, ``reg_addr[14:12]``
+selects a lane and ``reg_addr[11:0]`` is the offset on its ``cfg_*`` bus. With bit 15 at 1 the
+global registers are reached at offset ``reg_addr[11:0]``, so they repeat for ``reg_addr[15:12]``
+from 8 to 15. Address bits 1:0 are ignored. ``reg_rdata`` is loaded one core cycle before ``reg_ack``
+rises, with 0 for a write, and holds until the next access loads it. ``reg_ack`` falls on the third
+core edge after ``reg_req`` falls, two for the synchronizer and one for the port. The handshake is
+given in *Yadkin-TIE interface*, section Register port.
 
-The merger takes at most one beat a cycle from the lanes' mark queues, round robin, starting after
-the lane served last. It prefixes the lane number to the lane's 61 bits and writes the beat to the
-active mark list at its fill index.
+Mark merger
+-----------
 
-A list goes to the stream side when it holds 128 beats, or when it holds at least one and
-``MARK_CTRL`` gives a timeout of T core cycles that have passed since its last write. A timeout of
-0 hands a list over only when full. The hand-over is a toggle through a two-stage synchronizer, and
-the list's entry count is held stable until the stream side acknowledges it. The merger then
-continues in the other list if the core owns it, and stalls while the stream side owns both.
+The merger gives one lane a grant each cycle, in a registered one-hot ``mark_ready``, round robin
+starting after the lane granted last. The lane's head leaves on ``mark_valid`` and ``mark_ready``,
+and the merger prefixes the lane number to the lane's 61 bits. The beat goes through a register
+stage and falling-edge registers into the active mark list at its fill index.
 
-The stream side reads its lists in the order they were handed over, each as one AXI4-Stream packet
-from the first beat to the last, with ``mark_tlast`` on the last beat. It then returns the list to
-the core with a second toggle pair. While the merger stalls, the lanes' mark queues fill and further
-marks are dropped and counted in the lanes. Edges are never lost to a full mark path.
+Grants stop when the fill of the active list plus a grant in flight would exceed 128, in a cycle of
+hand-over, while the stream side holds both lists and, after a core reset, until the stream side has
+returned every list (see `Core reset alone`_). ``MARK_STATUS`` bit 2 (merger stalled) is 1 in the last
+two cases. A list is handed over in a cycle in which its fill is 128, or its fill is above 0,
+``MARK_CTRL`` gives a timeout T above 0, T or more cycles have passed since its last beat, and no
+grant is outstanding. A list that stops filling is thus handed over about T + 1 cycles after its last
+beat. A timeout of 0 hands a list over only when full.
 
-The merger's and the stream side's clock gates are open while any lane's ``mark_valid`` or
-``mark_active`` is high, while any list is not empty and while the reset of the gate's own domain
-is active. With a timeout of 0 a partly filled list keeps them open until it fills, so a disarmed
-block should run with a timeout above 0.
+Mark list hand-over
+-------------------
+
+The two mark lists pass between the clocks by two pointers, each a two-bit Gray count, synchronized
+into the other domain by two registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Pointer
+     - Written on
+     - Meaning
+   * - hand pointer h
+     - ``core_clk``
+     - lists handed to the stream side. The list being filled is h mod 2 (0 for list A, 1 for B).
+   * - return pointer r
+     - ``mem_clk``
+     - lists returned to the core
+
+A list is with the stream side while the core sees ``h - r`` above 0, and both are while it is 2.
+Each list has a count register on the core side and a dropped flag on the memory side, and neither
+crosses through a synchronizer. A list's count is written on the core edge on which h steps past the
+list, and is not written again until the list has come back and been filled. The stream side reads
+it only after it has seen h move. A dropped flag is written on the memory edge on which r steps past
+its list, and the core reads it only after it has seen r move.
+
+A hand-over runs as follows, counted in core cycles from the cycle k in which the merger decides it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Cycle
+     - Action
+   * - k
+     - no grant is given. At the end of k the list's count register takes its fill, h steps, the
+       fill and the timeout count are cleared and ``LISTS_SENT`` counts one.
+   * - k + 1
+     - the merger fills the other list if the core owns it, and stalls otherwise
+   * - about 2 ``mem_clk`` edges later
+     - the stream side sees h ahead of r. When it is idle it copies the list number (r mod 2) and
+       that list's count.
+   * - one beat per ``mem_clk`` cycle at full ready
+     - the stream reads the list from its macro in order and offers the beats on ``mark_tdata``.
+       ``mark_tdata`` and ``mark_tlast`` hold while ``mark_tvalid`` is 1 and ``mark_tready`` is 0.
+   * - the ``mark_tlast`` transfer
+     - r steps and the list's dropped flag is cleared
+   * - about 2 core edges later
+     - the core sees r, takes the return one step a cycle, and may fill the list again
+
+Lists are sent in the order they were handed over. While the stream side holds both lists the lanes'
+mark queues fill and further marks are dropped and counted in the lanes. Edges are never lost to a
+full mark path.
+
+The merger's clock gate is open while any lane's ``mark_valid`` or ``mark_active`` is high, while a
+grant is outstanding, the active list is not empty, a list is with the stream side or a return is
+being taken, until the stream side has returned every list after a core reset, and while the core
+reset is active. Each mark list's write-side gate opens for a beat written to it and during the core
+reset. The stream side's gate is open while a list is pending or being discarded and while the
+memory or core reset-active term is seen. With a timeout of 0 a partly filled list keeps the merger's
+gate open until it fills, so a disarmed block should run with a timeout above 0.
 
 
 Resets
@@ -628,7 +754,7 @@ covers the following chain, taken one step after another at the slowest clock (`
    * - the other side's gate opens and its first edge acts
      - 2
      - 5.12 ns
-   * - the handshake returns to idle (FIFO pointers or list toggles, one crossing each way,
+   * - the handshake returns to idle (FIFO pointers or list pointers, one crossing each way,
        ``adc_clk`` and ``core_clk``)
      - 3 + 3
      - 11.01 ns
@@ -643,34 +769,44 @@ its own after the reset is released (see `Core reset alone`_).
 Core reset alone
 ----------------
 
-``core_rst_n`` resets every ``core_clk`` register of the top and of all eight lanes:
+``core_rst_n`` resets the ``core_clk`` registers of the top and of all eight lanes:
 
 - Every lane is disarmed and idle, its registers return to their reset values and its counters,
-  timebase register, ``strobe_pending``, ``ts_valid``, ring freeze and ``ring_wptr`` are cleared.
-  Pattern tables and edge rings keep their contents. The next arming clears the tables.
-- Each lane's ADC side sees the core reset synchronized, holds its write pointer at 0 and writes
-  nothing. Both FIFO pointers restart together after both sides are out of reset.
-- The mark queues and the merger's state are cleared, and their marks are lost uncounted.
-- ``reg_ack`` is low during the reset. A register access in progress is abandoned.
-- The stream side finishes the list that it is sending, through ``mark_tlast``, with the entry
-  count held in ``mem_clk``. It discards a second list that waits, equalizes the toggle pairs and
-  only then returns both lists. After its reset the core fills no list until both have returned,
-  which waits on ``mark_tready`` for the rest of the packet. The discarded list is not counted,
-  since the core's counters were reset.
+  snapshots, timebase register, ``strobe_pending``, ``ts_valid``, ring freeze and ``ring_wptr`` are
+  cleared. Pattern tables and edge rings keep their contents. The next arming clears the tables.
+- ``cfg_ack`` and ``mark_valid`` are held low and ``cfg_req`` is ignored while the lane's core
+  reset-active term is high.
+- Each lane's ADC side sees the core reset-active term synchronized. It writes nothing, clears its
+  write pointer and sequence counter, and keeps its clock gate open until the pointer has cleared.
+  Both FIFO pointers restart together after both sides are out of reset.
+- The mark queues, the merger's fill, grant and beat stage and the global counters are cleared, and
+  marks in them are lost uncounted. The hand pointer h and the list count registers are not reset.
+- ``reg_ack`` is low during the reset. A register access in progress is abandoned and is served again
+  if ``reg_req`` is still high when the reset ends (see `Register port`_).
+
+The stream side sees the core reset-active term synchronized and sets its discard state. It starts
+no new list and finishes the list that it is sending through ``mark_tlast`` with its own copy of the
+count. It then steps r past every list still waiting without sending or counting it. Discard clears
+once the core reset has ended, the stream side is idle and r has reached h. After its reset the core
+fills no list until it sees discard low (synchronized) and r equal to h. Without a list in
+progress that round trip takes about 13 ns, within the 64 ns minimum reset. A list in progress holds
+the merger, with ``MARK_STATUS`` bit 2 set, until ``mark_tready`` has taken its last beat.
 
 ADC reset alone
 ---------------
 
-``adc_rst_n<n>`` resets lane n's capture register, FIFO write side, sequence counter and ADC enable
+``adc_rst_n<n>`` resets lane n's capture register, FIFO write side, sequence counter and run
 synchronizer:
 
-- The core side of lane n sees the reset synchronized. It holds the FIFO empty with its read pointer
-  at 0 and its expected sequence number at 0. Both pointers restart together after both sides are
-  out of reset. No stale, duplicated or phantom word is read.
-- If the lane is armed, it stays armed. The hysteresis and the loop restart and ``ts_valid`` is
-  cleared, since the words lost during the reset cannot be counted. Writing resumes with sequence
-  number 0 when the synchronized enable rises again. Timestamps are valid again from the next start
-  strobe.
+- The ADC write pointer freezes on the first ``adc_clk`` edge of the ADC reset-active term and clears
+  from the second, so the core side sees the reset before the pointer moves.
+- The core side of lane n sees the term synchronized and holds the FIFO empty with its read pointer
+  at 0. Words already past detection finish normally. Once detection is empty the core resets the
+  expected sequence number to 0, makes the hysteresis unknown with a restart pending, clears the
+  quiet count and ``ts_valid``. No stale, duplicated or phantom word is read.
+- If the lane is armed, it stays armed. The word counters carry on without counting the words lost
+  during the reset, and writing resumes with sequence number 0. The next edge is a restart edge, and
+  timestamps are valid again from the next start strobe.
 - If the lane drains, the ADC side counts as stopped and the drain completes.
 - If the lane is idle, nothing is seen.
 
@@ -679,21 +815,25 @@ Memory-clock reset alone
 
 ``mem_rst_n`` resets the stream side:
 
-- The stream stops at once. ``mark_tvalid`` is low during the reset, so a packet in progress ends
-  without ``mark_tlast``. The receiver is expected to be reset with it.
-- Every list owned by the stream side returns to the core empty and is counted in
-  ``LISTS_DROPPED``, with all its beats counted in the global ``MARKS_DROPPED``.
-- The toggle pairs are equalized. No list is sent twice after the reset, and no beat is offered
-  during it.
+- ``mark_tvalid`` drops at the asynchronous assertion and stays low during the reset, so a packet in
+  progress ends without ``mark_tlast``. The receiver is expected to be reset with it.
+- The stream state clears. During the reset r steps over every list that is with the stream side,
+  one a ``mem_clk`` cycle and at most two, and sets each one's dropped flag.
+- The core counts each returned list with its flag set in ``LISTS_DROPPED``, and adds the list's
+  whole count to the global ``MARKS_DROPPED``, beats already streamed included.
+- h is not touched. A hand-over in flight when the reset comes is either dropped and counted or sent
+  after the reset. No list is sent twice and no beat is offered during the reset.
 - The merger continues into a list that the core owns.
 
 Resets together
 ---------------
 
-Any combination of resets, each at its minimum length, returns every crossing it touches to idle.
-With all resets together the block comes up disarmed and idle, both lists empty with the core, and
-every control output defined, even when every lane was disarmed and every gate closed before the
-reset.
+With the core and memory resets together, the core sets h to 0 while it is in reset and sees both
+the memory reset-active term and discard, and the stream side sets r to the synchronized h. Nothing
+is counted. Any combination of resets, each at its minimum length, returns every crossing it touches
+to idle. With all resets together the block comes up disarmed and idle, both lists empty with the
+core, and every control output defined, even when every lane was disarmed and every gate closed
+before the reset.
 
 
 Beyond the limits
@@ -717,8 +857,8 @@ Beyond the limits
      - long run, TIE not valid, P set to the edge, history filled with the old level, no table
        update
      - ``LONG_RUN_COUNT``, edge record with ``tie_valid`` 0
-   * - 1,024 or more words without a crossing
-     - the next edge is a restart edge, TIE not valid, history count cleared
+   * - 1,024 or more crossing-free words between two crossings
+     - the later crossing is a restart edge, TIE not valid, history count cleared
      - edge record with ``tie_valid`` 0
    * - more edges than the loop takes (above 2.304 a word)
      - the edge queue fills, then the FIFO. Words arriving at a full FIFO are lost, the timestamp is
@@ -764,25 +904,28 @@ Floorplan
 Lane
 ----
 
-The lane's cells at the estimate take about 3,400 um2 (26,000 cells at 0.13 um2 a cell, a fifth of
-them scan flip-flops). At 58% starting utilization that needs 5,830 um2, and a 1:2 outline (width to
-height) gives 54 x 108 um. That is exactly 1,000 sites of 0.054 um by 400 rows of 0.27 um. The
-lane's outline and core are the same.
+The outline is derived from the synthesized lane. Its cells, with every flip-flop counted as its
+scan twin, take 5,036 um2 (about 32,600 cells at F = 8). At 58% starting utilization that needs a
+core of 8,680 um2, and a 1:2 outline (width to height) with a 1.08 um margin all round gives a core
+of 65.34 x 132.84 um in whole sites and rows, and a lane of 67.5 x 135.0 um. The plan's 26,000 cells
+would have given 54 x 108 um.
 
 The capture registers and the FIFO write side sit along the south edge next to the ADC pins. The
 detection, interpolation and edge queue sit in the middle. The tracking loop, the pattern logic and
 the ring logic sit near the north edge under the pins that face the macros.
 
-The south edge carries ``adc_clk``, ``adc_rst_n`` and ``adc_data``, spread evenly along it. Every
-other pin is on the north edge. North pins alternate between M3 and M5 at a 0.072 um step, which
-puts a pin on every fourth M3 track and every third M5 track. From west to east the north pins are
-grouped as follows: ``timebase_*``, scan and ``cfg_*``, then ``pt_*`` under the pattern table,
-``core_clk`` and ``core_rst_n`` at the centre, ``ring_*`` under the edge ring, and ``mark_*``.
+The south edge carries ``adc_clk``, ``adc_rst_n`` and ``adc_data``, spread evenly along it, with
+the low half of ``adc_data`` to the west, then ``adc_rst_n`` and ``adc_clk`` at the centre, then the
+high half. Every other pin is on the north edge. Pins on both edges alternate between M3 and M5.
+From west to east the north pins are grouped as follows: ``timebase_*``, ``cfg_*``, ``pt_*`` under
+the pattern table, then ``pt_clk_en``, ``core_clk``, ``core_rst_n`` and ``ring_clk_en`` at the
+centre, ``ring_*`` under the edge ring, ``mark_*``, and the scan and test pins at the east end.
 
 Top
 ---
 
-The die is about 512 x 172 um. From south to north it holds:
+The die follows from the lane's outline and is 620.0 x 196.8 um with the lane above. From south to
+north it holds:
 
 .. list-table::
    :header-rows: 1
@@ -795,7 +938,7 @@ The die is about 512 x 172 um. From south to north it holds:
      - 6 um
      - ADC input buffers and each ADC clock's scan multiplexer, under its lane
    * - lanes
-     - 108 um
+     - 135 um
      - ``u_lane0`` to ``u_lane7`` in channel order, west to east, in R0, 10 um apart
    * - gap
      - 8 um
@@ -804,26 +947,27 @@ The die is about 512 x 172 um. From south to north it holds:
      - 33.6 um
      - each lane's pattern table and edge ring, and the two mark lists at the centre
    * - north strip
-     - 16.4 um
+     - 14 um
      - merger, stream side, register port, clock and reset control
 
-The eight lanes take 8 x 54 um plus seven 10 um channels, 502 um, which leaves 5 um at each side.
-Lane n's west edge is at 5 + 64n um, and its south edge 6 um above the die's. The channels between
+The eight lanes take 8 x 67.5 um plus seven 10 um channels, 610 um, which leaves 5 um at each side.
+Lane n's west edge is at 5 + 77.5n um, and its south edge 6 um above the die's. The channels between
 lanes are 10 um wide, within the limit of 12 um.
 
 The 128x64 macro is 8.36 x 33.6 um and the 64x64 macro 8.36 x 28.0 um, both with their pins on M4
-along the west edge in R0. Above lane n, the pattern table in MY (pins east) and the edge ring in R0 (pins
-west) face each other across a 14 um channel centred on the lane's centre line at 32 + 64n um. Both
-stand on the band's south edge. The pair spans 30.7 um, inside the lane's width, and each macro's
-nets fall almost straight down to the lane pins below its half. The two mark lists stand between
-the pairs of lanes 3 and 4, list A in MY (pins east) and list B in R0 (pins west), facing each
-other across a 10 um channel that lies over the channel between those lanes, on the die's centre
-line. Each stands 3.3 um from the neighbouring pair. Their pins face the stream logic in the north
+along the west edge in R0. Above lane n, the pattern table in MY (pins east) and the edge ring in R0
+(pins west) face each other across a 14 um channel centred on the lane's centre line at
+38.75 + 77.5n um. Both stand on the band's south edge. The pair spans 30.7 um, inside the lane's
+width, and each macro's nets fall almost straight down to the lane pins below its half. The two mark
+lists stand between the pairs of lanes 3 and 4, list A in MY (pins east) and list B in R0 (pins
+west), facing each other across a 12 um channel that lies over the channel between those lanes, on
+the die's centre line. Each stands 9 um from the neighbouring pair. Their pins face the stream logic in the north
 strip and the ``mark_*`` pins at the north edge's centre. The merger, register port and clock control
 fill the band's free space and the north strip.
 
-The die's size is set by the lanes, the macro band and the pins, not by the top's own cells. Those
-take about 2,100 um2 (16,000 cells), about 6% of the 36,700 um2 outside lanes and macros.
+The die's size is set by the lanes, the macro band and the pins, not by the top's own cells. The
+first synthesis of the top gave 3,471 cells (769 flip-flops) against the 16,000 planned, a small
+part of the 44,500 um2 outside lanes and macros.
 
 All positions are nominal. The floorplan script snaps each origin to the track grid of the layers
 that carry the pins at that edge.
@@ -840,23 +984,24 @@ Pins against edges
      - Pins
      - Check
    * - lane north
-     - 54 um
+     - 67.5 um
      - 492
-     - 35.4 um at a 0.072 um step, 66% of the edge
+     - spread evenly over the edge less 0.5 um at each end, about one pin every 0.135 um, each
+       on a track of its layer
    * - lane south
-     - 54 um
+     - 67.5 um
      - 98
-     - about one pin every 0.5 um
+     - about one pin every 0.7 um
    * - top south
-     - 512 um
+     - 620 um
      - 784
      - 98 under each lane, at the lane's own pin positions
    * - top north
-     - 512 um
+     - 620 um
      - 165
      - stream, register port, clocks, resets and test, gathered at the centre
    * - top west
-     - 172 um
+     - 197 um
      - 49
      - timebase
 
@@ -948,8 +1093,8 @@ Clock gates
 Clock gates (ICG) stand next to each root. Each lane gates its core and ADC branches inside the lane
 at its clock pins. The top gates each macro's clock (both ports) next to the trunk's tap for that
 lane, the merger, and the stream side. The enables are given in `Arm, clear and disarm`_ and
-`Mark merger, lists and stream`_. The ADC gate's enable is the run state synchronized into
-``adc_clk``, or the ADC reset-active term. The register path and the synchronizers that drive the
+`Mark list hand-over`_. The ADC gate's enable is the run request synchronized into
+``adc_clk``, the ADC reset-active term or the core reset-active term synchronized into ``adc_clk``. The register path and the synchronizers that drive the
 gates stay ungated.
 
 Port timing margins
@@ -978,37 +1123,43 @@ Sizes and margins
 Cell estimate
 -------------
 
+The plan estimated 26,000 cells for a lane and 16,000 for the top's logic. The first full synthesis
+gave the figures below, at F = 8 and the slow corner. The lane's area counts its flip-flops as
+plain cells. With scan flip-flops it is 5,036 um2.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 30 18 18 34
 
    * - Part
-     - Cells
+     - Cells, planned
+     - Cells, synthesized
      - Area
-     - Share
    * - lane
      - 26,000
-     - 3,400 um2
-     - 58% of the lane core
+     - 32,567
+     - 4,602 um2, 58% of the lane core with scan
    * - eight lanes
      - 208,000
-     - 27,000 um2
-     -
+     - 260,536
+     - 36,816 um2
    * - top logic
      - 16,000
-     - 2,100 um2
-     - 6% of the top's free area
+     - 3,471
+     - not yet measured alone
    * - all
      - 224,000
-     - 29,100 um2
+     - 264,007
      -
    * - macros
      - 18
-     - 4,680 um2
-     - 5% of the die
+     - 18
+     - 4,682 um2, 4% of the die
 
-F moves the lane's size most. Each bit lengthens both dividers and widens every timestamp, queue
-entry and error after them.
+F was expected to move the lane's size most. At synthesis the lane stayed between 32,600 and 34,400
+cells for every F from 8 to 12, because it is dominated by the loop's 31 multiples of U, the pattern
+statistics and the configuration registers and counters. The lane is about 25% over the plan at
+every F, so its outline and the die are larger than first planned.
 
 Throughput and FIFO depth
 -------------------------
@@ -1017,7 +1168,8 @@ A word lasts 2.56 ns, or 2.304 core cycles. At two edges a word every lane offer
 2 / 2.304 = 86.8% of the core cycles, which leaves 13.2%, or 0.304 free loop cycles a word. The
 throughput run measures the busiest lane's loop load over at least 8,192 words with a stimulus of
 two edges a word or slightly more on every lane (for example a unit interval just under four samples,
-so the phase drifts) and must show 86.8% or a little above, with no edge lost.
+so the phase drifts) and must show 86.8% or a little above, with no edge lost. The workload run of
+the testbench measured 87.01% with no edge lost.
 
 A word with three or four crossings puts one or two edges more than the average into the queue. The
 queue's 16 entries, less the four kept free for the word in detection, hold 12 edges of backlog,
@@ -1046,14 +1198,14 @@ is the only limit that the table needs.
 
 The loop time wraps every 65,536 samples (8,192 words, 21 us). The quiet rule restarts the loop
 before two successive edges can be that far apart. The 48-bit word count wraps after about 8.3 days.
-The edge record keeps T modulo 2^34 (5.4 ms of span at F = 10) and the mark beat keeps T in 2^-8
-samples modulo 2^50 (about 1,400 s).
+The edge record keeps T modulo 2^34, a span of 2^(34-F) samples (21 ms at F = 8), and the mark beat
+keeps T in 2^-8 samples modulo 2^50 (about 1,400 s).
 
 Hold budget
 -----------
 
-Hold buffers must stay under 8% of the cell area in a lane (about 270 um2) and 10% at the top (about
-210 um2). Four sources draw on that budget:
+Hold buffers must stay under 8% of the cell area in a lane (about 400 um2 at the synthesized size)
+and 10% of the top's own cell area. Four sources draw on that budget:
 
 .. list-table::
    :header-rows: 1
@@ -1065,7 +1217,7 @@ Hold buffers must stay under 8% of the cell area in a lane (about 270 um2) and 1
    * - ADC bus, 150 ps minimum
      - worst at SS, where the capture clock arrives about 330 ps after the pin. About four BUFx2 a bit
        stand inside the lane in front of the capture register, none in the top's strip.
-     - lane, 384 cells, 28 um2 (0.8%)
+     - lane, 384 cells, 28 um2 (0.6%)
    * - lane pins facing macros
      - falling-edge launch, no buffers. Read data return 218 ps after the macro's clock.
      - none
@@ -1077,7 +1229,7 @@ Hold buffers must stay under 8% of the cell area in a lane (about 270 um2) and 1
        two trees, chains stitched inside clock-tree clusters
      - latches, not buffers
 
-This leaves about 7% of the lane and the whole top budget for ordinary hold repair at FF.
+This leaves more than 7% of the lane and the whole top budget for ordinary hold repair at FF.
 
 
 Scan
