@@ -165,6 +165,7 @@ ci: ci-model ci-bench ci-lane-place ci-equivalence ci-early check-floorplan
 
 # the reference model's own tests, and the committed cases against a fresh generation
 ci-model:
+	mkdir -p $(BUILD)
 	python3 -m unittest discover -s model -q
 	python3 model/gen_cases.py --check > $(BUILD)/gen_cases_check.log
 
