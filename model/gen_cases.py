@@ -281,6 +281,15 @@ def limits_marks():
             wave.ddj = 0.2
             wave.bits(bits, unit)
         case.add(lane, config, wave.render(words))
+    # a slow signal whose TIE reaches beyond the table's scaled range of four samples
+    scaled = LaneConfig(unit_interval=0x140000, tie_scale=tie_model.FRAC_BITS - 7)
+    rng = random.Random(2003)
+    wave = Waveform(rng, level=0)
+    wave.jitter = 2.0 / 320.0
+    wave.sinusoid = (3.0, 20.0 * 7.3, 0.0)
+    bits = prbs7(math.ceil(words * SAMPLES_PER_WORD / 20.0) + 4, state=0x55)
+    wave.bits(bits, 20.0)
+    case.add(3, scaled, wave.render(words))
     case.simulate()
     tie_marks = []
     ddj_marks = []
@@ -293,8 +302,8 @@ def limits_marks():
         first_mark.append(firsts[0] if firsts else 0xFFFFFFFF)
     assert sum(len(case.lanes[lane].marks) for lane in range(LANES)) > 2 * 128
     assert all(case.lanes[lane].ring_frozen for lane in range(len(settings)))
-    if tie_model.FRAC_BITS >= 9:
-        assert any(case.lanes[lane].counters["clipped_count"] for lane in range(len(settings)))
+    assert case.lanes[3].counters["clipped_count"] > 0
+    assert case.configs[3].tie_scale > 0
     case.words_extra = tie_marks + ddj_marks + first_mark
     return case
 
