@@ -39,6 +39,7 @@ module tie_top_mark_stream (
   logic        arrive_last;
   logic [63:0] arrive_data;
   logic        out_valid;
+  logic        last_q;
   logic        spare0_valid;
   logic        spare0_last;
   logic [63:0] spare0_data;
@@ -195,10 +196,10 @@ module tie_top_mark_stream (
     end else begin
       if (spare0_valid) begin
         mark_tdata <= spare0_data;
-        mark_tlast <= spare0_last;
+        last_q <= spare0_last;
       end else if (arrive) begin
         mark_tdata <= arrive_data;
-        mark_tlast <= arrive_last;
+        last_q <= arrive_last;
       end
       if (spare1_valid) begin
         spare0_data <= spare1_data;
@@ -213,6 +214,9 @@ module tie_top_mark_stream (
   end
 
   assign mark_tvalid = out_valid & !reset;
+
+  // the last flag has no reset, so it is shown only with a valid beat
+  assign mark_tlast = last_q & out_valid;
 
   // clock gate enables
   assign stream_enable = reset | pending | discard | core_reset;
