@@ -4,6 +4,7 @@ SYNTH_EFFORT := medium
 SIGNOFF_HELPERS := /opt/signoff
 
 include tools/flow.mk
+include tools/four_state.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -36,7 +37,7 @@ LANE := $(BUILD)/tie_lane
 TOP := $(BUILD)/tie_top
 STAMP := python3 flow/scripts/stamp.py
 
-.PHONY: all synth place views reports images ci ci-model ci-bench ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
+.PHONY: all synth place views reports images reset-x ci ci-model ci-bench ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place views reports images
@@ -161,13 +162,17 @@ runs/tie_top_place.png: $(TOP)/place.done
 	$(call picture,$(TOP)/3_place.def,$@,1000,$(TOP)/logs/picture.log)
 
 # checks for continuous integration
-ci: ci-model ci-bench ci-lane-place ci-equivalence ci-early check-floorplan
+ci: ci-model ci-bench reset-x ci-lane-place ci-equivalence ci-early check-floorplan
 
 # the reference model's own tests, and the committed cases against a fresh generation
 ci-model:
 	mkdir -p $(BUILD)
 	python3 -m unittest discover -s model -q
 	python3 model/gen_cases.py --check > $(BUILD)/gen_cases_check.log
+
+# four-state reset check: no control output unknown after reset, with every lane disarmed
+reset-x:
+	$(call reset_x_check,.,$(BUILD)/reset_x)
 
 # the testbench on the RTL at both levels
 ci-bench:
