@@ -1,0 +1,58 @@
+import argparse
+import re
+import shutil
+from pathlib import Path
+
+# Deliberate test bugs, each planted in a copy of a built or committed file, so that one
+# check can be seen to fail on it.
+
+
+def scan(source, target):
+    """The first scan flip-flop's SE moves to scan_in[0], so that it takes its D input on
+    about half of the shift cycles."""
+    text = Path(source).read_text()
+    flop = re.search(r"^\s*- (\S+) SDFH\w+", text, re.M).group(1)
+    pin = f"( {flop} SE )"
+    if pin not in text:
+        raise SystemExit(f"no {pin} in {source}")
+    text = text.replace(pin, "", 1)
+    text = re.sub(r"(^\s*- scan_in\[0\] \( PIN scan_in\[0\] \))", lambda match: f"{match.group(1)} {pin}", text, count=1, flags=re.M)
+    Path(target).write_text(text)
+
+
+def hold(source, target):
+    """Every rebuffer of the repair renamed as a hold buffer."""
+    Path(target).write_text(re.sub(r"\brebuffer(\d+)\b", r"hold\1", Path(source).read_text()))
+
+
+def outline(source, target):
+    """A square die."""
+    text = Path(source).read_text()
+    match = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M)
+    low_x, low_y, high_x, high_y = map(int, match.groups())
+    side = high_x - low_x
+    Path(target).write_text(text.replace(match.group(0), f"DIEAREA ( {low_x} {low_y} ) ( {high_x} {low_y + side} ) ;", 1))
+
+
+def period(source, target):
+    """Scan clock at a twentieth of its period."""
+    Path(target).write_text(Path(source).read_text().replace("-period 10000", "-period 500"))
+
+
+def slew(source, target):
+    """A clock-path slew limit."""
+    shutil.copy(source, target)
+    with open(target, "a") as handle:
+        handle.write("set_max_transition 60 -clock_path [all_clocks]\n")
+
+
+FAULTS = {"scan": scan, "hold": hold, "outline": outline, "period": period, "slew": slew}
+
+if __name__ == "__main__":
+    parser = argparse.ArgumentParser()
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("source")
+    parser.add_argument("target")
+    arguments = parser.parse_args()
+    Path(arguments.target).parent.mkdir(parents=True, exist_ok=True)
+    FAULTS[arguments.fault](arguments.source, arguments.target)
