@@ -63,6 +63,11 @@ what = "unread_input"
 names = ["timebase_epoch[39]", "timebase_epoch[40]", "timebase_epoch[41]", "timebase_epoch[42]", "timebase_epoch[43]", "timebase_epoch[44]", "timebase_epoch[45]", "timebase_epoch[46]", "timebase_epoch[47]"]
 reason = "the lane keeps timestamps modulo 2^(FRAC_BITS + 42), which takes the epoch's low 39 bits whatever FRAC_BITS is"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, each between chain segments of the ADC and core clock trees, transparent while the sending clock is low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,5 +1,7 @@
 include = "signoff/tie_top.limits.toml"
 design = "design.json"
+# the top takes in eight routed lanes
+patience = 2
 
 [files]
 synth = "build/tie_top/synth.v"
@@ -19,6 +21,7 @@ name = "tie_lane"
 lef = "build/tie_lane/tie_lane.lef"
 gds = "build/tie_lane/final.gds"
 lib = { slow = "build/tie_lane/tie_lane_slow.lib", typical = "build/tie_lane/tie_lane_typical.lib", fast = "build/tie_lane/tie_lane_fast.lib" }
+report = "build/sig_full_lane/report.json"
 
 [[mode]]
 name = "func"
@@ -49,6 +52,62 @@ load_ff = 5
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+# The chip's bump array: each rail's bumps 50 um apart, VSS offset by half a pitch in
+# both directions, each a 16 um pad over one M9 strap of its rail, fed at its middle and
+# 6 um either side.
+sources.VDD = [
+  ["M9", 8.28, 19.0], ["M9", 8.28, 25.0], ["M9", 8.28, 31.0], ["M9", 8.28, 69.0], ["M9", 8.28, 75.0], ["M9", 8.28, 81.0],
+  ["M9", 8.28, 119.0], ["M9", 8.28, 125.0], ["M9", 8.28, 131.0], ["M9", 8.28, 169.0], ["M9", 8.28, 175.0], ["M9", 8.28, 181.0],
+  ["M9", 58.28, 19.0], ["M9", 58.28, 25.0], ["M9", 58.28, 31.0], ["M9", 58.28, 69.0], ["M9", 58.28, 75.0], ["M9", 58.28, 81.0],
+  ["M9", 58.28, 119.0], ["M9", 58.28, 125.0], ["M9", 58.28, 131.0], ["M9", 58.28, 169.0], ["M9", 58.28, 175.0], ["M9", 58.28, 181.0],
+  ["M9", 108.28, 19.0], ["M9", 108.28, 25.0], ["M9", 108.28, 31.0], ["M9", 108.28, 69.0], ["M9", 108.28, 75.0], ["M9", 108.28, 81.0],
+  ["M9", 108.28, 119.0], ["M9", 108.28, 125.0], ["M9", 108.28, 131.0], ["M9", 108.28, 169.0], ["M9", 108.28, 175.0], ["M9", 108.28, 181.0],
+  ["M9", 158.28, 19.0], ["M9", 158.28, 25.0], ["M9", 158.28, 31.0], ["M9", 158.28, 69.0], ["M9", 158.28, 75.0], ["M9", 158.28, 81.0],
+  ["M9", 158.28, 119.0], ["M9", 158.28, 125.0], ["M9", 158.28, 131.0], ["M9", 158.28, 169.0], ["M9", 158.28, 175.0], ["M9", 158.28, 181.0],
+  ["M9", 208.28, 19.0], ["M9", 208.28, 25.0], ["M9", 208.28, 31.0], ["M9", 208.28, 69.0], ["M9", 208.28, 75.0], ["M9", 208.28, 81.0],
+  ["M9", 208.28, 119.0], ["M9", 208.28, 125.0], ["M9", 208.28, 131.0], ["M9", 208.28, 169.0], ["M9", 208.28, 175.0], ["M9", 208.28, 181.0],
+  ["M9", 258.28, 19.0], ["M9", 258.28, 25.0], ["M9", 258.28, 31.0], ["M9", 258.28, 69.0], ["M9", 258.28, 75.0], ["M9", 258.28, 81.0],
+  ["M9", 258.28, 119.0], ["M9", 258.28, 125.0], ["M9", 258.28, 131.0], ["M9", 258.28, 169.0], ["M9", 258.28, 175.0], ["M9", 258.28, 181.0],
+  ["M9", 308.28, 19.0], ["M9", 308.28, 25.0], ["M9", 308.28, 31.0], ["M9", 308.28, 69.0], ["M9", 308.28, 75.0], ["M9", 308.28, 81.0],
+  ["M9", 308.28, 119.0], ["M9", 308.28, 125.0], ["M9", 308.28, 131.0], ["M9", 308.28, 169.0], ["M9", 308.28, 175.0], ["M9", 308.28, 181.0],
+  ["M9", 358.28, 19.0], ["M9", 358.28, 25.0], ["M9", 358.28, 31.0], ["M9", 358.28, 69.0], ["M9", 358.28, 75.0], ["M9", 358.28, 81.0],
+  ["M9", 358.28, 119.0], ["M9", 358.28, 125.0], ["M9", 358.28, 131.0], ["M9", 358.28, 169.0], ["M9", 358.28, 175.0], ["M9", 358.28, 181.0],
+  ["M9", 408.28, 19.0], ["M9", 408.28, 25.0], ["M9", 408.28, 31.0], ["M9", 408.28, 69.0], ["M9", 408.28, 75.0], ["M9", 408.28, 81.0],
+  ["M9", 408.28, 119.0], ["M9", 408.28, 125.0], ["M9", 408.28, 131.0], ["M9", 408.28, 169.0], ["M9", 408.28, 175.0], ["M9", 408.28, 181.0],
+  ["M9", 458.28, 19.0], ["M9", 458.28, 25.0], ["M9", 458.28, 31.0], ["M9", 458.28, 69.0], ["M9", 458.28, 75.0], ["M9", 458.28, 81.0],
+  ["M9", 458.28, 119.0], ["M9", 458.28, 125.0], ["M9", 458.28, 131.0], ["M9", 458.28, 169.0], ["M9", 458.28, 175.0], ["M9", 458.28, 181.0],
+  ["M9", 508.28, 19.0], ["M9", 508.28, 25.0], ["M9", 508.28, 31.0], ["M9", 508.28, 69.0], ["M9", 508.28, 75.0], ["M9", 508.28, 81.0],
+  ["M9", 508.28, 119.0], ["M9", 508.28, 125.0], ["M9", 508.28, 131.0], ["M9", 508.28, 169.0], ["M9", 508.28, 175.0], ["M9", 508.28, 181.0],
+  ["M9", 558.28, 19.0], ["M9", 558.28, 25.0], ["M9", 558.28, 31.0], ["M9", 558.28, 69.0], ["M9", 558.28, 75.0], ["M9", 558.28, 81.0],
+  ["M9", 558.28, 119.0], ["M9", 558.28, 125.0], ["M9", 558.28, 131.0], ["M9", 558.28, 169.0], ["M9", 558.28, 175.0], ["M9", 558.28, 181.0],
+  ["M9", 608.28, 19.0], ["M9", 608.28, 25.0], ["M9", 608.28, 31.0], ["M9", 608.28, 69.0], ["M9", 608.28, 75.0], ["M9", 608.28, 81.0],
+  ["M9", 608.28, 119.0], ["M9", 608.28, 125.0], ["M9", 608.28, 131.0], ["M9", 608.28, 169.0], ["M9", 608.28, 175.0], ["M9", 608.28, 181.0],
+]
+sources.VSS = [
+  ["M9", 30.08, 44.0], ["M9", 30.08, 50.0], ["M9", 30.08, 56.0], ["M9", 30.08, 94.0], ["M9", 30.08, 100.0], ["M9", 30.08, 106.0],
+  ["M9", 30.08, 144.0], ["M9", 30.08, 150.0], ["M9", 30.08, 156.0], ["M9", 80.08, 44.0], ["M9", 80.08, 50.0], ["M9", 80.08, 56.0],
+  ["M9", 80.08, 94.0], ["M9", 80.08, 100.0], ["M9", 80.08, 106.0], ["M9", 80.08, 144.0], ["M9", 80.08, 150.0], ["M9", 80.08, 156.0],
+  ["M9", 130.08, 44.0], ["M9", 130.08, 50.0], ["M9", 130.08, 56.0], ["M9", 130.08, 94.0], ["M9", 130.08, 100.0], ["M9", 130.08, 106.0],
+  ["M9", 130.08, 144.0], ["M9", 130.08, 150.0], ["M9", 130.08, 156.0], ["M9", 180.08, 44.0], ["M9", 180.08, 50.0], ["M9", 180.08, 56.0],
+  ["M9", 180.08, 94.0], ["M9", 180.08, 100.0], ["M9", 180.08, 106.0], ["M9", 180.08, 144.0], ["M9", 180.08, 150.0], ["M9", 180.08, 156.0],
+  ["M9", 230.08, 44.0], ["M9", 230.08, 50.0], ["M9", 230.08, 56.0], ["M9", 230.08, 94.0], ["M9", 230.08, 100.0], ["M9", 230.08, 106.0],
+  ["M9", 230.08, 144.0], ["M9", 230.08, 150.0], ["M9", 230.08, 156.0], ["M9", 280.08, 44.0], ["M9", 280.08, 50.0], ["M9", 280.08, 56.0],
+  ["M9", 280.08, 94.0], ["M9", 280.08, 100.0], ["M9", 280.08, 106.0], ["M9", 280.08, 144.0], ["M9", 280.08, 150.0], ["M9", 280.08, 156.0],
+  ["M9", 330.08, 44.0], ["M9", 330.08, 50.0], ["M9", 330.08, 56.0], ["M9", 330.08, 94.0], ["M9", 330.08, 100.0], ["M9", 330.08, 106.0],
+  ["M9", 330.08, 144.0], ["M9", 330.08, 150.0], ["M9", 330.08, 156.0], ["M9", 380.08, 44.0], ["M9", 380.08, 50.0], ["M9", 380.08, 56.0],
+  ["M9", 380.08, 94.0], ["M9", 380.08, 100.0], ["M9", 380.08, 106.0], ["M9", 380.08, 144.0], ["M9", 380.08, 150.0], ["M9", 380.08, 156.0],
+  ["M9", 430.08, 44.0], ["M9", 430.08, 50.0], ["M9", 430.08, 56.0], ["M9", 430.08, 94.0], ["M9", 430.08, 100.0], ["M9", 430.08, 106.0],
+  ["M9", 430.08, 144.0], ["M9", 430.08, 150.0], ["M9", 430.08, 156.0], ["M9", 480.08, 44.0], ["M9", 480.08, 50.0], ["M9", 480.08, 56.0],
+  ["M9", 480.08, 94.0], ["M9", 480.08, 100.0], ["M9", 480.08, 106.0], ["M9", 480.08, 144.0], ["M9", 480.08, 150.0], ["M9", 480.08, 156.0],
+  ["M9", 530.08, 44.0], ["M9", 530.08, 50.0], ["M9", 530.08, 56.0], ["M9", 530.08, 94.0], ["M9", 530.08, 100.0], ["M9", 530.08, 106.0],
+  ["M9", 530.08, 144.0], ["M9", 530.08, 150.0], ["M9", 530.08, 156.0], ["M9", 580.08, 44.0], ["M9", 580.08, 50.0], ["M9", 580.08, 56.0],
+  ["M9", 580.08, 94.0], ["M9", 580.08, 100.0], ["M9", 580.08, 106.0], ["M9", 580.08, 144.0], ["M9", 580.08, 150.0], ["M9", 580.08, 156.0],
+]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, each in front of a rising-edge flip-flop that takes the chain from another clock tree"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -98,3 +157,8 @@ scheme = "other"
 modes = ["shift"]
 from = ["u_lane7.scan_out"]
 reason = "the lane's timing view is written in functional mode, where its chain outputs have no clock, while in shift they leave the lane's last scan flip-flops on scan_clk"
+
+[[coverage.exclude]]
+module = "tie_top_register_port"
+text = ["default: begin"]
+reason = "the access state only ever takes its five named codes, so no input reaches the default arm"

@@ -80,6 +80,55 @@
     end
   endtask
 
+  // every lane's settings written and read back; writes to read-only and unmapped offsets change nothing
+  task automatic check_lane_registers();
+    int offsets [6] = '{THRESHOLD, UNIT_INTERVAL, LOOP_GAIN, TIE_LIMIT, DDJ_LIMIT, TIE_SCALE};
+    logic [31:0] masks [6] = '{32'h0FFF_0FFF, 32'h00FF_FFFF, 32'h0000_1F0F, 32'h0003_FFFF, 32'h0FFF_03FF,
+                               32'h0000_000F};
+    int idle_offsets [6] = '{EDGE_COUNT, LONG_RUN_COUNT, 'h024, 'h3FC, 'h05C, 'hE08};
+    logic [31:0] written [8][6];
+    logic [31:0] value;
+    logic [31:0] timeout;
+
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 6; k++) begin
+        written[n][k] = $urandom;
+        lane_write(n, offsets[k], written[n][k]);
+      end
+      for (int k = 0; k < 6; k++) lane_write(n, idle_offsets[k], 32'hFFFF_FFFF);
+    end
+    for (int n = 0; n < 8; n++) begin
+      for (int k = 0; k < 6; k++) begin
+        lane_read(n, offsets[k], value);
+        if (value !== (written[n][k] & masks[k])) begin
+          fail($sformatf("lane %0d: register 0x%03h reads 0x%08h after writing 0x%08h", n, offsets[k], value,
+                         written[n][k]));
+        end
+      end
+      for (int k = 0; k < 6; k++) begin
+        lane_read(n, idle_offsets[k], value);
+        if (value !== 32'h0) fail($sformatf("lane %0d: offset 0x%03h reads 0x%08h after a write", n, idle_offsets[k], value));
+      end
+      read_status(n, value);
+      if (value !== 32'h4) fail($sformatf("lane %0d: STATUS 0x%08h after register writes while idle", n, value));
+    end
+
+    // the global timeout, and the read-only globals
+    timeout = $urandom;
+    global_write(MARK_CTRL, timeout);
+    global_write(ID, 32'h0);
+    global_write(LISTS_SENT, 32'hFFFF_FFFF);
+    global_read(MARK_CTRL, value);
+    if (value !== (timeout & 32'h000F_FFFF)) fail($sformatf("MARK_CTRL reads 0x%08h after writing 0x%08h", value,
+                                                            timeout));
+    global_read(ID, value);
+    if (value !== (32'h0001_0000 | F)) fail($sformatf("ID reads 0x%08h after a write", value));
+    global_read(LISTS_SENT, value);
+    if (value !== 32'h0) fail($sformatf("LISTS_SENT reads 0x%08h after a write", value));
+    global_read('h018, value);
+    if (value !== 32'h0) fail($sformatf("unmapped global offset reads 0x%08h", value));
+  endtask
+
   // ADC resets alone in mid-traffic, the assertion swept over the cycles of a FIFO word transfer
   task automatic test_reset_adc();
     logic [31:0] value;
@@ -194,6 +243,100 @@
     note($sformatf("%0d packets ended with tlast after a core reset in mid-packet",
                    u_stream.packets_after_core_reset - packets_before));
     if (u_stream.packets_after_core_reset == packets_before) fail("no core reset met a packet in flight");
+    stalled_stream_core_resets();
+  endtask
+
+  // poll until the stream side holds the given number of lists; with both there, no beat may be in a list
+  task automatic wait_lists_with_stream(int lists, string where);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      global_read(MARK_STATUS, value);
+      if (value[0] && value[1] && value[15:8] != 8'd0) begin
+        fail($sformatf("%s: MARK_STATUS 0x%08h, a fill with both lists at the stream", where, value));
+      end
+      if (32'(value[0]) + 32'(value[1]) >= lists) break;
+      if ($realtime - start > 8000) begin
+        fail($sformatf("%s: %0d lists never with the stream (MARK_STATUS 0x%08h)", where, lists, value));
+        break;
+      end
+    end
+  endtask
+
+  // sparse marks at two unrelated rates, a short timeout and a stream that stops and goes: no beat enters
+  // a list at the stream
+  task automatic stream_stop_and_go(int rounds);
+    logic [31:0] value;
+    start_marked_traffic(8'h30, 24.0, 0, 48'h3F_0000);
+    u_adc.unit_samples[5] = 17.3;
+    global_write(MARK_CTRL, 1);
+    for (int round = 0; round < rounds; round++) begin
+      u_stream.ready_mode = u_stream.READY_LOW;
+      wait_lists_with_stream(2, $sformatf("stop and go round %0d", round));
+      repeat (3) begin
+        global_read(MARK_STATUS, value);
+        if (value[15:8] != 8'd0 || !value[2]) begin
+          fail($sformatf("stop and go round %0d: MARK_STATUS 0x%08h with both lists at the stream", round, value));
+        end
+      end
+      u_stream.ready_mode = u_stream.READY_ALWAYS;
+      #(100 + $urandom % 200);
+    end
+    for (int n = 4; n < 6; n++) u_adc.set_mid(n);
+    #500;
+    check_all_marks();
+  endtask
+
+  // core resets while the stream is stopped: the list being sent ends, a waiting list is dropped, and the
+  // merger waits until the stream side has returned every list
+  task automatic stalled_stream_core_resets();
+    logic [31:0] value;
+    longint packets;
+
+    note("core resets with the stream stopped");
+    stream_stop_and_go(12);
+
+    // both lists at the stream
+    u_stream.ready_mode = u_stream.READY_LOW;
+    start_marked_traffic(8'h0F, 16.0, 0, 48'h40_0000);
+    global_write(MARK_CTRL, 8);
+    wait_lists_with_stream(2, "before a core reset");
+    core_reset_pulse();
+    for (int n = 0; n < 8; n++) u_adc.set_mid(n);
+    #200;
+    packets = u_stream.packet_count;
+    u_stream.ready_mode = u_stream.READY_ALWAYS;
+    #1500;
+    if (u_stream.packet_count != packets + 1) begin
+      fail($sformatf("%0d packets after a core reset with two lists at the stopped stream, expected 1",
+                     u_stream.packet_count - packets));
+    end
+    check_all_marks();
+
+    // one list at the stream, the other partly filled
+    u_stream.ready_mode = u_stream.READY_LOW;
+    start_marked_traffic(8'h01, 16.0, 0, 48'h41_0000);
+    global_write(MARK_CTRL, 0);
+    wait_lists_with_stream(1, "one list before a core reset");
+    wait_words(0, 20);
+    core_reset_pulse();
+    u_adc.set_mid(0);
+    #200;
+    global_read(MARK_STATUS, value);
+    if (!value[2] || value[1:0] == 2'b00) begin
+      fail($sformatf("MARK_STATUS 0x%08h after a core reset with a list held by the stopped stream", value));
+    end
+    packets = u_stream.packet_count;
+    u_stream.ready_mode = u_stream.READY_ALWAYS;
+    #600;
+    if (u_stream.packet_count != packets + 1) begin
+      fail($sformatf("%0d packets after a core reset with one list at the stopped stream, expected 1",
+                     u_stream.packet_count - packets));
+    end
+    global_read(MARK_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("MARK_STATUS 0x%08h once the stream has returned its list", value));
+    check_all_marks();
   endtask
 
   // mem resets alone: idle, in mid-list after even and odd list counts, swept over a list's first beats
@@ -254,15 +397,50 @@
     end
     global_read(LISTS_SENT, value);
     if (value < u_stream.packet_count) fail($sformatf("LISTS_SENT %0d, %0d packets received", value, u_stream.packet_count));
+
+    // both lists with a stopped stream, first with an even return count and then with an odd one:
+    // the reset steps over both and counts both as dropped
+    for (int round = 0; round < 2; round++) begin
+      u_stream.ready_mode = u_stream.READY_LOW;
+      start_marked_traffic(8'h03, 16.0, 0, 48'hB_0000 + 48'h1_0000 * round);
+      global_write(MARK_CTRL, 8 + 40 * round);
+      wait_lists_with_stream(2, $sformatf("before mem reset %0d with two lists", round));
+      global_read(LISTS_DROPPED, lists_dropped);
+      mem_reset_pulse();
+      #100;
+      global_read(LISTS_DROPPED, value);
+      if (value != lists_dropped + 2) begin
+        fail($sformatf("LISTS_DROPPED went from %0d to %0d at a mem reset with two lists at the stream",
+                       lists_dropped, value));
+      end
+      for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+      wait_words(0, 20);
+      for (int n = 0; n < 2; n++) disarm(n);
+      for (int n = 0; n < 2; n++) wait_idle(n);
+      u_stream.ready_mode = u_stream.READY_ALWAYS;
+
+      // one more list on its own turns the return count odd
+      if (round == 0) begin
+        start_marked_traffic(8'h01, 16.0, 0, 48'hB_8000);
+        global_write(MARK_CTRL, 8);
+        wait_words(0, 30);
+        u_adc.set_mid(0);
+        disarm(0);
+        wait_idle(0);
+        #800;
+      end
+    end
+    check_all_marks();
   endtask
 
   // all resets together from a random state, then from a disarmed one, then normal work
   task automatic test_reset_all();
     int mask;
     longint beats;
-    int first_beat [2];
+    int work_lanes [4] = '{0, 1, 2, 7};
+    int first_beat [4];
     logic [31:0] value;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
 
     mask = 1 + ($urandom % 255);
     u_stream.ready_mode = ($urandom % 2) ? u_stream.READY_RANDOM : u_stream.READY_LOW;
@@ -286,24 +464,49 @@
     for (int n = 0; n < 8; n++) expect_lane_reset_state(n, "after all resets while disarmed");
     expect_global_reset_state("after all resets while disarmed");
 
-    // normal work afterwards, checked edge by edge
-    for (int n = 0; n < 2; n++) begin
-      set_wave(n, 3.99, 0.08, 53, ('h300 << F) >> 10);
-      configure(n, model[n]);
+    // settings read back, then a reset to the defaults
+    check_lane_registers();
+    all_resets(RESET_NS);
+    wait_core(12);
+    for (int n = 0; n < 8; n++) expect_lane_reset_state(n, "after the settings check");
+    expect_global_reset_state("after the settings check");
+
+    // normal work afterwards, checked edge by edge; lanes 0 and 7 run a unit interval above the largest
+    // that U holds, so the loop keeps U at its upper clamp, and lane 2 works at the lower clamp
+    for (int k = 0; k < 4; k++) begin
+      int n;
+      n = work_lanes[k];
+      set_wave(n, (k % 3 == 0) ? 256.0 : 3.99, (k % 3 == 0) ? 0.3 : 0.08, (k % 3 == 0) ? 0 : 53,
+               ('h300 << F) >> 10);
       clear_offsets(n, 0);
+      if (k % 3 == 0) begin
+        model[n].unit_interval = 'hFFFF00;
+        model[n].kp = 3;
+        model[n].ki = 2;
+      end
+
+      // lane 2 starts U at its lower clamp, half the unit interval, so that negative errors press on it
+      if (k == 2) begin
+        model[n].unit_interval = 'h020000;
+        model[n].kp = 3;
+        model[n].ki = 2;
+        u_adc.unit_samples[n] = 4.0;
+        u_adc.short_every[n] = 0;
+      end
+      configure(n, model[n]);
     end
     global_write(MARK_CTRL, 64);
     strobe(48'hD_0000);
-    for (int n = 0; n < 2; n++) first_beat[n] = u_stream.beats[n].size();
-    for (int n = 0; n < 2; n++) arm_and_start(n, 1'b1);
-    wait_words(0, 300);
-    for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+    foreach (work_lanes[k]) first_beat[k] = u_stream.beats[work_lanes[k]].size();
+    foreach (work_lanes[k]) arm_and_start(work_lanes[k], 1'b1);
+    wait_words(0, 1800);
+    foreach (work_lanes[k]) u_adc.set_mid(work_lanes[k]);
     wait_words(0, 30);
-    for (int n = 0; n < 2; n++) disarm(n);
-    for (int n = 0; n < 2; n++) wait_idle(n);
+    foreach (work_lanes[k]) disarm(work_lanes[k]);
+    foreach (work_lanes[k]) wait_idle(work_lanes[k]);
     #1500;
-    for (int n = 0; n < 2; n++) begin
-      sync_model(n, "after all resets");
-      compare_with_model(n, "after all resets", first_beat[n]);
+    foreach (work_lanes[k]) begin
+      sync_model(work_lanes[k], "after all resets");
+      compare_with_model(work_lanes[k], "after all resets", first_beat[k]);
     end
   endtask

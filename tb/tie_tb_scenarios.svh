@@ -42,107 +42,134 @@
     return 0;
   endfunction
 
-  // disarm in mid-traffic with marks and edges in flight, re-arm, and strobes while disarmed and while tracking
+  // disarm in mid-traffic with marks and edges in flight, re-arm, and strobes while disarmed and while tracking;
+  // even lanes are disarmed mid-traffic and armed again later, odd lanes go quiet and are armed while draining
   task automatic test_arm_disarm();
     logic [31:0] status;
-    logic [63:0] entry;
+    logic [63:0] entry [8];
     logic [63:0] record;
     int first_beat [8];
     int p;
 
-    watchdog_ns = 60000.0;
-    for (int n = 0; n < 4; n++) begin
+    watchdog_ns = 150000.0;
+    // each lane its own gains, and a programmed unit interval a little off so that U must move
+    for (int n = 0; n < 8; n++) begin
       set_wave(n, 3.99 - 0.01 * n, 0.08, 61 + 10 * n, ('h300 << F) >> 10);
+      model[n].unit_interval = int'((3.994 - 0.01 * n) * 65536.0);
+      model[n].kp = 3 + n % 3;
+      model[n].ki = (n == 0) ? 14 : 6 + n % 4;
       configure(n, model[n]);
       first_beat[n] = 0;
+      clear_offsets(n, (n % 2 == 0) ? 1 : 0);
     end
-    clear_offsets(0, 1);
-    clear_offsets(1, 0);
-    clear_offsets(2, 2);
-    clear_offsets(3, 2);
     global_write(MARK_CTRL, 64);
 
+    // a disarm during CLEAR lets the clear finish, then the lane drains and is idle
+    arm(3);
+    wait_core(20);
+    disarm(3);
+    wait_idle(3);
+    read_status(3, status);
+    if (status !== 32'h4) fail($sformatf("lane 3: STATUS 0x%08h after a disarm during CLEAR", status));
+
     strobe(48'h1000);
-    for (int n = 0; n < 4; n++) arm_and_start(n, 1'b1);
+    for (int n = 0; n < 8; n++) arm_and_start(n, 1'b1);
     wait_words(0, 400);
 
     // strobe with every loop tracking
     strobe(48'h20000);
     wait_words(0, 300);
 
-    // lane 1 quiet, then disarm and arm again while it drains
-    u_adc.set_mid(1);
+    // odd lanes quiet, then disarm and arm again while they drain
+    for (int n = 1; n < 8; n += 2) u_adc.set_mid(n);
     wait_words(1, 8);
-    disarm(1);
-    arm(1);
+    for (int n = 1; n < 8; n += 2) begin
+      disarm(n);
+      arm(n);
+    end
 
-    // lane 0 disarmed mid-traffic, read in the first cycle after disarm
+    // even lanes disarmed mid-traffic, each read in the first cycles after its disarm
     p = 'h55;
-    disarm(0);
-    read_table(0, p, entry);
-    read_ring(0, 5, record);
-    u_adc.set_mid(0);
+    for (int n = 0; n < 8; n += 2) begin
+      disarm(n);
+      read_table(n, p, entry[n]);
+      read_ring(n, 5, record);
+    end
+    for (int n = 0; n < 8; n += 2) u_adc.set_mid(n);
     strobe(48'h300000);
-    wait_idle(0);
-    sync_model(0, "after disarm");
-    if (!in_entry_history(0, p, entry)) fail($sformatf("lane 0: entry %0d read after disarm gave 0x%016h", p, entry));
+    for (int n = 0; n < 8; n += 2) begin
+      wait_idle(n);
+      sync_model(n, "after disarm");
+      if (!in_entry_history(n, p, entry[n])) begin
+        fail($sformatf("lane %0d: entry %0d read after disarm gave 0x%016h", n, p, entry[n]));
+      end
+    end
     #1500;
-    compare_with_model(0, "disarmed mid-traffic", 0);
-    read_table(0, p, entry);
-    if (entry !== model[0].table_entry[p]) fail($sformatf("lane 0: entry %0d on the disarmed lane 0x%016h, expected 0x%016h",
-                                                          p, entry, model[0].table_entry[p]));
+    for (int n = 0; n < 8; n += 2) begin
+      compare_with_model(n, "disarmed mid-traffic", 0);
+      read_table(n, p, entry[n]);
+      if (entry[n] !== model[n].table_entry[p]) begin
+        fail($sformatf("lane %0d: entry %0d on the disarmed lane 0x%016h, expected 0x%016h", n, p, entry[n],
+                       model[n].table_entry[p]));
+      end
+    end
 
-    // lane 1 arms once its drain ends, with the strobe pending
-    model[1].arm(1'b1);
-    model[1].keep_history = 1;
-    wait_armed(1);
+    // odd lanes arm once their drain ends, with the strobe pending
+    for (int n = 1; n < 8; n += 2) begin
+      model[n].arm(1'b1);
+      model[n].keep_history = 1;
+    end
+    for (int n = 1; n < 8; n += 2) wait_armed(n);
     #300;
-    first_beat[1] = u_stream.beats[1].size();
+    for (int n = 1; n < 8; n += 2) first_beat[n] = u_stream.beats[n].size();
     wait_words(1, 16);
-    u_adc.start_wave(1);
-    wave_start[1] = u_adc.index[1];
-    model_fed[1] = wave_start[1];
+    for (int n = 1; n < 8; n += 2) begin
+      u_adc.start_wave(n);
+      wave_start[n] = u_adc.index[n];
+      model_fed[n] = wave_start[n];
+    end
 
-    // lane 0 again: nothing of the first acquisition may come back
-    first_beat[0] = u_stream.beats[0].size();
-    clear_offsets(0, 0);
-    arm_and_start(0, 1'b1);
+    // even lanes again: nothing of the first acquisition may come back
+    for (int n = 0; n < 8; n += 2) begin
+      first_beat[n] = u_stream.beats[n].size();
+      clear_offsets(n, 0);
+      arm_and_start(n, 1'b1);
+    end
     wait_words(0, 300);
 
-    for (int n = 0; n < 4; n++) u_adc.set_mid(n);
+    for (int n = 0; n < 8; n++) u_adc.set_mid(n);
     wait_words(0, 40);
-    for (int n = 0; n < 4; n++) disarm(n);
-    for (int n = 0; n < 4; n++) wait_idle(n);
+    for (int n = 0; n < 8; n++) disarm(n);
+    for (int n = 0; n < 8; n++) wait_idle(n);
     #2000;
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 8; n++) begin
       sync_model(n, "at the end");
       compare_with_model(n, "after re-arming", first_beat[n]);
     end
   endtask
 
-  // words lost at a full input FIFO, and table reads at full edge load
+  // words lost at a full input FIFO, and table reads at full edge load on every lane
   task automatic test_overload();
     logic [31:0] value;
-    logic [63:0] entry;
-    logic [31:0] lost [2];
-    logic [31:0] taken [2];
+    logic [31:0] lost [8];
+    logic [31:0] taken [8];
     real longest;
     int crossings;
 
-    watchdog_ns = 40000.0;
-    for (int n = 0; n < 2; n++) begin
+    watchdog_ns = 60000.0;
+    for (int n = 0; n < 8; n++) begin
       set_wave(n, 4.0, 0.05, 0, 'h3FFFF);
       configure(n, model[n]);
     end
     strobe(48'h5_0000);
-    for (int n = 0; n < 2; n++) arm_and_start(n, 1'b1);
+    for (int n = 0; n < 8; n++) arm_and_start(n, 1'b1);
     wait_words(0, 150);
-    for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+    for (int n = 0; n < 8; n++) u_adc.set_mid(n);
     wait_words(0, 60);
-    for (int n = 0; n < 2; n++) check_newest_records(n, 8, "before the overload");
+    for (int n = 0; n < 8; n++) check_newest_records(n, 8, "before the overload");
 
     // four crossings a word, more than the loop can take
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < 8; n++) begin
       u_adc.unit_samples[n] = 2.0;
       u_adc.ramp_samples[n] = 0.5;
       u_adc.jitter_samples[n] = 0.0;
@@ -150,28 +177,28 @@
     end
     wait_words(0, 40);
     longest = 0.0;
-    for (int k = 0; k < 12; k++) begin
-      lane_read(0, TABLE_BASE + 8 * ((k % 2) ? 'h2A : 'h55), value);
+    for (int k = 0; k < 24; k++) begin
+      lane_read(k % 8, TABLE_BASE + 8 * ((k % 2) ? 'h2A : 'h55), value);
       if (u_reg.last_latency_ns > longest) longest = u_reg.last_latency_ns;
-      lane_read(0, TABLE_BASE + 8 * ((k % 2) ? 'h2A : 'h55) + 4, value);
+      lane_read(k % 8, TABLE_BASE + 8 * ((k % 2) ? 'h2A : 'h55) + 4, value);
     end
     note($sformatf("longest table read at full edge load %0.1f ns (%0.1f core cycles)", longest,
                    longest / core_period));
     if (longest > 48.0 * core_period) fail($sformatf("table read waited %0.1f ns at full edge load", longest));
-    wait_words(0, 200);
+    wait_words(0, 100);
 
     // back to two edges a word
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < 8; n++) begin
       u_adc.unit_samples[n] = 4.0;
       u_adc.ramp_samples[n] = 1.6;
       u_adc.jitter_samples[n] = 0.05;
       u_adc.start_wave(n);
     end
     wait_words(0, 150);
-    for (int n = 0; n < 2; n++) u_adc.set_mid(n);
+    for (int n = 0; n < 8; n++) u_adc.set_mid(n);
     wait_words(0, 60);
 
-    for (int n = 0; n < 2; n++) begin
+    for (int n = 0; n < 8; n++) begin
       check_newest_records(n, 48, "after the loss");
       lane_read(n, LOST_WORDS, lost[n]);
       lane_read(n, EDGE_COUNT, taken[n]);
