@@ -91,8 +91,8 @@ reason = "the run request into the ADC domain and its answer back, levels held u
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_hold.hold_count_q", "u_core_reset_sync.stage2_q", "u_adc_reset_hold.hold_count_q", "u_adc_reset_sync.stage2_q"]
-reason = "each domain's reset-active term into the other domain, so that both sides of the FIFO restart together"
+from = ["u_front.u_capture_control.core_reset_flag_q", "u_front.u_capture.adc_reset_flag_q"]
+reason = "each domain's reset-active term, registered, into the other domain, so that both sides of the FIFO restart together"
 
 [[crossing]]
 scheme = "qualified"

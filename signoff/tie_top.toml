@@ -144,8 +144,8 @@ reason = "mark list hand-over and return pointers, Gray coded, and the stream's 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_hold.hold_count", "u_core_reset_sync.stage2_q", "u_mem_reset_hold.hold_count", "u_mem_reset_sync.stage2_q"]
-reason = "each domain's reset-active term into the other side of the mark list hand-over, which resets as one unit"
+from = ["u_core_reset_hold.reset_flag_q", "u_mem_reset_hold.reset_flag_q"]
+reason = "each domain's reset-active term, registered, into the other side of the mark list hand-over, which resets as one unit"
 
 [[crossing]]
 scheme = "qualified"
