@@ -98,3 +98,8 @@ reason = "each domain's reset-active term, registered, into the other domain, so
 scheme = "qualified"
 from = ["u_front.u_input_fifo.entry_q"]
 reason = "FIFO words, written one ADC cycle before the write pointer moves and read only below the synchronized write pointer"
+
+[[extra_bench]]
+top = "tie_lane_tb"
+files = ["models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv", "tb/tie_lane_tb.sv"]
+plusargs = ["+test=reset", "+test=quiet", "+test=traffic", "+test=crossings"]
