@@ -37,7 +37,7 @@ LANE := $(BUILD)/tie_lane
 TOP := $(BUILD)/tie_top
 STAMP := python3 flow/scripts/stamp.py
 
-.PHONY: all synth place views reports images reset-x ci ci-model ci-bench ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
+.PHONY: all synth place views reports images reset-x ci ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place views reports images
@@ -162,13 +162,18 @@ runs/tie_top_place.png: $(TOP)/place.done
 	$(call picture,$(TOP)/3_place.def,$@,1000,$(TOP)/logs/picture.log)
 
 # checks for continuous integration
-ci: ci-model ci-bench reset-x ci-lane-place ci-equivalence ci-early check-floorplan
+ci: ci-model ci-bench ci-mutants reset-x ci-lane-place ci-equivalence ci-early check-floorplan
 
 # the reference model's own tests, and the committed cases against a fresh generation
 ci-model:
 	mkdir -p $(BUILD)
 	python3 -m unittest discover -s model -q
 	python3 model/gen_cases.py --check > $(BUILD)/gen_cases_check.log
+
+# mutants of the RTL against the testbenches at both levels
+ci-mutants:
+	signoff run signoff/tie_top.toml --only mutants --out $(BUILD)/signoff/tie_top.mutants -j 6
+	signoff run signoff/tie_lane.toml --only mutants --out $(BUILD)/signoff/tie_lane.mutants -j 6
 
 # four-state reset check: no control output unknown after reset, with every lane disarmed
 reset-x:
