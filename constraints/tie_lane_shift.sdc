@@ -31,9 +31,16 @@ set_output_delay {*}$scan_outside -min 0 $chain_outputs
 set data_inputs [get_ports {adc_data* pt_rdata* ring_rdata* cfg_req cfg_write cfg_addr* cfg_wdata* mark_ready timebase_start timebase_epoch*}]
 set_input_delay {*}$scan_outside -max 3000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
-set data_outputs [get_ports {pt_clk_en pt_ren pt_raddr* pt_wen pt_waddr* pt_wdata* ring_clk_en ring_ren ring_raddr* ring_wen ring_waddr* ring_wdata* cfg_ack cfg_rdata* mark_valid mark_data* mark_active}]
+set data_outputs [get_ports {pt_clk_en ring_clk_en cfg_ack cfg_rdata* mark_valid mark_data* mark_active}]
 set_output_delay {*}$scan_outside -max 7000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
+
+# macro ports
+# These leave falling-edge registers half a scan period after the edge, and the top's macros take them on the
+# next rising edge, so the top needs only its wire and the macros' setup: 2000 ps leaves the lane 3000 ps.
+set macro_outputs [get_ports {pt_ren pt_raddr* pt_wen pt_waddr* pt_wdata* ring_ren ring_raddr* ring_wen ring_waddr* ring_wdata*}]
+set_output_delay {*}$scan_outside -max 2000 $macro_outputs
+set_output_delay {*}$scan_outside -min 0 $macro_outputs
 
 # resets
 # Each reset is asserted asynchronously and reaches only its two-stage synchronizer, which test_mode holds released.
