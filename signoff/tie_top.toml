@@ -152,12 +152,6 @@ scheme = "qualified"
 from = ["u_mark_merger.list_a_count", "u_mark_merger.list_b_count", "u_mark_stream.list_a_dropped", "u_mark_stream.list_b_dropped"]
 reason = "list fill counts held from hand-over until return, and drop flags held until the list comes back, each read after its pointer's synchronizer"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["u_lane7.scan_out"]
-reason = "the lane's timing view is written in functional mode, where its chain outputs have no clock, while in shift they leave the lane's last scan flip-flops on scan_clk"
-
 [[coverage.exclude]]
 module = "tie_top_register_port"
 text = ["default: begin"]
