@@ -5,6 +5,7 @@ SIGNOFF_HELPERS := /opt/signoff
 
 include tools/flow.mk
 include tools/four_state.mk
+include tools/checks.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -35,17 +36,25 @@ TOP_SDC := constraints/tie_top_func.sdc
 
 LANE := $(BUILD)/tie_lane
 TOP := $(BUILD)/tie_top
+
+# The layout flow repairs hold in functional mode for scan shift too. Its constraints leave
+# scan_en free, so that the chains' shift paths are timed, and keep hold between clocks,
+# whose crossings become paths on one clock in shift. Sign-off's modes hold scan_en by case
+# analysis and leave crossings to the synchronizers.
+LANE_FLOW_SDC := $(LANE)/flow.sdc
+TOP_FLOW_SDC := $(TOP)/flow.sdc
 STAMP := python3 flow/scripts/stamp.py
 
-.PHONY: all synth place views reports images reset-x ci ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
+.PHONY: all synth place route views reports images signoff ci ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place views reports images
 
 synth: $(BUILD)/synth/tie_lane/done $(BUILD)/synth/tie_top/done
 place: $(LANE)/place.done $(TOP)/place.done
+route: $(LANE)/final.done $(TOP)/final.done
 views: $(LANE)/views.done
-images: runs/tie_lane_place.png runs/tie_top_place.png
+images: runs/tie_lane_place.png runs/tie_top_place.png runs/tie_lane_route.png runs/tie_top_route.png
 
 # synthesis
 $(BUILD)/synth/tie_lane/inputs: FORCE
@@ -77,58 +86,108 @@ FLOORPLAN_SCRIPTS = flow/scripts/outline.tcl flow/scripts/edge_pins.tcl flow/scr
   flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl flow/scripts/pre_floorplan.tcl \
   $(wildcard flow/$(1)/*.tcl) flow/$(1)/config.mk
 
-$(LANE)/floorplan.inputs: $(BUILD)/synth/tie_lane/done FORCE
-	@$(STAMP) $@ $(BUILD)/synth/tie_lane/tie_lane.v $(call FLOORPLAN_SCRIPTS,tie_lane) $(LANE_SDC) -- $(DONT_USE)
+$(LANE)/floorplan.inputs: $(BUILD)/synth/tie_lane/done $(LANE_FLOW_SDC) FORCE
+	@$(STAMP) $@ $(BUILD)/synth/tie_lane/tie_lane.v $(call FLOORPLAN_SCRIPTS,tie_lane) $(LANE_FLOW_SDC) -- $(DONT_USE)
 
 $(LANE)/floorplan.done: $(LANE)/floorplan.inputs
-	$(call import_netlist,tie_lane,$(LANE_SDC))
-	$(call layout_flow,tie_lane,$(LANE_SDC)) do-1_synth do-floorplan
+	$(call import_netlist,tie_lane,$(LANE_FLOW_SDC))
+	$(call layout_flow,tie_lane,$(LANE_FLOW_SDC)) do-1_synth do-floorplan
 	@touch $@
 
 $(LANE)/place.inputs: $(LANE)/floorplan.done FORCE
 	@$(STAMP) $@ $(LANE)/floorplan.inputs flow/scripts/export.tcl -- $(PLACE_STEPS)
 
 $(LANE)/place.done: $(LANE)/place.inputs
-	$(call layout_flow,tie_lane,$(LANE_SDC)) $(PLACE_STEPS)
+	$(call layout_flow,tie_lane,$(LANE_FLOW_SDC)) $(PLACE_STEPS)
 	cp $(LANE)/results/3_6_place_repair_timing.odb $(LANE)/results/3_place.odb
 	$(call export_stage,tie_lane,3_place,scan_out*)
 	@touch $@
 
-$(TOP)/floorplan.inputs: $(BUILD)/synth/tie_top/done $(LANE)/views.done FORCE
-	@$(STAMP) $@ $(BUILD)/synth/tie_top/tie_top.v $(LANE)/views.inputs $(call FLOORPLAN_SCRIPTS,tie_top) $(TOP_SDC) -- $(DONT_USE)
+$(TOP)/floorplan.inputs: $(BUILD)/synth/tie_top/done $(LANE)/views.done $(TOP_FLOW_SDC) FORCE
+	@$(STAMP) $@ $(BUILD)/synth/tie_top/tie_top.v $(LANE)/views.inputs $(call FLOORPLAN_SCRIPTS,tie_top) $(TOP_FLOW_SDC) -- $(DONT_USE)
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.inputs
-	$(call import_netlist,tie_top,$(TOP_SDC))
-	$(call layout_flow,tie_top,$(TOP_SDC)) do-1_synth do-floorplan
+	$(call import_netlist,tie_top,$(TOP_FLOW_SDC))
+	$(call layout_flow,tie_top,$(TOP_FLOW_SDC)) do-1_synth do-floorplan
 	@touch $@
 
 $(TOP)/place.inputs: $(TOP)/floorplan.done FORCE
 	@$(STAMP) $@ $(TOP)/floorplan.inputs flow/scripts/export.tcl -- $(PLACE_STEPS)
 
 $(TOP)/place.done: $(TOP)/place.inputs
-	$(call layout_flow,tie_top,$(TOP_SDC)) $(PLACE_STEPS)
+	$(call layout_flow,tie_top,$(TOP_FLOW_SDC)) $(PLACE_STEPS)
 	cp $(TOP)/results/3_6_place_repair_timing.odb $(TOP)/results/3_place.odb
 	$(call export_stage,tie_top,3_place,scan_out*)
 	@touch $@
 
-# The lane's abstract and timing views at the slow, fast and typical corners, one corner a
-# session, from constraints without the driving cell, which the views would otherwise
-# count into every arc.
-$(LANE)/views.inputs: $(LANE)/place.done FORCE
-	@$(STAMP) $@ $(LANE)/place.inputs flow/scripts/views.tcl $(LANE_SDC)
+# Later stages, each in a make call of its own that saves its database: the clock tree
+# with timing repair behind it, global routing with repair, detailed routing with fill
+# cells, and the final database, DEF and GDS. A stage reruns when the digest of the stage
+# before it or of its hooks changes.
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/port_buffers.tcl
+TOP_CTS_SCRIPTS := flow/tie_top/pre_cts.tcl flow/tie_top/post_cts.tcl flow/tie_top/memory_clocks.tcl flow/tie_top/scan_clock.tcl
+CTS_STEPS := do-cts
+GRT_STEPS := do-5_1_grt
+ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+FINAL_STEPS := do-finish do-gds
+
+# $(call layout_stage,LEVEL,STAGE,PREVIOUS,SDC,FILES,STEPS)
+define layout_stage
+$(BUILD)/$(1)/$(2).inputs: $(BUILD)/$(1)/$(3).done FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(1)/$(3).inputs $(5) -- $(6)
+
+$(BUILD)/$(1)/$(2).done: $(BUILD)/$(1)/$(2).inputs
+	$$(call layout_flow,$(1),$(4)) $(6)
+	@touch $$@
+endef
+
+$(eval $(call layout_stage,tie_lane,cts,place,$(LANE_FLOW_SDC),$(CTS_SCRIPTS),$(CTS_STEPS)))
+$(eval $(call layout_stage,tie_lane,grt,cts,$(LANE_FLOW_SDC),,$(GRT_STEPS)))
+$(eval $(call layout_stage,tie_lane,route,grt,$(LANE_FLOW_SDC),,$(ROUTE_STEPS)))
+$(eval $(call layout_stage,tie_lane,finish,route,$(LANE_FLOW_SDC),,$(FINAL_STEPS)))
+$(eval $(call layout_stage,tie_top,cts,place,$(TOP_FLOW_SDC),$(CTS_SCRIPTS) $(TOP_CTS_SCRIPTS),$(CTS_STEPS)))
+$(eval $(call layout_stage,tie_top,grt,cts,$(TOP_FLOW_SDC),,$(GRT_STEPS)))
+$(eval $(call layout_stage,tie_top,route,grt,$(TOP_FLOW_SDC),,$(ROUTE_STEPS)))
+$(eval $(call layout_stage,tie_top,finish,route,$(TOP_FLOW_SDC),$(LANE)/final.gds,$(FINAL_STEPS)))
+
+# the top's GDS takes in the lane's
+$(TOP)/finish.inputs: $(LANE)/final.done
+
+# the files that sign-off reads
+$(LANE)/final.done: $(LANE)/finish.done
+	cp $(LANE)/results/6_final.def $(LANE)/final.def
+	cp $(LANE)/results/6_final.gds $(LANE)/final.gds
+	@touch $@
+
+$(TOP)/final.done: $(TOP)/finish.done flow/scripts/block_cells.py
+	cp $(TOP)/results/6_final.def $(TOP)/final.def
+	python3 flow/scripts/block_cells.py $(TOP)/results/6_final.gds $(LANE)/final.gds tie_lane tie_top_ $(TOP)/final.gds
+	@touch $@
+
+# The lane's abstract and timing views at the slow, fast and typical corners from the
+# routed lane, one corner a session, from constraints without the driving cell, which the
+# views would otherwise count into every arc.
+VIEW_SETTINGS = DATABASE=$(LANE)/results/6_final.odb PARASITICS=$(LANE)/results/6_final.spef SDC=$(LANE)/views.sdc
+
+$(LANE)/views.inputs: $(LANE)/finish.done FORCE
+	@$(STAMP) $@ $(LANE)/finish.inputs flow/scripts/views.tcl $(LANE_SDC)
 
 $(LANE)/views.done: $(LANE)/views.inputs
 	grep -v "set_driving_cell" $(LANE_SDC) > $(LANE)/views.sdc
-	$(call layout_script,flow/scripts/views.tcl,$(LANE)/logs/views_slow.log,\
-	  DATABASE=$(LANE)/results/3_place.odb SDC=$(LANE)/views.sdc CORNER_NAME=slow \
+	$(call layout_script,flow/scripts/views.tcl,$(LANE)/logs/views_slow.log,$(VIEW_SETTINGS) CORNER_NAME=slow \
 	  LIBERTY_FILES="$(SLOW_LIBERTY)" TIMING_VIEW=$(LANE)/tie_lane_slow.lib ABSTRACT=$(LANE)/tie_lane.lef)
-	$(call layout_script,flow/scripts/views.tcl,$(LANE)/logs/views_fast.log,\
-	  DATABASE=$(LANE)/results/3_place.odb SDC=$(LANE)/views.sdc CORNER_NAME=fast \
+	$(call layout_script,flow/scripts/views.tcl,$(LANE)/logs/views_fast.log,$(VIEW_SETTINGS) CORNER_NAME=fast \
 	  LIBERTY_FILES="$(FAST_LIBERTY)" TIMING_VIEW=$(LANE)/tie_lane_fast.lib ABSTRACT=)
-	$(call layout_script,flow/scripts/views.tcl,$(LANE)/logs/views_typical.log,\
-	  DATABASE=$(LANE)/results/3_place.odb SDC=$(LANE)/views.sdc CORNER_NAME=typical \
+	$(call layout_script,flow/scripts/views.tcl,$(LANE)/logs/views_typical.log,$(VIEW_SETTINGS) CORNER_NAME=typical \
 	  LIBERTY_FILES="$(TYPICAL_LIBERTY)" TIMING_VIEW=$(LANE)/tie_lane_typical.lib ABSTRACT=)
 	@touch $@
+
+# A level's flow/LEVEL/hold.sdc adds the earlier arrivals of other modes.
+$(BUILD)/%/flow.sdc: constraints/%_func.sdc $(wildcard flow/*/hold.sdc)
+	mkdir -p $(@D)
+	grep -v -F -x "set_case_analysis 0 [get_ports scan_en]" $< \
+	  | grep -v -E "^set_false_path -hold -from \[get_clocks \w+\] -to \[get_clocks \w+\]$$" > $@
+	if [ -f flow/$*/hold.sdc ]; then cat flow/$*/hold.sdc >> $@; fi
 
 
 define import_netlist
@@ -143,8 +202,22 @@ $(call layout_script,flow/scripts/export.tcl,$(BUILD)/$(1)/logs/export_$(2).log,
   VERILOG_OUTPUT=$(BUILD)/$(1)/$(2).v REMOVED_PORTS="$(3)")
 endef
 
-# setup slack of the placed levels at the slow corner
-reports: $(LANE)/place_slack.rpt $(TOP)/place_slack.rpt
+# setup slack of the placed levels at the slow corner, and the routed levels' timing at
+# every corner from their extracted parasitics
+reports: $(LANE)/place_slack.rpt $(TOP)/place_slack.rpt $(LANE)/final_timing.rpt $(TOP)/final_timing.rpt
+
+CORNER_LIBERTY = CORNER_NAMES="slow typical fast" SLOW_LIBERTY="$(SLOW_LIBERTY) $(1)" \
+  TYPICAL_LIBERTY="$(TYPICAL_LIBERTY) $(2)" FAST_LIBERTY="$(FAST_LIBERTY) $(3)"
+TOP_VIEWS = $(MACRO_LIBERTY) $(LANE)/tie_lane_$(1).lib
+
+$(LANE)/final_timing.rpt: $(LANE)/finish.done flow/scripts/stage_report.tcl
+	$(call layout_script,flow/scripts/stage_report.tcl,$@,DATABASE=$(LANE)/results/6_final.odb \
+	  SDC=$(LANE_SDC) PARASITICS=$(LANE)/results/6_final.spef $(call CORNER_LIBERTY,,,))
+
+$(TOP)/final_timing.rpt: $(TOP)/finish.done flow/scripts/stage_report.tcl
+	$(call layout_script,flow/scripts/stage_report.tcl,$@,DATABASE=$(TOP)/results/6_final.odb \
+	  SDC=$(TOP_SDC) PARASITICS=$(TOP)/results/6_final.spef \
+	  $(call CORNER_LIBERTY,$(call TOP_VIEWS,slow),$(call TOP_VIEWS,typical),$(call TOP_VIEWS,fast)))
 
 $(LANE)/place_slack.rpt: $(LANE)/place.done flow/scripts/slack.tcl
 	$(call layout_script,flow/scripts/slack.tcl,$@,DATABASE=$(LANE)/results/3_place.odb \
@@ -160,6 +233,53 @@ runs/tie_lane_place.png: $(LANE)/place.done
 
 runs/tie_top_place.png: $(TOP)/place.done
 	$(call picture,$(TOP)/3_place.def,$@,1000,$(TOP)/logs/picture.log)
+
+# pictures of the routed levels
+runs/tie_lane_route.png: $(LANE)/final.done
+	$(call picture,$(LANE)/final.def,$@,300,$(LANE)/logs/picture_route.log)
+
+runs/tie_top_route.png: $(TOP)/final.done
+	$(call picture,$(TOP)/final.def,$@,1000,$(TOP)/logs/picture_route.log)
+
+# Sign-off of both levels from their final layouts. The top's run reads the lane's report,
+# so the lane goes first and its folder is the one that the top's configuration names.
+SIGNOFF_JOBS := $(THREADS)
+
+signoff: $(LANE)/final.done $(LANE)/views.done $(TOP)/final.done
+	signoff run signoff/tie_lane.toml --out $(BUILD)/sig_full_lane -j $(SIGNOFF_JOBS)
+	signoff run signoff/tie_top.toml --out $(BUILD)/sig_full_top -j $(SIGNOFF_JOBS)
+	$(MAKE) -k signoff-checks reset-x
+
+# the project's own sign-off checks, on the sign-off run's final netlists and parasitics
+# where both levels have them, else on the placed layouts with estimated parasitics
+CHECK_FINAL = $(and $(wildcard $(BUILD)/sig_full_lane/layout/final.v),$(wildcard $(BUILD)/sig_full_top/layout/final.v))
+CHECK_DEFS = $(foreach level,lane top,--tie_$(level)-def $(if $(CHECK_FINAL),$(BUILD)/sig_full_$(level)/layout/final.def,$(BUILD)/tie_$(level)/3_place.def))
+CHECK_LAYOUTS = $(CHECK_DEFS) $(if $(CHECK_FINAL),$(foreach level,lane top,--tie_$(level)-netlist $(BUILD)/sig_full_$(level)/layout/final.v --tie_$(level)-spef '$(BUILD)/sig_full_$(level)/parasitics/{corner}.spef'))
+CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew
+.PHONY: signoff-checks $(CHECKS)
+
+signoff-checks: $(CHECKS)
+
+check-scan-shift:
+	$(call check_scan_shift,$(CHECK_LAYOUTS))
+
+check-flat-timing:
+	$(call check_flat_timing,$(CHECK_LAYOUTS))
+
+check-clock-skew:
+	$(call check_clock_skew,$(CHECK_LAYOUTS))
+
+check-idle-power:
+	$(call check_idle_power,$(CHECK_LAYOUTS))
+
+check-hold-area:
+	python3 checks/hold_area.py $(CHECK_DEFS)
+
+check-floorplan-figures:
+	python3 checks/floorplan_figures.py $(CHECK_DEFS)
+
+check-clock-slew:
+	python3 checks/clock_slew_limit.py
 
 # checks for continuous integration
 ci: ci-model ci-bench ci-mutants reset-x ci-lane-place ci-equivalence ci-early check-floorplan

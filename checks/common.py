@@ -233,7 +233,7 @@ def add_level_inputs(parser):
         parser.add_argument(f"--{level}-netlist", default="",
                             help="final netlist; the DEF gives one otherwise")
         parser.add_argument(f"--{level}-spef", default="",
-                            help="extracted parasitics, {corner} standing for slow, typical or fast")
+                            help="extracted parasitics, {corner} standing for SS, TT or FF")
     parser.add_argument("--session", default="", help="command that runs a Tcl script in a timing session")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--work", default=str(ROOT / "build" / "checks"))
@@ -250,7 +250,7 @@ def level_inputs(arguments, work):
             raise Miss(f"{level}: a final netlist and its parasitics come together")
         if netlist:
             inputs[level] = (need(netlist, "netlist"),
-                             {corner: need(spef.format(corner=corner), "parasitics") for corner in CORNERS})
+                             {corner: need(spef.format(corner=CORNERS[corner]), "parasitics") for corner in CORNERS})
         else:
             netlist, parasitics = prepare(level, arguments[f"{level}_def"], work, arguments["session"])
             inputs[level] = (netlist, {corner: parasitics for corner in CORNERS})

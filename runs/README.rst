@@ -3,11 +3,13 @@ Runs
 
 Each row is one run of the flow on the full design. Slack is setup slack at the slow
 corner (SS, 0.63 V, 100 C) with the 5% derate and the clock uncertainties of the
-constraints, ideal clocks and wires estimated from placement. Hold is not judged before
-the clock tree, and nothing is routed yet, so the DRC column is empty. Area is the
-standard-cell area that the flow reports, with the lanes and memories at the top, and its
-utilization of the core. Records of the runs that decided something are listed after the
-table.
+constraints. Up to placement, clocks are ideal and wires are estimated from placement,
+hold is not judged and nothing is routed. Routed rows take the extracted parasitics of
+the final database, propagated clocks and the worst of SS, TT and FF, for setup and for
+hold; overflow is then the global router's final count of overflowing edges, and DRC the
+detailed router's violations. Area is the standard-cell area that the flow reports, with
+the lanes and memories at the top, and its utilization of the core. Records of the runs
+that decided something are listed after the table.
 
 =============================  ============  ========  =========  =====  ========  ====  ===============
 Run                            Stage         WNS (ps)  TNS (ps)   Hold   Overflow  DRC   Area (um2)
@@ -22,13 +24,23 @@ lane place 4, before repair    placement     -6.8      -9.4       n/a    0.100  
 lane place 4                   repaired      +56.5     0.0        n/a    0.100     n/a   5,374 (62%)
 top place 3, before repair     placement     -281.6    -5,840.2   n/a    0.099     n/a   79,170 (66%)
 top place 3                    repaired      +93.2     0.0        n/a    0.099     n/a   79,108 (66%)
+lane route 1                   GDS           +23.2     0.0        +10.7  0         0     5,501 (63%)
+lane route 2                   GDS           +33.3     0.0        +10.5  0         0     5,536 (64%)
+top route 1                    routed        n/a       n/a        n/a    2         2159  n/a
+top route 2                    GDS           +3.9      0.0        +10.3  2         0     79,567 (66%)
+top route 3                    GDS           +55.7     0.0        +5.5   5         0     79,534 (66%)
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
 result. Runs 1 to 3 used a timestamp fraction of 9 bits and unstitched chains; run 4 of
 the lane and run 3 of the top use 8 bits, stitched chains and the cells set aside in
 every step. The synthesis row gives the estimated miss at 8 and at 10 bits. Overflow is
-the global placer's final overflow.
+the global placer's final overflow up to placement.
+
+Lane route 2 adds port buffers and the flow's hold repair for scan shift to route 1.
+Top route 1 left its violations at the mirrored memories' pins, route 2 adds the M5
+blockage along the memories' pin edges, and route 3 the scan clock tree and the ADC
+multiplexers in the strip, with a hold margin of 5 ps in place of 10.
 
 Records
 -------
@@ -40,9 +52,16 @@ Records
 - ``tools/logs/lane_equivalence.rst``: the equivalence job for the placed lane (with the tools, since it quotes the checker).
 - ``scan_stitching.rst``: the chains stitched by place, and the untimed chain inputs.
 - ``cells_set_aside.rst``: the floorplan and repair steps used cells that the flow sets aside.
+- ``lane_tree_and_routing.rst``: the lane's clock trees, hold repair in both modes, port
+  buffers, routing and views.
+- ``top_tree_and_routing.rst``: the top's trees against the lanes' views, the memory clocks,
+  the scan clock tree and the memories' pin edges.
+- ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the last
+  sign-off run of each level.
 
 Pictures
 --------
 
-``tie_lane_place.png`` and ``tie_top_place.png`` show the placed levels without their
-supply straps. They are made by ``make images`` from the DEF of each level.
+``tie_lane_place.png`` and ``tie_top_place.png`` show the placed levels, and
+``tie_lane_route.png`` and ``tie_top_route.png`` the routed ones, without their supply
+straps. They are made by ``make images`` from the DEF of each level.

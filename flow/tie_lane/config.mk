@@ -8,8 +8,9 @@ export SYNTH_NETLIST_FILES = $(PROJECT_BUILD)/synth/tie_lane/tie_lane.v
 # corners and threshold voltages
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
-export CORNERS = slow fast
+export CORNERS = slow typical fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # floorplan: a 1:2 outline at 58% of the scan netlist's cell area
@@ -35,7 +36,15 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/dont_use.tcl
 
-# clock tree and later stages
+# Clock tree: LVT buffers, skew bounded below the specification's 50 ps for the core tree
+# and 60 ps for the ADC tree, timing repaired once the constraints see the built tree.
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/scripts/pre_cts.tcl
+export CLOCK_PORTS = core_clk adc_clk
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.01
+
+# Margins in ps. Hold inside a block reads a few ps worse in flat timing at the top.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5

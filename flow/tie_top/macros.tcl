@@ -20,6 +20,25 @@ proc width_of { inst } {
   return [expr { double([[$inst getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
+# The memories' pins lie on M4 at one edge, and their obstructions leave M5 open. The
+# router then came down from M5 inside the memory, beside the ends of its M4 supply bars,
+# and broke M4's spacing rules there. An M5 blockage along the pin edge keeps the way in
+# on M4 from outside.
+proc block_pin_edge { inst } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set depth [expr { round(0.3 * $dbu) }]
+  if { [$inst getOrient] in {MY R180} } {
+    set x1 [expr { [$box xMax] - $depth }]
+    set x2 [$box xMax]
+  } else {
+    set x1 [$box xMin]
+    set x2 [expr { [$box xMin] + $depth }]
+  }
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M5] $x1 [$box yMin] $x2 [$box yMax]
+}
+
 # lanes
 set channel 0
 foreach lane [lane_instances] {
@@ -50,3 +69,10 @@ place_macro -macro_name [$list_b getName] -orientation R0 \
   -location [list [expr { $die_middle + $::env(MARK_LIST_CHANNEL) / 2.0 }] $band_y]
 $list_a setPlacementStatus FIRM
 $list_b setPlacementStatus FIRM
+
+foreach inst [$block getInsts] {
+  if { [string match fakeregfile* [[$inst getMaster] getName]] } {
+    block_pin_edge $inst
+  }
+}
+

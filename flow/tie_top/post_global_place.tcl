@@ -1,0 +1,3 @@
+source $::env(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
+source $::env(PROJECT_FLOW_DIR)/tie_top/places.tcl
+source $::env(PROJECT_FLOW_DIR)/tie_top/strip.tcl
