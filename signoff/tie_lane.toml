@@ -38,6 +38,11 @@ input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.55]
 
 [[timing.port]]
+name = ["pt_ren", "pt_raddr*", "pt_wen", "pt_waddr*", "pt_wdata*", "ring_ren", "ring_raddr*", "ring_wen", "ring_waddr*", "ring_wdata*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
