@@ -33,7 +33,10 @@ each run that decided something.
 | no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x`, f51e8fd |
 | lane setup and hold, routed, SS/TT/FF, both modes | met | +33.3 ps setup, +10.5 ps hold (flow); sign-off slack 36 of 36 items | lane route 2 and sign-off slack, 9cd8024 |
 | top setup and hold, routed, SS/TT/FF, both modes | met | +55.7 ps setup, +5.5 ps hold (flow); sign-off slack 42 of 42 items | top route 3, 3278467 |
-| lane DRC, LVS, router | clean | drc, lvs and routing pass | lane sign-off, 3278467 |
+| lane whole sign-off | SIGNOFF PASS | FAIL on sdc alone (25 checks pass, drc, lvs, slack, ir, gatesim and mutants among them); the shift port limit that failed was mended in 4b51887 | lane sign-off, 3278467 |
+| lane setup / hold in sign-off | met at SS, TT, FF | +39.5 ps at SS / +10.0 ps at FF | lane sign-off, 3278467 |
+| lane clock skew, latency, clock slew | 80 ps / 350 ps, slew 60 ps | 71.7 ps / 222.7 ps, 27.9 ps | lane sign-off, 3278467 |
+| lane power, IR drop | recorded, 1% | 12.63 mW, 0.38% | lane sign-off, 3278467 |
 | top DRC, LVS, router | clean | lvs and routing pass; drc not finished | top sign-off, 3278467 |
 | lane cells | about 26,000 (plan) | 32,567 at `FRAC_BITS` = 8 | lane synthesis, a5f6ba1 |
 | top logic cells | about 16,000 (plan) | 3,471 | top synthesis, a5f6ba1 |
@@ -41,7 +44,7 @@ each run that decided something.
 | top die, channels | channels at most 12 um | 620.0 x 196.8 um, channels about 10 um | top route 3, 3278467 |
 | hold buffers | under 8% lane, 10% top | lane 1,628 cells, 4.0% of cell area; top 1,050 cells, 7.5% | lane route 2, top route 3, 3278467 |
 | lane clock insertion at SS | core 250 ps, ADC 220 ps (plan) | core 198 to 250 ps, ADC 144 to 183 ps | lane route 2, 3278467 |
-| static IR drop | 1% lane, 2% top | lane passes; top 6.14% VDD, 3.99% VSS | sign-off ir, 3278467 |
+| static IR drop | 1% lane, 2% top | lane 0.38%; top 6.14% VDD, 3.99% VSS | sign-off ir, 3278467 |
 | top standard-cell and macro power | recorded | 229.96 mW on the workload | sign-off power, 3278467 |
 | skew and insertion through both levels | 80 ps / 350 ps ADC, 100 ps / 600 ps core | not measured flat yet | |
 | idle power | at most 15% of full load | not measured yet | |
@@ -59,7 +62,8 @@ netlists.
   current.
 - Top crossings: the scan stitch ends a chain segment on the first stage of a mark-list
   pointer synchronizer; the stitch must keep each first stage followed by its second.
-- The top's level check waits for a lane sign-off run that passes on the same GDS and RTL.
+- The top's level check waits for a lane sign-off run that passes on the same GDS and RTL;
+  the lane's last whole run failed only on the shift port limit since mended.
 - The project's own checks are written (`make signoff-checks`), but flat skew and
   insertion, flat timing and idle power have not yet run on the routed levels. Flat
   timing on the placed levels found functional-mode setup misses on scan links from
