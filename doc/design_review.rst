@@ -12,10 +12,11 @@ showed six more. Each fault held, and each was fixed in the plan as given in
 Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs
 (``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
 ``arm_disarm``, ``overload``, ``reset_adc``, ``reset_core``, ``reset_mem``, and ``reset_all`` with
-``+seed=1`` and ``+seed=2``) pass on the RTL. The scan shift simulation, the four-state reset
-simulation, the flat skew and insertion script, the hold-buffer area script, sign-off timing in
-shift mode and the floorplan and scan check have not been run yet, and the cases that rest on them
-are planned, not passed.
+``+seed=1`` and ``+seed=2``) pass on the RTL. The four-state reset simulation, the floorplan and
+scan check, the scan shift simulation on the placed levels, the hold-buffer area script on the
+routed levels and the lane's sign-off timing in shift mode at FF have run and pass. The flat skew
+and insertion script has not run on the routed levels yet, so findings 11 and 12 are planned, not
+passed.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,8 @@ are planned, not passed.
      - Every clock gate's enable includes its domain's reset-active term, held eight cycles after
        release. The minimum reset length covers it.
      - ``+test=reset_all +seed=1`` and ``+seed=2`` from a random state and from a disarmed one. The
-       four-state half (no control output unknown after reset) needs the four-state reset
-       simulation, which is planned and not yet run.
+       four-state half passes in the four-state reset simulation: no control output of the top
+       or of any lane is unknown after a 64 ns reset, released together, staggered or in reverse
    * - 5
      - ``adc_rst_n2`` alone in mid-traffic resets only the write pointer. The core reads stale words,
        every later timestamp is shifted, and a false full then drops real words. A core reset alone
@@ -101,15 +102,17 @@ are planned, not passed.
      - medium
      - No lockup on a rising-to-falling-edge link. DLLx1 only in front of a rising-edge flip-flop
        on another tree.
-     - planned, not yet run: sign-off timing at FF in shift mode, the scan shift simulation through
-       every chain, and the floorplan and scan check
+     - the floorplan and scan check, which holds the lockup rule, the scan shift simulation through
+       every chain of the placed levels, and sign-off timing at FF in shift mode (lane: hold
+       +10.0 ps; top: met at FF in its whole run)
    * - 10
      - ADC hold delay cells placed in the top's south strip count against the top, taking 27% to
        130% of its 10% hold-buffer budget.
      - medium
      - The delay cells stand inside the lane in front of the capture register. The strip holds
        only input buffers and scan multiplexers.
-     - planned, not yet run: the hold-buffer area script on each level
+     - the hold-buffer area script on the routed levels: the ADC delay cells stand inside the lane,
+       none at the top
    * - 11
      - The top's ADC clock path is 89 to 126 ps against an 80 ps share, breaking 350 ps. A separate
        shallow capture branch leaves 120 ps of spread in one domain and about -45 ps of hold into
