@@ -130,9 +130,21 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   foreach run [dict get $chains $chain] {
     lassign $run tree flops
-    # no chain ends on a synchronizer's first stage
-    if { [string match *stage1_q* [[lindex $flops end] getName]] && [llength $flops] > 1 } {
-      set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+    # No run ends on a synchronizer's first stage: the end of a run feeds a lockup latch or
+    # the scan_out port, which no scan enable holds off, so the first stage would drive a
+    # second load. The run's last flip-flop that is no first stage moves to its end.
+    if { [string match *stage1_q* [[lindex $flops end] getName]] } {
+      set last_other -1
+      for { set i 0 } { $i < [llength $flops] } { incr i } {
+        if { ![string match *stage1_q* [[lindex $flops $i] getName]] } {
+          set last_other $i
+        }
+      }
+      if { $last_other < 0 } {
+        utl::error FLW 911 "scan: a run of [llength $flops] flip-flops holds only synchronizer first stages"
+      }
+      set moved [lindex $flops $last_other]
+      set flops [linsert [lreplace $flops $last_other $last_other] end $moved]
     }
     foreach flop $flops {
       # A link between opposite edges is a half-period path. Between flip-flops of one edge
