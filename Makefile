@@ -299,10 +299,10 @@ ci-mutants:
 reset-x:
 	$(call reset_x_check,.,$(BUILD)/reset_x)
 
-# the testbench on the RTL at both levels
+# the testbench on the RTL at both levels, with its line and branch coverage
 ci-bench:
-	signoff run signoff/tie_top.toml --only lock,design,bench --out $(BUILD)/signoff/tie_top.bench -j 4
-	signoff run signoff/tie_lane.toml --only lock,design,bench --out $(BUILD)/signoff/tie_lane.bench -j 4
+	signoff run signoff/tie_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tie_top.bench -j 4
+	signoff run signoff/tie_lane.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tie_lane.bench -j 4
 
 ci-lane-place: $(LANE)/place.done
 	$(call layout_script,flow/scripts/check_setup.tcl,$(LANE)/logs/check_setup.log,\

@@ -83,7 +83,7 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the testbench on the RTL at both levels, the mutants
+It runs the reference model's tests, the testbench on the RTL at both levels with its line and branch coverage, the mutants
 of both levels, the four-state reset check, the lane's
 flow through placement with checks for unconstrained endpoints, unmatched constraints,
 illegal macros and unconnected supplies, the equivalence of the placed lane with its RTL,
