@@ -27,10 +27,49 @@ if { $::env(CLOCK_TREE) } {
   set_propagated_clock [all_clocks]
 }
 
+# In functional mode each lane's own constraints hold its scan inputs at 0, and the scan
+# enable keeps every chain's first flip-flop on its D input (the sign-off's equivalence of
+# each level with its RTL holds at scan_en = 0). The link from one lane's scan_out into the
+# next lane's first flip-flop is held the same way here.
+if { $::env(MODE) eq "func" } {
+  foreach lane $lanes {
+    foreach pin [get_pins [get_full_name $lane]/scan_in*] {
+      set_case_analysis 0 $pin
+    }
+  }
+}
+
+# Paths between registers and macros, through both levels. Port paths count from the mean
+# clock arrival of the session's registers, which here are those of both levels, while
+# each level's sign-off counts its port budgets from its own: they are printed apart.
+set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeregfile*"]]
+set macro_clocks [get_pins -quiet $macro_pins -filter "direction == input && name =~ *clk*"]
+set macro_inputs [get_pins -quiet $macro_pins -filter "direction == input && name !~ *clk*"]
+set starts [concat [all_registers -clock_pins] $macro_clocks]
+set ends [concat [all_registers -data_pins] [all_registers -async_pins] $macro_inputs]
+
 puts "flat: cells [llength [get_cells -hierarchical *]]"
 foreach {kind limit} {setup max hold min} {
-  set slack [sta::time_sta_ui [sta::worst_slack_cmd $limit]]
-  puts [format "flat: %s %.1f" $kind $slack]
-  report_checks -path_delay $limit -group_path_count 3 -format end -digits 1
+  set paths [find_timing_paths -path_delay $limit -from $starts -to $ends -group_path_count 1]
+  set slack INF
+  foreach path $paths {
+    set value [get_property $path slack]
+    if { $slack eq "INF" || $value < $slack } {
+      set slack $value
+    }
+  }
+  puts [format "flat: %s %s" $kind [expr { $slack eq "INF" ? "INF" : [format %.1f $slack] }]]
+  report_checks -path_delay $limit -from $starts -to $ends -group_path_count 3 -format end -digits 1
+  foreach {side points} [list from [all_inputs] to [all_outputs]] {
+    set paths [find_timing_paths -path_delay $limit -$side $points -group_path_count 1]
+    set slack INF
+    foreach path $paths {
+      set value [get_property $path slack]
+      if { $slack eq "INF" || $value < $slack } {
+        set slack $value
+      }
+    }
+    puts [format "flat: port %s %s %s" $side $kind [expr { $slack eq "INF" ? "INF" : [format %.1f $slack] }]]
+  }
 }
-report_checks -path_delay min -digits 1 -fields {slew cap}
+report_checks -path_delay min -from $starts -to $ends -digits 1 -fields {slew cap}
