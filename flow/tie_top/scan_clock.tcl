@@ -1,7 +1,13 @@
 # The scan clock reaches every root's multiplexer through a tree of its own. Repair had
 # buffered it as data, and the far multiplexers took it 820 ps late in shift. The new tree
 # runs from the north edge down the lane channel nearest the ADC multiplexers' middle, and
-# splits twice along the strip; the core and memory multiplexers hang on its first buffer.
+# splits twice along the strip. The core and memory multiplexers hang on the buffer at the
+# head of the channel. In shift each lane's FIFO pointers and reset then cross between its
+# core and ADC trees on one clock, and the lane's hold repair sees both clock pins at once.
+# Timed through both levels at FF, those paths keep hold while the adc_clk pin comes from
+# about 8 ps before to 34 ps after the core_clk pin. Hung on the root, the adc_clk pins came
+# 24 to 41 ps after (one path 7 ps short); behind one more buffer, 18 to 38 ps before (30 ps
+# short); on the channel's head, 15 to 26 ps after.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -92,10 +98,10 @@ set strip_y [expr { [[$block getCoreArea] yMin] + 8 * round(0.27 * $dbu) }]
 set port_box [$port getBBox]
 
 set root [scan_clock_buffer root [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }] [expr { [$die yMax] - 3 * $dbu }] $port_net]
-foreach iterm $north {
-  $iterm connect $root
-}
 set channel [scan_clock_buffer channel $channel_x [expr { $lane_top + 2 * $dbu }] $root]
+foreach iterm $north {
+  $iterm connect $channel
+}
 set trunk [scan_clock_buffer trunk $channel_x [expr { $lane_top / 2 }] $channel]
 set stem [scan_clock_buffer stem $channel_x $strip_y $trunk]
 
