@@ -36,7 +36,8 @@ def need(path, what):
     path = Path(path)
     if not path.is_file() or path.stat().st_size == 0:
         raise Miss(f"{what} {path} is missing")
-    return path
+    # absolute, since a simulator reads the paths of a file list from that list's folder
+    return path.absolute()
 
 
 def session(command, script, variables, log):
