@@ -27,6 +27,20 @@ if { $::env(CLOCK_TREE) } {
   set_propagated_clock [all_clocks]
 }
 
+# Inside each lane the core and converter clocks meet at the input FIFO's Gray pointers and
+# entries, at the reset and arming synchronizers and at the scan links between the lane's
+# two trees. The lane's own functional constraints bound those paths to one core period,
+# with hold left to the synchronizers; the top's constraints cannot name them, since the
+# top sees each lane through its timing views. They hold here as in the lane.
+if { $::env(MODE) eq "func" } {
+  foreach clock [get_clocks adc_clk*] {
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $clock
+    set_max_delay 1111 -ignore_clock_latency -from $clock -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to $clock
+    set_false_path -hold -from $clock -to [get_clocks core_clk]
+  }
+}
+
 # In functional mode each lane's own constraints hold its scan inputs at 0, and the scan
 # enable keeps every chain's first flip-flop on its D input (the sign-off's equivalence of
 # each level with its RTL holds at scan_en = 0). The link from one lane's scan_out into the

@@ -76,16 +76,6 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks mem_clk] -to [get_clo
 # Between clocks of no fixed phase hold is left to the two-stage synchronizers, not to timing.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mem_clk]
 set_false_path -hold -from [get_clocks mem_clk] -to [get_clocks core_clk]
-# Inside each lane the core and converter clocks meet at the input FIFO's Gray pointers and entries, at the reset and
-# arming synchronizers and at the scan links between the lane's two trees, which carry data in shift mode only. The
-# lane's own constraints bound those paths to one core period with hold left to the synchronizers; the same limits
-# stand here so that timing through both levels at once reads them alike.
-foreach lane {0 1 2 3 4 5 6 7} {
-  set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks adc_clk$lane]
-  set_max_delay 1111 -ignore_clock_latency -from [get_clocks adc_clk$lane] -to [get_clocks core_clk]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_clk$lane]
-  set_false_path -hold -from [get_clocks adc_clk$lane] -to [get_clocks core_clk]
-}
 
 # resets
 # Each reset is asserted asynchronously and released through a two-stage synchronizer in every block it enters.
