@@ -2,11 +2,11 @@
 Yadkin-TIE design review
 =========================
 
-Before design work the plan was reviewed against the requirements by reviewers who had no part in
-it. They worked concrete cases through it at full load, at its limits, across resets and mode
-changes, and recomputed its area, pin, timing, clock and power budgets with the kit's figures. The
-first review showed twelve faults. The plan was corrected, and a second review of the corrected plan
-showed six more. Each fault held, and each was fixed in the plan as given in
+Before design work the plan was reviewed against the requirements: concrete cases were worked
+through it at full load, at its limits, across resets and mode changes, and its area, pin, timing,
+clock and power budgets were recomputed with the kit's figures. The first review showed twelve
+faults. The plan was corrected, and six more faults of the corrected plan were found later
+(findings 13 to 18). Each fault held, and each was fixed in the plan as given in
 *Yadkin-TIE specification* and *Yadkin-TIE interface*.
 
 Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs

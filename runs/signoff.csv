@@ -18,3 +18,22 @@ tie_lane,setup_slack_ns,0.039544
 tie_lane,synth_cells,32838
 tie_lane,timed_endpoints,24388
 tie_lane,wire_length_um,172619
+tie_top,bench_edge_load_pct,87.01
+tie_top,bench_idle_end_ns,26159.3
+tie_top,bench_idle_start_ns,24159.3
+tie_top,bench_load_end_ns,22216.6
+tie_top,bench_load_start_ns,1143.1
+tie_top,bench_lost_edges,0
+tie_top,cell_area_um2,1559.91
+tie_top,core_area_um2,120280
+tie_top,die_area_um2,122040
+tie_top,excepted_endpoints,735
+tie_top,exceptions,26
+tie_top,hold_slack_ns,0.006666
+tie_top,max_delays_ns,21.671
+tie_top,period_ns,1.111
+tie_top,power_mw,229.998
+tie_top,setup_slack_ns,0.046001
+tie_top,synth_cells,3552
+tie_top,timed_endpoints,11120
+tie_top,wire_length_um,391176
