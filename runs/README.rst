@@ -29,6 +29,11 @@ lane route 2                   GDS           +33.3     0.0        +10.5  0      
 top route 1                    routed        n/a       n/a        n/a    2         2159  n/a
 top route 2                    GDS           +3.9      0.0        +10.3  2         0     79,567 (66%)
 top route 3                    GDS           +55.7     0.0        +5.5   5         0     79,534 (66%)
+top route 4                    GDS           +27.8     0.0        n/a    n/a       0     n/a
+top route 5                    GDS           +20.9     0.0        +6.2   5         0     79,582 (66%)
+top routes 6 to 8              GDS           n/a       n/a        n/a    n/a       0     n/a
+top route 9                    GDS           +21.2     0.0        +6.4   7         0     79,595 (66%)
+top route 10                   GDS           +21.2     0.0        +6.4   7         0     79,595 (66%)
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -41,6 +46,15 @@ Lane route 2 adds port buffers and the flow's hold repair for scan shift to rout
 Top route 1 left its violations at the mirrored memories' pins, route 2 adds the M5
 blockage along the memories' pin edges, and route 3 the scan clock tree and the ADC
 multiplexers in the strip, with a hold margin of 5 ps in place of 10.
+
+Top route 4 has the denser supply mesh, the stitch that keeps synchronizer first stages off
+the ends of chain runs and the lanes' crossing limits in the top's constraints; its slack
+is from the flow's own finish report, not the stage report. Route 5 spaces the M6 to M7
+cuts of the rail stacks. Routes 6 to 9 move the point where the core and memory
+multiplexers take the scan clock (routes 6 and 9 keep the channel's head; 7 and 8 were
+trials, timed only through both levels), and route 10 takes the lanes' crossing limits out
+of the top's constraints again, with the same layout as route 9. Route 10 is the layout of
+the top's passing sign-off run.
 
 Records
 -------
@@ -56,6 +70,9 @@ Records
   buffers, routing and views.
 - ``top_tree_and_routing.rst``: the top's trees against the lanes' views, the memory clocks,
   the scan clock tree and the memories' pin edges.
+- ``top_supply_and_scan_clock.rst``: the top's supply mesh, the rail stacks' cut spacing,
+  the scan stitch, the constraints for timing through both levels and the scan clock's
+  balance between each lane's two trees in shift.
 - ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the last
   sign-off run of each level.
 
