@@ -13,10 +13,9 @@ Bench runs are named by their ``+test=`` argument to the top-level testbench. Th
 (``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
 ``arm_disarm``, ``overload``, ``reset_adc``, ``reset_core``, ``reset_mem``, and ``reset_all`` with
 ``+seed=1`` and ``+seed=2``) pass on the RTL. The four-state reset simulation, the floorplan and
-scan check, the scan shift simulation on the placed levels, the hold-buffer area script on the
-routed levels and the lane's sign-off timing in shift mode at FF have run and pass. The flat skew
-and insertion script has not run on the routed levels yet, so findings 11 and 12 are planned, not
-passed.
+scan check, the scan shift simulation on the final netlists, the hold-buffer area script on the
+routed levels, the flat skew and insertion check on the final netlists of both levels and the
+lane's sign-off timing in shift mode at FF have run and pass.
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +102,8 @@ passed.
      - No lockup on a rising-to-falling-edge link. DLLx1 only in front of a rising-edge flip-flop
        on another tree.
      - the floorplan and scan check, which holds the lockup rule, the scan shift simulation through
-       every chain of the placed levels, and sign-off timing at FF in shift mode (lane: hold
-       +10.0 ps; top: met at FF in its whole run)
+       every chain of the final netlists, sign-off timing at FF in shift mode (lane: hold
+       +10.0 ps; top: +6.7 ps) and flat timing through both levels in shift (hold +6.7 ps at FF)
    * - 10
      - ADC hold delay cells placed in the top's south strip count against the top, taking 27% to
        130% of its 10% hold-buffer budget.
@@ -120,8 +119,9 @@ passed.
      - medium
      - Top share 110 ps and lane 220 ps, one balanced ADC tree per lane within 60 ps, LVT clock
        buffers, hold cells sized for the real insertion.
-     - planned, not yet run: the project's flat skew and insertion script on ``adc_clk`` at SS,
-       through both levels
+     - passed: the project's flat skew and insertion check (``make check-clock-skew``) on the
+       final netlists and parasitics of both levels: ``adc_clk`` 233.8 ps of insertion and 9.9 ps
+       of skew at SS
    * - 12
      - With 80 ps of skew inside each lane, the top keeps 20 ps for lane pins, 34 macro clock pins
        and its flip-flops, against view errors of 25 to 40 ps and a trunk that shifts 10 to 15 ps
@@ -129,8 +129,10 @@ passed.
      - medium
      - Lane skew 50 ps, lane pins within 20 ps, macros and top flip-flops within 15 ps of the
        lanes' mean, lane views from the routed lane without a driving cell.
-     - planned, not yet run: the project's flat skew and insertion script on ``core_clk`` at SS
-       and FF over every sink of both levels
+     - passed for the specification's limits: the same check gives ``core_clk`` 480.1 ps of
+       insertion and 66.7 ps of skew at SS (301.5 ps and 58.5 ps at FF) over all 40,579 sinks of
+       both levels, the memories' clock pins included. The plan's finer shares for the top (lane
+       pins within 20 ps, macros and top flip-flops within 15 ps) are not met.
    * - 13
      - A 1010 signal at 1 Gb/s offers 2.56 edges a word, more than the loop takes, so the table's
        read slot is never free. A table read waits for ever and locks the only register port.
