@@ -255,7 +255,7 @@ signoff: $(LANE)/final.done $(LANE)/views.done $(TOP)/final.done
 CHECK_FINAL = $(and $(wildcard $(BUILD)/sig_full_lane/layout/final.v),$(wildcard $(BUILD)/sig_full_top/layout/final.v))
 CHECK_DEFS = $(foreach level,lane top,--tie_$(level)-def $(if $(CHECK_FINAL),$(BUILD)/sig_full_$(level)/layout/final.def,$(BUILD)/tie_$(level)/3_place.def))
 CHECK_LAYOUTS = $(CHECK_DEFS) $(if $(CHECK_FINAL),$(foreach level,lane top,--tie_$(level)-netlist $(BUILD)/sig_full_$(level)/layout/final.v --tie_$(level)-spef '$(BUILD)/sig_full_$(level)/parasitics/{corner}.spef'))
-CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew
+CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew check-lane-idle-reset
 .PHONY: signoff-checks $(CHECKS)
 
 signoff-checks: $(CHECKS)
@@ -280,6 +280,18 @@ check-floorplan-figures:
 
 check-clock-slew:
 	python3 checks/clock_slew_limit.py
+
+# A lane-level test that fails on the frozen RTL and stays as a listed miss: an ADC reset
+# alone on an idle lane, then arming on a flat input, must give no edge and no ring write.
+LANE_BENCH_DIR := $(BUILD)/lane_idle_reset
+check-lane-idle-reset:
+	rm -rf $(LANE_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module tie_lane_tb --Mdir $(LANE_BENCH_DIR) -o bench -Itb \
+	  $(sort $(wildcard tb/cells/*.sv)) $(LANE_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv tb/tie_lane_tb.sv \
+	  > $(LANE_BENCH_DIR).log 2>&1 || { tail -20 $(LANE_BENCH_DIR).log; exit 1; }
+	$(LANE_BENCH_DIR)/bench +test=idle_adc_reset +period_ns=1.111 | tee $(LANE_BENCH_DIR)/run.log
+	tail -1 $(LANE_BENCH_DIR)/run.log | grep -q -x "BENCH PASS"
 
 # checks for continuous integration
 ci: ci-model ci-bench ci-mutants reset-x ci-lane-place ci-equivalence ci-early check-floorplan

@@ -7,8 +7,10 @@ module tie_lane_tb;
   localparam logic [11:0] LEVEL_LOW = 12'h400;
   localparam logic [11:0] LEVEL_HIGH = 12'hC00;
 
-  // words of the burst run: A has four crossings, B none
-  localparam string BURSTS = "AAAAAAAABABABABABABABABABBBBBBBB";
+  // words of the burst runs: A has four crossings, B none. The second run leaves words waiting in
+  // the input FIFO when the last A pair arrives, so a word must wait while the one before it takes
+  // its second detection cycle.
+  localparam string BURSTS = "AAAAAAAABABABABABABABABABBBBBBBBAAAAAAAABBAABBBBBBBBBBBBBBBBBBBBB";
 
   localparam logic [11:0] CTRL = 12'h000;
   localparam logic [11:0] STATUS = 12'h004;
@@ -37,7 +39,8 @@ module tie_lane_tb;
   typedef enum int {
     WAVE_FLAT,
     WAVE_BITS,
-    WAVE_BURSTS
+    WAVE_BURSTS,
+    WAVE_SQUARE
   } wave_t;
 
   real         core_period_ns;
@@ -196,8 +199,8 @@ module tie_lane_tb;
   bit          have_stamp;
   logic [33:0] last_stamp;
   int          burst_crossings;
-  int          burst_gap [64];
-  bit [63:0]   burst_phase;
+  int          burst_gap [256];
+  bit [255:0]  burst_phase;
   bit          expect_ts_valid;
   int          marks_taken;
   bit          mark_held;
@@ -262,6 +265,7 @@ module tie_lane_tb;
       case (wave)
         WAVE_FLAT: adc_data[12*i +: 12] = LEVEL_LOW;
         WAVE_BITS: adc_data[12*i +: 12] = next_sample();
+        WAVE_SQUARE: adc_data[12*i +: 12] = (i < 4) ? LEVEL_HIGH : LEVEL_LOW;
         default: adc_data[12*i +: 12] = (BURSTS[word_number % BURSTS.len()] == "A" && i % 4 < 2) ? LEVEL_HIGH : LEVEL_LOW;
       endcase
     end
@@ -404,7 +408,7 @@ module tie_lane_tb;
         stamp = ring_wdata[33:0];
         // spacing must follow the burst pattern from some place in it
         if (check_spacing && have_stamp) begin
-          bit [63:0] next_phase;
+          bit [255:0] next_phase;
           next_phase = '0;
           for (int k = 0; k < burst_crossings; k++) begin
             if (burst_phase[k] && stamp - last_stamp == 34'(burst_gap[k] << FRAC_BITS)) begin
@@ -765,6 +769,78 @@ module tie_lane_tb;
     disarm_lane();
     cfg_expect(EDGE_COUNT, 32'h0);
     read_table_entry(100, 1'b1);
+    test_short_runs();
+  endtask
+
+  // Disarm in the first cycles after CLEAR. The core holds the run request until the ADC side has
+  // answered, so even a run of one cycle writes a few words, and every word here has two crossings.
+  task automatic test_short_runs();
+    logic [31:0] status;
+    logic [31:0] edges;
+    int          arm_request;
+    int          polls;
+    wave = WAVE_SQUARE;
+    for (int delay = 129; delay <= 132; delay++) begin
+      @(negedge core_clk);
+      clear_next = 0;
+      clear_done = 1'b0;
+      clearing = 1'b1;
+      ring_next = 0;
+      ring_frozen = 1'b0;
+      have_stamp = 1'b0;
+      phase = PHASE_ARMED;
+      cfg_write_register(CTRL, 32'h1);
+      arm_request = request_cycle;
+      while (cycle < arm_request + delay - 2) begin
+        @(negedge core_clk);
+      end
+      cfg_write_register(CTRL, 32'h0);
+      if (request_cycle != arm_request + delay) begin
+        fail($sformatf("disarm request %0d cycles after the arm request", request_cycle - arm_request));
+      end
+      phase = PHASE_DRAIN;
+      polls = 0;
+      do begin
+        cfg_read(STATUS, status);
+        polls++;
+      end while (status[2] == 1'b0 && polls < 200);
+      if (status[2:0] != 3'b100 || !clear_done) begin
+        fail($sformatf("short run %0d: STATUS %h, %0d CLEAR writes", delay, status, clear_next));
+      end
+      phase = PHASE_IDLE;
+      cfg_read(EDGE_COUNT, edges);
+      $display("short run: disarm %0d cycles after arming, %0d edges", delay, edges);
+      if (edges < 32'd3) begin
+        fail($sformatf("disarm %0d cycles after arming took %0d edges, fewer than two words", delay, edges));
+      end
+    end
+    wave = WAVE_FLAT;
+  endtask
+
+  // an ADC reset on an idle lane leaves nothing for the next arming to read
+  task automatic test_idle_adc_reset();
+    logic [31:0] edges;
+    for (int round = 0; round < 6; round++) begin
+      wave = WAVE_BITS;
+      arm_lane();
+      repeat (100 + 37 * round) @(negedge core_clk);
+      disarm_lane();
+      @(negedge adc_clk);
+      adc_rst_n = 1'b0;
+      #(64.0 + 0.4 * round);
+      adc_rst_n = 1'b1;
+      repeat (40) @(negedge core_clk);
+      wave = WAVE_FLAT;
+      ring_writes = 0;
+      arm_lane();
+      repeat (200) @(negedge core_clk);
+      disarm_lane();
+      cfg_read(EDGE_COUNT, edges);
+      $display("idle adc reset round %0d: %0d edges, %0d ring writes", round, edges, ring_writes);
+      if (edges != 0 || ring_writes != 0) begin
+        fail($sformatf("%0d edges after an ADC reset on the idle lane and a flat input", edges));
+      end
+    end
   endtask
 
   // edges with jitter, marks, ring freeze and release, table reads under load
@@ -902,6 +978,7 @@ module tie_lane_tb;
     case (test_name)
       "reset": test_reset();
       "quiet": test_quiet();
+      "idle_adc_reset": test_idle_adc_reset();
       "traffic": test_traffic();
       "crossings": test_crossings();
       default: fail("unknown test");
