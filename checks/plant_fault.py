@@ -46,7 +46,26 @@ def slew(source, target):
         handle.write("set_max_transition 60 -clock_path [all_clocks]\n")
 
 
-FAULTS = {"scan": scan, "hold": hold, "outline": outline, "period": period, "slew": slew}
+def latency(source, target):
+    """Six delay cells in front of lane 3's core_clk pin in the top's netlist."""
+    text = Path(source).read_text()
+    match = re.search(r"tie_lane u_lane3 \((.*?)\);", text, re.S)
+    pin = re.search(r"\.core_clk\(([^)]+)\)", match.group(1))
+    cells = [f" wire fault_clock_{stage};\n HB4xp67_ASAP7_75t_R fault_delay_{stage} (.A({pin.group(1) if stage == 0 else f'fault_clock_{stage - 1}'}), .Y(fault_clock_{stage}));\n"
+             for stage in range(6)]
+    instance = match.group(0).replace(pin.group(0), ".core_clk(fault_clock_5)", 1)
+    Path(target).write_text(text.replace(match.group(0), "".join(cells) + instance, 1))
+
+
+def gates(source, target):
+    """Every clock gate of the lane's netlist held open."""
+    text, count = re.subn(r"(ICGx\w+\s+\S+\s*\(\.ENA\()[^)]+\)", r"\g<1>1'b1)", Path(source).read_text())
+    if count == 0:
+        raise SystemExit(f"no clock gate in {source}")
+    Path(target).write_text(text)
+
+
+FAULTS = {"scan": scan, "hold": hold, "outline": outline, "period": period, "slew": slew, "latency": latency, "gates": gates}
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()
