@@ -2,7 +2,9 @@ Surviving mutants
 =================
 
 The whole sign-off runs left 3 of 30 and 3 of 20 mutants uncaught at the top, and 4 of 30
-and 5 of 20 at the lane. Each survivor was traced to what it changes at the ports. Two lane
+and 5 of 20 at the lane. Each survivor was traced to what it changes at the ports, by reading
+the RTL and, for the edge queue, by measuring its depth in the benches; the reasons below
+come from that reading, not from a proof. Two lane
 survivors now fail the lane-level bench; a lane-level mutants run after that change
 (``signoff run signoff/tie_lane.toml --only mutants``, same draw) catches 27 of 30 and 16
 of 20. The top's draw was not run again, since its bench did not change.
