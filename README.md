@@ -36,7 +36,7 @@ checks ran on those runs' final netlists and extracted parasitics.
 | edges taken by the slowest lane's loop | at least 86.8% of core cycles | 87.01% | bench `+test=workload` in both sign-off runs |
 | edges lost at two edges per ADC word, all lanes | 0 | 0 | bench `+test=workload` in both sign-off runs |
 | testbench runs | every run passes | 12 of 12 at the top, 16 of 16 at the lane (its 4 own runs included), on the RTL and on both final netlists | bench and gatesim of both sign-off runs |
-| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%), top sign-off; lane 27 of 30 (90%) and 16 of 20 (80%) | lane mutants run at a8151f5 with the extended lane bench (26 and 15 in the lane sign-off) |
+| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 16 of 20 (80%) | top sign-off; lane in the clean CI run at a8151f5, with the extended lane bench (26 and 15 in the lane sign-off) |
 | line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% | coverage of both sign-off runs |
 | no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x` in the clean CI run, a8151f5 |
 | lane setup and hold, SS/TT/FF, both modes | met | setup +39.5 ps at SS, hold +10.0 ps at FF | lane sign-off, ed6e362 |
