@@ -106,8 +106,8 @@ if { $level eq "tie_lane" } {
   if { abs($die_height / $die_width - 2.0) > 0.02 } {
     miss [format "outline %.3f x %.3f um is not 1:2" $die_width $die_height]
   }
-  if { [setting OUTLINE_UTILIZATION] != 58 } {
-    miss "OUTLINE_UTILIZATION is [setting OUTLINE_UTILIZATION], the plan starts at 58%"
+  if { $die_width * $die_height > 9112.5 + 0.01 } {
+    miss [format "outline %.1f um2 is larger than the frozen 9112.5 um2" [expr { $die_width * $die_height }]]
   }
   set utilization [expr { 100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]]) }]
   if { $utilization < 56.0 || $utilization > 66.0 } {

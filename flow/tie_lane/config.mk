@@ -13,12 +13,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
-# floorplan: a 1:2 outline at 58% of the scan netlist's cell area
+# Floorplan: the 1:2 outline frozen with the RTL, sized then at 58% of the scan netlist's
+# cell area. It stays fixed, so that a later RTL change cannot move it, and the outline
+# script only reports the starting utilization in it.
 export PRE_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scripts/pre_floorplan.tcl
 export OUTLINE_TCL = $(PROJECT_FLOW_DIR)/scripts/outline.tcl
-export OUTLINE_UTILIZATION = 58
-export OUTLINE_ASPECT = 2.0
-export OUTLINE_MARGIN = 1.08
+export DIE_AREA = 0 0 67.5 135.0
+export CORE_AREA = 1.08 1.08 66.42 133.92
 export FOOTPRINT_TCL = $(PROJECT_FLOW_DIR)/tie_lane/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL = $(PROJECT_FLOW_DIR)/tie_lane/pdn.tcl
