@@ -281,8 +281,7 @@ check-floorplan-figures:
 check-clock-slew:
 	python3 checks/clock_slew_limit.py
 
-# A lane-level test that fails on the frozen RTL and stays as a listed miss: an ADC reset
-# alone on an idle lane, then arming on a flat input, must give no edge and no ring write.
+# an ADC reset alone on an idle lane, then arming on a flat input: no edge, no ring write
 LANE_BENCH_DIR := $(BUILD)/lane_idle_reset
 check-lane-idle-reset:
 	rm -rf $(LANE_BENCH_DIR)
@@ -290,8 +289,10 @@ check-lane-idle-reset:
 	  --top-module tie_lane_tb --Mdir $(LANE_BENCH_DIR) -o bench -Itb \
 	  $(sort $(wildcard tb/cells/*.sv)) $(LANE_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv tb/tie_lane_tb.sv \
 	  > $(LANE_BENCH_DIR).log 2>&1 || { tail -20 $(LANE_BENCH_DIR).log; exit 1; }
-	$(LANE_BENCH_DIR)/bench +test=idle_adc_reset +period_ns=1.111 | tee $(LANE_BENCH_DIR)/run.log
-	tail -1 $(LANE_BENCH_DIR)/run.log | grep -q -x "BENCH PASS"
+	$(LANE_BENCH_DIR)/bench +test=idle_adc_reset +period_ns=1.111 > $(LANE_BENCH_DIR)/run.log 2>&1
+	grep "idle adc reset\|BENCH" $(LANE_BENCH_DIR)/run.log
+	grep "BENCH" $(LANE_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
+	! grep -q "BENCH FAIL" $(LANE_BENCH_DIR)/run.log
 
 # checks for continuous integration
 ci: ci-model ci-bench ci-mutants reset-x ci-lane-place ci-equivalence ci-early check-floorplan

@@ -212,7 +212,8 @@ The ADC side counts every word in an 8-bit sequence counter, including a word th
 because the FIFO is full. The counter restarts at 0 at every start of writing, and after an ADC
 reset or a core reset. Each FIFO entry carries the word with its sequence number. Arming sets the
 core's read pointer to the synchronized write pointer, which drops any word left in the FIFO by an
-ADC reset while the core clock was gated.
+ADC reset while the core clock was gated. No word is read on that edge, since the read pointer can
+still hold its value from before such a reset, and the FIFO would then look full of stale words.
 
 The core side counts words since arming in two counters. ``w_local`` is the count that the loop
 uses. Only its low 13 bits are kept, since only those reach the loop time. ``word_report`` is the
