@@ -1,8 +1,17 @@
 # scan clock
-# In shift the top feeds scan_clk into both clock pins, so one clock stands on both ports.
-create_clock -name scan_clk -period 10000 [get_ports {core_clk adc_clk}]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# In shift the top feeds scan_clk into both clock pins. Each pin carries a clock of its own, in
+# phase, so that paths between the two trees are timed over the arrival window below.
+create_clock -name scan_clk -period 10000 [get_ports core_clk]
+create_clock -name scan_adc_clk -period 10000 [get_ports adc_clk]
+set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_adc_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_adc_clk}]
+
+# The top keeps the adc_clk pin within 40 ps of the core_clk pin, either way, in shift. Paths
+# between the trees (chain links and synchronizers) take that window as 40 ps more uncertainty.
+set_clock_uncertainty -setup 340 -from [get_clocks scan_clk] -to [get_clocks scan_adc_clk]
+set_clock_uncertainty -setup 340 -from [get_clocks scan_adc_clk] -to [get_clocks scan_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks scan_clk] -to [get_clocks scan_adc_clk]
+set_clock_uncertainty -hold 48 -from [get_clocks scan_adc_clk] -to [get_clocks scan_clk]
 
 # shift mode
 # Scan shift holds both test inputs high, which opens every clock gate and keeps the reset synchronizers released.
@@ -17,6 +26,7 @@ set_timing_derate -late 1.05
 
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
+set adc_outside [at_mean_arrival scan_adc_clk]
 
 # scan chains
 # 3000 ps in covers a neighbour's chain output, which its 7000 ps out limits to 2700 ps, and 300 ps of wire
@@ -28,9 +38,12 @@ set_output_delay {*}$scan_outside -max 7000 $chain_outputs
 set_output_delay {*}$scan_outside -min 0 $chain_outputs
 
 # functional ports, on scan_clk at the top as well
-set data_inputs [get_ports {adc_data* pt_rdata* ring_rdata* cfg_req cfg_write cfg_addr* cfg_wdata* mark_ready timebase_start timebase_epoch*}]
+set data_inputs [get_ports {pt_rdata* ring_rdata* cfg_req cfg_write cfg_addr* cfg_wdata* mark_ready timebase_start timebase_epoch*}]
 set_input_delay {*}$scan_outside -max 3000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
+set adc_inputs [get_ports adc_data*]
+set_input_delay {*}$adc_outside -max 3000 $adc_inputs
+set_input_delay {*}$adc_outside -min 0 $adc_inputs
 set data_outputs [get_ports {pt_clk_en ring_clk_en cfg_ack cfg_rdata* mark_valid mark_data* mark_active}]
 set_output_delay {*}$scan_outside -max 7000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
