@@ -6,12 +6,13 @@ create_clock -name scan_adc_clk -period 10000 [get_ports adc_clk]
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_adc_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_adc_clk}]
 
-# The top keeps the adc_clk pin within 40 ps of the core_clk pin, either way, in shift. Paths
-# between the trees (chain links and synchronizers) take that window as 40 ps more uncertainty.
-set_clock_uncertainty -setup 340 -from [get_clocks scan_clk] -to [get_clocks scan_adc_clk]
-set_clock_uncertainty -setup 340 -from [get_clocks scan_adc_clk] -to [get_clocks scan_clk]
-set_clock_uncertainty -hold 48 -from [get_clocks scan_clk] -to [get_clocks scan_adc_clk]
-set_clock_uncertainty -hold 48 -from [get_clocks scan_adc_clk] -to [get_clocks scan_clk]
+# The top keeps the adc_clk pin within 60 ps of the core_clk pin, either way, in shift. Paths
+# between the trees (chain links, synchronizers, FIFO words) take that window as 60 ps more
+# uncertainty.
+set_clock_uncertainty -setup 360 -from [get_clocks scan_clk] -to [get_clocks scan_adc_clk]
+set_clock_uncertainty -setup 360 -from [get_clocks scan_adc_clk] -to [get_clocks scan_clk]
+set_clock_uncertainty -hold 68 -from [get_clocks scan_clk] -to [get_clocks scan_adc_clk]
+set_clock_uncertainty -hold 68 -from [get_clocks scan_adc_clk] -to [get_clocks scan_clk]
 
 # shift mode
 # Scan shift holds both test inputs high, which opens every clock gate and keeps the reset synchronizers released.
