@@ -27,9 +27,10 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # adc bus, against the clock pin
-# the top's 150 to 1150 ps window, widened by its strip's data buffer and clock multiplexer
+# The top's 150 to 1150 ps window, widened by its strip's data buffers and clock
+# multiplexer. Routed, the top brought the latest bit 1350 ps after the clock pin at SS.
 set adc_inputs [get_ports adc_data*]
-set_input_delay -clock adc_clk -max 1160 $adc_inputs
+set_input_delay -clock adc_clk -max 1450 $adc_inputs
 set_input_delay -clock adc_clk -min 50 $adc_inputs
 
 # pattern table and edge ring read data

@@ -14,11 +14,19 @@ sdc = ["constraints/tie_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/tie_lane_shift.sdc"]
 
+# In shift the adc_clk pin carries scan_clk under a name of its own, so that the shift
+# constraints can time the window between the two pins. It takes the scan clock's limits.
+[[timing.clock]]
+name = "scan_adc_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.3]
+
 # port budgets, shared out from the top's
 [[timing.port]]
 name = "adc_data*"
 modes = ["func"]
-input_ns = [0.05, 1.16]
+input_ns = [0.05, 1.45]
 against = "pin"
 
 [[timing.port]]
