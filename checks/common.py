@@ -103,6 +103,8 @@ def lef_sizes(paths):
                 macro_class = ""
             elif name and words[0] == "CLASS":
                 macro_class = words[1]
+                if name in sizes:
+                    sizes[name] = sizes[name][:2] + (macro_class,)
             elif name and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]), macro_class)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
