@@ -45,7 +45,7 @@ LANE_FLOW_SDC := $(LANE)/flow.sdc
 TOP_FLOW_SDC := $(TOP)/flow.sdc
 STAMP := python3 flow/scripts/stamp.py
 
-.PHONY: all synth place route views reports images signoff ci ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
+.PHONY: all synth place route views reports images signoff ci ci-function ci-layout ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place views reports images
@@ -159,18 +159,46 @@ $(LANE)/final.done: $(LANE)/finish.done
 	cp $(LANE)/results/6_final.gds $(LANE)/final.gds
 	@touch $@
 
-$(TOP)/final.done: $(TOP)/finish.done flow/scripts/block_cells.py
+$(TOP)/final.done: $(TOP)/finish.done $(TOP)/shift_window.rpt flow/scripts/block_cells.py
 	cp $(TOP)/results/6_final.def $(TOP)/final.def
 	python3 flow/scripts/block_cells.py $(TOP)/results/6_final.gds $(LANE)/final.gds tie_lane tie_top_ $(TOP)/final.gds
 	@touch $@
 
+# In shift each lane's adc_clk pin must come within the window of its core_clk pin that the
+# lane's shift constraints state, at every corner.
+SHIFT_WINDOW_PS := 60
+UPPER = $(subst slow,SLOW,$(subst typical,TYPICAL,$(subst fast,FAST,$(1))))
+SHIFT_WINDOW = DATABASE=$(TOP)/results/6_final.odb PARASITICS=$(TOP)/results/6_final.spef \
+  SDC=constraints/tie_top_shift.sdc SHIFT_WINDOW_PS=$(SHIFT_WINDOW_PS)
+
+$(TOP)/shift_window.rpt: $(TOP)/finish.done flow/tie_top/shift_window.tcl constraints/tie_top_shift.sdc
+	$(foreach corner,slow typical fast,env $(SHIFT_WINDOW) CORNER_NAME=$(corner) \
+	  LIBERTY_FILES="$($(call UPPER,$(corner))_LIBERTY) $(call TOP_VIEWS,$(corner))" \
+	  $(LAYOUT) -no_splash -threads 2 -exit flow/tie_top/shift_window.tcl > $(TOP)/logs/shift_window_$(corner).log 2>&1 &) wait
+	for corner in slow typical fast; do \
+	  grep -q "^shift window $$corner u_lane7" $(TOP)/logs/shift_window_$$corner.log \
+	    && ! grep -q "^Error\|outside the shift window" $(TOP)/logs/shift_window_$$corner.log \
+	    || { tail -5 $(TOP)/logs/shift_window_$$corner.log; exit 1; }; \
+	done
+	grep -h "^shift window" $(TOP)/logs/shift_window_slow.log $(TOP)/logs/shift_window_typical.log \
+	  $(TOP)/logs/shift_window_fast.log > $@
+
 # The lane's abstract and timing views at the slow, fast and typical corners from the
 # routed lane, one corner a session, from constraints without the driving cell, which the
-# views would otherwise count into every arc.
+# views would otherwise count into every arc. Continuous integration takes them from the
+# placed lane with estimated parasitics instead (LANE_VIEWS=place), for the top's early
+# run on its synthesized netlist and its floorplan check.
+LANE_VIEWS := final
+ifeq ($(LANE_VIEWS),place)
+VIEW_STAGE := place
+VIEW_SETTINGS = DATABASE=$(LANE)/results/3_place.odb PARASITICS= SDC=$(LANE)/views.sdc
+else
+VIEW_STAGE := finish
 VIEW_SETTINGS = DATABASE=$(LANE)/results/6_final.odb PARASITICS=$(LANE)/results/6_final.spef SDC=$(LANE)/views.sdc
+endif
 
-$(LANE)/views.inputs: $(LANE)/finish.done FORCE
-	@$(STAMP) $@ $(LANE)/finish.inputs flow/scripts/views.tcl $(LANE_SDC)
+$(LANE)/views.inputs: $(LANE)/$(VIEW_STAGE).done FORCE
+	@$(STAMP) $@ $(LANE)/$(VIEW_STAGE).inputs flow/scripts/views.tcl $(LANE_SDC) -- $(VIEW_STAGE)
 
 $(LANE)/views.done: $(LANE)/views.inputs
 	grep -v "set_driving_cell" $(LANE_SDC) > $(LANE)/views.sdc
@@ -294,8 +322,16 @@ check-lane-idle-reset:
 	grep "BENCH" $(LANE_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
 	! grep -q "BENCH FAIL" $(LANE_BENCH_DIR)/run.log
 
-# checks for continuous integration
-ci: ci-model ci-bench ci-mutants reset-x ci-lane-place ci-equivalence ci-early check-floorplan
+# Checks for continuous integration, in two streams side by side: the benches and mutants,
+# and the layout checks, which take the lane's views from its placement.
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function:
+	$(MAKE) --no-print-directory -j 1 ci-model ci-bench ci-mutants reset-x
+
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 LANE_VIEWS=place ci-lane-place ci-equivalence ci-early check-floorplan
 
 # the reference model's own tests, and the committed cases against a fresh generation
 ci-model:
@@ -341,3 +377,4 @@ clean:
 	rm -rf $(BUILD)/synth $(LANE) $(TOP) $(EQUIVALENCE_DIR)
 
 FORCE:
+include tools/handoff.mk

@@ -1,5 +1,5 @@
-# Clock latency at every sink of the whole design in one corner: each edge-triggered
-# register's clock pin and each macro's clock pins, with propagated clocks.
+# Clock latency at every sink of the whole design in one corner and mode: each edge-triggered
+# register's clock pin and each macro's clock pins in func, each lane's clock pins in shift.
 foreach lib $::env(LIBERTY_FILES) {
   read_liberty $lib
 }
@@ -20,6 +20,29 @@ foreach lane $lanes {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# In shift the scan clock reaches each lane's two clock pins, and the lane keeps hold
+# between its trees only while their arrivals stay within its window. Each line reads
+# "(clock edge) r early:late f early:late".
+if { $::env(MODE) eq "shift" } {
+  set waveform [[lindex [get_clocks scan_clk] 0] waveform]
+  set fall_time [sta::time_sta_ui [lindex $waveform 1]]
+  foreach lane $lanes {
+    foreach port {core_clk adc_clk} {
+      with_output_to_variable text { report_arrival -digits 3 [get_pins [get_full_name $lane]/$port] }
+      foreach line [split $text "\n"] {
+        if { [regexp {^\(scan_clk \^\) r (\S+):(\S+) f} $line -> early late] } {
+          puts "pin [get_full_name $lane] $port rise $early $late"
+        }
+        if { [regexp {^\(scan_clk v\) r \S+ f (\S+):(\S+)} $line -> early late] } {
+          puts "pin [get_full_name $lane] $port fall $early $late"
+        }
+      }
+    }
+  }
+  puts [format "skew: %d lanes, falling edge at %.3f" [llength $lanes] $fall_time]
+  exit
+}
 
 # sinks and the edge that each one takes
 set sinks {}

@@ -6,6 +6,8 @@ from pathlib import Path
 from common import CORNERS, ROOT, Miss, add_level_inputs, clock_tree_built, level_inputs, liberty, run, session
 
 MODES = ("func", "shift")
+# misses listed for each mode, corner and kind; the log keeps every one
+LISTED = 200
 
 
 def main():
@@ -25,6 +27,7 @@ def main():
 
         def one(job):
             mode, corner = job
+            log = work / f"{mode}_{corner}.log"
             text = session(arguments["session"], ROOT / "checks" / "flat_timing.tcl", {
                 "LIBERTY_FILES": " ".join(liberty(CORNERS[corner])),
                 "LANE_NETLIST": inputs["tie_lane"][0],
@@ -34,34 +37,59 @@ def main():
                 "SDC": arguments["sdc"].format(mode=mode),
                 "CLOCK_TREE": int(tree),
                 "MODE": mode,
-            }, work / f"{mode}_{corner}.log")
-            found = dict(re.findall(r"^flat: (setup|hold) (-?[\d.]+|INF|-INF)$", text, re.M))
-            ports = {(side, kind): value for side, kind, value in
-                     re.findall(r"^flat: port (from|to) (setup|hold) (-?[\d.]+|INF)$", text, re.M)}
-            if set(found) != {"setup", "hold"} or len(ports) != 4:
-                raise Miss(f"{mode} {corner}: no slack in {work / f'{mode}_{corner}.log'}")
-            slack = {kind: float(value) for kind, value in found.items()}
-            for kind in ("setup", "hold"):
-                slack[f"port {kind}"] = min(float(ports[side, kind]) for side in ("from", "to"))
-            return job, slack
+            }, log)
+            slack = {}
+            for scope, kind, value in re.findall(r"^flat: (port )?(setup|hold) (-?[\d.]+|INF)$", text, re.M):
+                slack[scope + kind] = float(value)
+            counts = {kind: int(value) for kind, value in re.findall(r"^flat: misses (setup|hold) (\d+)$", text, re.M)}
+            found = re.search(r"^flat: unconstrained endpoints (\d+)$", text, re.M)
+            if len(slack) != 4 or set(counts) != {"setup", "hold"} or not found:
+                raise Miss(f"{mode} {corner}: no slack in {log}")
+            paths = re.findall(r"^flat: miss (setup|hold) (-?[\d.]+) (\S+) (\S+)$", text, re.M)
+            unconstrained = re.findall(r"^flat: unconstrained (\S+)$", text, re.M)
+            if len(paths) != sum(counts.values()) or len(unconstrained) != int(found.group(1)):
+                raise Miss(f"{mode} {corner}: the listed paths do not add up, see {log}")
+            chosen = re.findall(r"^flat: reference (\S+) (\S+) (-?[\d.]+) mean (-?[\d.]+) over (\d+)$", text, re.M)
+            arrivals = {(clock, pin): (float(early), float(late)) for clock, pin, early, late in
+                        re.findall(r"^flat: arrival (\S+) (\S+) (?:rise|fall) early (-?[\d.]+) late (-?[\d.]+)$", text, re.M)}
+            folded = re.search(r"^flat: folded port delays (\d+)$", text, re.M)
+            if not folded:
+                raise Miss(f"{mode} {corner}: the port delays were not read, see {log}")
+            if tree and (not chosen or not int(folded.group(1))):
+                raise Miss(f"{mode} {corner}: no port budget was referenced to the top's registers, see {log}")
+            references = []
+            for clock, register, latency, mean, count in chosen:
+                if (clock, register) not in arrivals:
+                    raise Miss(f"{mode} {corner}: no arrival taken at the reference {register}, see {log}")
+                references.append((clock, register, float(latency), float(mean), count, *arrivals[clock, register]))
+            return job, (slack, paths, unconstrained, references, log)
 
         jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
         with ThreadPoolExecutor(max_workers=max(1, arguments["jobs"])) as pool:
             results = dict(pool.map(one, jobs))
 
         misses = []
-        print(f"{'mode':6} {'corner':8} {'setup ps':>10} {'hold ps':>10} {'port setup':>11} {'port hold':>10}")
+        print(f"{'mode':6} {'corner':7} {'setup ps':>9} {'hold ps':>8} {'port setup':>11} {'port hold':>10} {'misses':>7}")
         for mode, corner in jobs:
-            slack = results[(mode, corner)]
-            print(f"{mode:6} {corner:8} {slack['setup']:10.1f} {slack['hold']:10.1f} "
-                  f"{slack['port setup']:11.1f} {slack['port hold']:10.1f}")
+            slack, paths, unconstrained, references, log = results[(mode, corner)]
+            print(f"{mode:6} {CORNERS[corner]:7} {slack['setup']:9.1f} {slack['hold']:8.1f} "
+                  f"{slack['port setup']:11.1f} {slack['port hold']:10.1f} {len(paths) + len(unconstrained):7}")
             for kind in ("setup", "hold"):
-                if slack[kind] < 0:
-                    misses.append(f"{kind} slack {slack[kind]:.1f} ps in {mode} at {corner}, "
-                                  f"paths in {work / f'{mode}_{corner}.log'}")
-        print("note: setup and hold are judged between registers and macros; port paths are printed only, "
-              "since their budgets count from the mean clock arrival of both levels here and of one level "
-              "in each level's sign-off, which judges them")
+                listed = [entry for entry in paths if entry[0] == kind]
+                for _, value, start, end in listed[:LISTED]:
+                    misses.append(f"{kind} {float(value):.1f} ps in {mode} at {CORNERS[corner]}, {start} to {end}")
+                if len(listed) > LISTED:
+                    misses.append(f"{len(listed) - LISTED} more {kind} misses in {mode} at {CORNERS[corner]}, listed in {log}")
+                if slack[kind] < 0 and not listed:
+                    misses.append(f"{kind} slack {slack[kind]:.1f} ps in {mode} at {CORNERS[corner]} with no path listed, see {log}")
+            for pin in unconstrained:
+                misses.append(f"unconstrained endpoint {pin} in {mode} at {CORNERS[corner]}")
+
+        print("port budgets count from these registers of the top:")
+        print(f"{'mode':6} {'corner':7} {'clock':9} {'latency ps':>10} {'mean ps':>8} {'of':>5} {'early ps':>9} {'late ps':>8}  register")
+        for mode, corner in jobs:
+            for clock, register, latency, mean, count, early, late in results[(mode, corner)][3]:
+                print(f"{mode:6} {CORNERS[corner]:7} {clock:9} {latency:10.1f} {mean:8.1f} {count:>5} {early:9.1f} {late:8.1f}  {register}")
         return misses
 
     run("flat timing", body)

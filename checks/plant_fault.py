@@ -39,6 +39,14 @@ def period(source, target):
     Path(target).write_text(Path(source).read_text().replace("-period 10000", "-period 500"))
 
 
+def budget(source, target):
+    """The timebase inputs at 1111 ps in place of 450, a core period late."""
+    text = Path(source).read_text()
+    if "-max 450 $timebase_inputs" not in text:
+        raise SystemExit(f"no timebase input budget in {source}")
+    Path(target).write_text(text.replace("-max 450 $timebase_inputs", "-max 1111 $timebase_inputs"))
+
+
 def slew(source, target):
     """A clock-path slew limit."""
     shutil.copy(source, target)
@@ -46,15 +54,26 @@ def slew(source, target):
         handle.write("set_max_transition 60 -clock_path [all_clocks]\n")
 
 
+def delay_lane_pin(source, target, lane, port, stages):
+    """Delay cells in front of one lane's clock pin in the top's netlist."""
+    text = Path(source).read_text()
+    match = re.search(rf"tie_lane u_lane{lane} \((.*?)\);", text, re.S)
+    pin = re.search(rf"\.{port}\(([^)]+)\)", match.group(1))
+    cells = [f" wire fault_clock_{stage};\n HB4xp67_ASAP7_75t_R fault_delay_{stage} (.A({pin.group(1) if stage == 0 else f'fault_clock_{stage - 1}'}), .Y(fault_clock_{stage}));\n"
+             for stage in range(stages)]
+    instance = match.group(0).replace(pin.group(0), f".{port}(fault_clock_{stages - 1})", 1)
+    Path(target).write_text(text.replace(match.group(0), "".join(cells) + instance, 1))
+
+
 def latency(source, target):
     """Six delay cells in front of lane 3's core_clk pin in the top's netlist."""
-    text = Path(source).read_text()
-    match = re.search(r"tie_lane u_lane3 \((.*?)\);", text, re.S)
-    pin = re.search(r"\.core_clk\(([^)]+)\)", match.group(1))
-    cells = [f" wire fault_clock_{stage};\n HB4xp67_ASAP7_75t_R fault_delay_{stage} (.A({pin.group(1) if stage == 0 else f'fault_clock_{stage - 1}'}), .Y(fault_clock_{stage}));\n"
-             for stage in range(6)]
-    instance = match.group(0).replace(pin.group(0), ".core_clk(fault_clock_5)", 1)
-    Path(target).write_text(text.replace(match.group(0), "".join(cells) + instance, 1))
+    delay_lane_pin(source, target, 3, "core_clk", 6)
+
+
+def window(source, target):
+    """One delay cell in front of lane 0's adc_clk pin in the top's netlist, which moves
+    that pin's scan clock out of the lane's shift window."""
+    delay_lane_pin(source, target, 0, "adc_clk", 1)
 
 
 def gates(source, target):
@@ -65,7 +84,7 @@ def gates(source, target):
     Path(target).write_text(text)
 
 
-FAULTS = {"scan": scan, "hold": hold, "outline": outline, "period": period, "slew": slew, "latency": latency, "gates": gates}
+FAULTS = {"scan": scan, "hold": hold, "outline": outline, "period": period, "budget": budget, "slew": slew, "latency": latency, "window": window, "gates": gates}
 
 if __name__ == "__main__":
     parser = argparse.ArgumentParser()

@@ -8,7 +8,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-read_spef $::env(PARASITICS)
+if { $::env(PARASITICS) ne "" } {
+  read_spef $::env(PARASITICS)
+} else {
+  estimate_parasitics -placement
+}
 
 # the model counts source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
