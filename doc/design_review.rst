@@ -6,8 +6,12 @@ Before design work the plan was reviewed against the requirements: concrete case
 through it at full load, at its limits, across resets and mode changes, and its area, pin, timing,
 clock and power budgets were recomputed with the kit's figures. The first review showed twelve
 faults. The plan was corrected, and six more faults of the corrected plan were found later
-(findings 13 to 18). Each fault held, and each was fixed in the plan as given in
-*Yadkin-TIE specification* and *Yadkin-TIE interface*.
+(findings 13 to 18). Each of these held, and each was fixed in the plan as given in
+*Yadkin-TIE specification* and *Yadkin-TIE interface*. A later review of the as-built floorplan,
+clock and power plans, given only the requirements and the specification, reported five faults
+(findings 19 to 23). Each was checked against the constraints, the sign-off configurations and the
+sign-off runs of both levels. Each held at least in part, mostly as a fault of the documents, which
+were corrected. The fix column gives what did not hold and why.
 
 Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs
 (``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
@@ -180,3 +184,75 @@ lane's sign-off timing in shift mode at FF have run and pass.
        use the same scale, and clipping is flagged and counted.
      - ``+test=limits_marks``, lanes at two scales with clipping, ``CLIPPED_COUNT`` and
        ``STATUS.tie_clipped`` checked against the model
+   * - 19
+     - The interface counted the lane's ``core_clk`` port budgets from the clock at the lane pin.
+       The top's macros and flip-flops are clocked about 250 ps after that pin, so the budgets would
+       leave 72 ps for macro outputs and hide about 1,000 hold buffers a lane.
+     - low
+     - Held for the text only. The constraints count every budget but ``adc_data`` from the mean
+       clock arrival at the owning level's registers (222.7 ps after the lane's pin at SS, 407 ps
+       after the top's port), the sign-off judges them against that mean and ``adc_data`` against
+       the pin, and the top's registers are balanced to the lanes' mean. The interface now says so,
+       and its lane and register-port figures now match the constraints. As routed, the lane has
+       1,628 hold buffers and delay cells (2.41% of its cells) and the top 1,180 (98.6 um2, 6.3% of
+       its 1,560 um2). The area script reports 1.58% for the top, because it counts the 18 memories
+       as cells.
+     - timing through both levels on both sign-off runs (setup +37.4 ps at SS, hold +6.7 ps at FF,
+       both modes), the sign-off's port checks at both levels, the hold-buffer area script
+   * - 20
+     - The timebase input has no line in the hold budget, the west-edge register's clock is given
+       as about 300 ps in one place and within 15 ps of the lanes' mean in another, and the top's
+       area for the hold budget is not measured.
+     - medium
+     - Held. The 0 ps minimum counts from the mean arrival of the top's registers (406 ps at SS),
+       and the west-edge registers are clocked 391 to 456 ps at SS, up to 49 ps after the mean
+       (38 ps at FF), so the path needs hold delay. As routed it holds 467 hold buffers, 40.9 um2
+       or 2.6% of the top's cells, and keeps 216 ps of hold slack at SS and 81 ps at FF, more than
+       it needs. Setup keeps 61 ps at SS. The hold budget now has the line and the measured areas,
+       and the clock text gives the as-built arrivals and calls the 15 ps share a guide.
+     - top sign-off timing of ``timebase_*`` at SS, TT and FF, the routed top's timebase paths read
+       at SS and FF, and the hold-buffer area script
+   * - 21
+     - The specification gives no strap widths, pitches, currents or via figures to check the IR
+       shares. The lane's straps and pins are on M6 and the top's straps on M7, while the
+       requirements put power on M8 and M9, and each 8.36 um memory hangs on M7 straps at a
+       5.4 um pitch.
+     - medium
+     - Held for the figures. M8 and M9 carry the mesh, and M5 to M7 only connect it to the rails,
+       the lanes' M6 pins and the memories' M4 bars. Each memory has its own M5, M6 and M7 straps
+       (M7 at 2.4 um, 3 or 4 a rail across it, 180 to 312 cuts a rail to M6) under three or four M8
+       straps a rail. The specification now gives the straps, cuts and currents (230 mW, 329 mA a
+       rail at the top), and the shares at the sign-off's 0.7 V (7.0 and 14.0 mV). It gave them at
+       0.63 V before (6.3 and 12.6 mV), against which the top's 13.8 mV would not pass.
+     - static drop in both sign-off runs: lane 2.69 mV (0.38%), top 10.6 mV (1.51%) on VDD and
+       13.8 mV (1.97%) on VSS
+   * - 22
+     - Shift mode has no scan clock insertion figures and no window between each lane's ``core_clk``
+       and ``adc_clk`` pins. The lane's shift constraints took both pins at one time, while the top
+       brings ``adc_clk`` later.
+     - medium
+     - Held. The lane's shift constraints now give each pin a clock and time every path between
+       the trees over 60 ps either way (68 ps of hold uncertainty), and its flow repairs hold over
+       that window. The top's flow measures the difference at every lane at SS, TT and FF and fails
+       outside it, and the clock skew check measures it too. The routed top of the sign-off run
+       gives +18 to +48 ps at SS and +8 to +36 ps at FF, and a top built again +2 to +27 ps. The
+       specification now gives the arrivals and the paths between the trees. On the lane layout of
+       the sign-off run, a first window of 40 ps left 14 endpoints short of hold at FF, by up to
+       9.1 ps, and 60 ps leaves 114 short, by up to 29.1 ps, until the lane is repaired for it.
+     - the top's shift window report, the clock skew check, and timing through both levels in
+       shift (hold +6.7 ps at FF on the sign-off runs). The lane's shift-mode sign-off at SS, TT
+       and FF has not yet run on a lane repaired for 60 ps.
+   * - 23
+     - The top's ``adc_clk`` budget of 110 ps is below its own listed worst case
+       (28 + 48 + 50 = 126 ps and wire), and the lane's ``adc_data`` early bound of 40 ps taken
+       from it should be about 20 ps.
+     - low
+     - Held for the text. The 126 ps was a first estimate, and the top's LVT BUFx16f port buffer and
+       AO22x2 multiplexer bring the clock to the lane pin in 54 to 67 ps at SS. The lane's bounds
+       are 0.05 to 1.16 ns against the pin in its constraints and sign-off, not 0.04 ns, and the
+       routed top delivers its earliest data 108 ps after the clock at the lane pin at SS (125 ps at
+       FF), so 20 ps is not needed. Its latest data, up to 1.35 ns, pass the lane's 1.16 ns, and the
+       top's timing through the lane's view covers that path with 981 ps of setup at SS. The
+       specification and interface now give these figures.
+     - the clock skew check (``adc_clk`` 233.8 ps of insertion and 9.9 ps of skew at SS), the top's
+       sign-off setup and hold at the lane pins, and the lane's sign-off port check against the pin

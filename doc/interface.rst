@@ -359,8 +359,13 @@ the address.
 Port timing
 ===========
 
-At the top, inputs are driven by BUFx2_ASAP7_75t_R and outputs drive 5 fF. Delays are relative to
-the rising edge of the clock at the port.
+At the top, inputs are driven by BUFx2_ASAP7_75t_R and outputs drive 5 fF. A delay on
+``adc_data<n>`` counts from the rising edge of ``adc_clk<n>`` at the pin. Every other budget of a
+clocked port counts from the mean clock arrival at the registers of the level that owns the port,
+at each corner, as the constraints take it from the built tree and as the sign-off judges it: the
+top's registers for a top port, the lane's for a lane port. The top's registers and macro clocks are
+balanced to the lanes' registers, so the two sides of a lane port count from nearly the same
+instant, and timing through both levels checks the real paths.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +380,7 @@ the rising edge of the clock at the port.
      - ``adc_clk<n>``
      - 0.15 ns
      - 1.15 ns
-     - input, valid window
+     - input, valid window, against the pin
    * - ``timebase_start``, ``timebase_epoch``
      - ``core_clk``
      - 0
@@ -394,12 +399,12 @@ the rising edge of the clock at the port.
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - none
      -
-     - 1.111 ns
+     - 1.0 ns
      - path to the first register
    * - ``reg_ack``, ``reg_rdata``
      - none
      -
-     - 1.111 ns
+     - 1.0 ns
      - path from the last register
 
 The lane's budgets follow from the top's floorplan and clock budgets.
@@ -415,25 +420,41 @@ The lane's budgets follow from the top's floorplan and clock budgets.
      - Kind
    * - ``adc_data``
      - ``adc_clk``
-     - 0.04 ns
-     - 1.15 ns
-     - input, the top's 110 ps of clock insertion taken off the early bound
+     - 0.05 ns
+     - 1.45 ns
+     - input, against the pin, the top's window moved by its data buffers and clock multiplexer
    * - ``pt_rdata``, ``ring_rdata``
      - ``core_clk``
-     - 0.10 ns
-     - 0.36 ns
-     - input, macro clock-to-output 240 ps derated and wire
+     - 0.18 ns
+     - 0.355 ns
+     - input, macro clock-to-output 218 ps, 240 ps derated, and wire
    * - ``pt_ren`` to ``pt_wdata``, ``ring_ren`` to ``ring_wdata``
      - ``core_clk``
-     - -0.065 ns
-     - 0.20 ns
-     - output, launched on the falling edge, macro setup and hold 55 ps derated
-   * - every other ``core_clk`` port
+     - -0.06 ns
+     - 0.175 ns
+     - output, launched on the falling edge, macro setup and hold 50 ps derated and wire
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``mark_ready``, ``timebase_*``
      - ``core_clk``
-     - 0 (in), -0.035 ns (out)
-     - 0.50 ns
-     - input and output, registered on the top's side
+     - 0
+     - 0.40 ns
+     - input, registered on the top's side
+   * - ``cfg_ack``, ``cfg_rdata``, ``mark_valid``, ``mark_data``, ``mark_active``, ``pt_clk_en``,
+       ``ring_clk_en``
+     - ``core_clk``
+     - 0
+     - 0.55 ns
+     - output, registered on the top's side
 
+The routed top of the sign-off run (route 10) brings ADC data to the lane pins 0.108 to 1.35 ns
+after the clock at the lane's ``adc_clk`` pin at SS (from 0.125 ns at FF). The early end keeps
+58 ps over the lane's 0.05 ns. The late end comes from bits that cross several repair buffers in
+the top (five on the latest), so the lane's late bound is 1.45 ns, 100 ps over that arrival.
+
+In shift every port of both levels counts from the mean arrival of the scan clock: inputs 0 to
+3.0 ns, outputs 0 to 7.0 ns, and the lane's macro outputs 0 to 2.0 ns. The lane's ``adc_data``
+counts from the mean of ``scan_adc_clk``, its name for the scan clock at ``adc_clk``. The top
+brings the scan clock to each lane's ``adc_clk`` pin within 60 ps of its ``core_clk`` pin, either
+way, at SS, TT and FF.
 
 ADC bus and timebase
 ====================

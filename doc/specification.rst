@@ -124,7 +124,8 @@ The design has two modes. In ``func`` the clocks above run from their sources. I
 ``test_mode`` and ``scan_en`` are 1, and a clock multiplexer in front of every root
 (``u_core_clock_mux``, ``u_mem_clock_mux`` and ``u_adc_clock_mux0`` to ``u_adc_clock_mux7``)
 selects ``scan_clk``. A lane then receives ``scan_clk`` on both its ``core_clk`` and ``adc_clk``
-ports, and its shift-mode constraints define one clock ``scan_clk`` on both. While ``test_mode`` is 1
+ports, which its shift-mode constraints name ``scan_clk`` and ``scan_adc_clk``, in phase (see
+`Shift mode in a lane`_). While ``test_mode`` is 1
 every reset synchronizer holds its domain out of reset, and every clock gate is transparent while
 ``scan_en`` is 1.
 
@@ -156,6 +157,93 @@ pointer or level.
      - asynchronous to ``core_clk``
      - ``reg_req`` synchronized, address and data held stable by the requester
 
+
+Shift mode in a lane
+--------------------
+
+In shift both of a lane's clock trees take ``scan_clk``, so paths that cross between clocks in
+``func`` become paths between two trees of one clock. The top brings the scan clock to each lane's
+``adc_clk`` pin within 60 ps of its ``core_clk`` pin, either way, at SS, TT and FF. The lane's shift
+constraints time every path between the trees over that window, as 60 ps of uncertainty on top of
+the clock's own (360 ps for setup, 68 ps for hold), and the lane's layout flow repairs hold between
+the trees with the same 68 ps. The top's flow measures the difference at every lane at SS, TT and FF, for both edges
+and for early and late arrivals, and fails outside the window. The clock skew check measures it
+again on the final netlists of both levels.
+
+The paths between the trees are these, as found in the lane's shift-mode hold reports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 24 34
+
+   * - Path
+     - Direction
+     - Endpoints
+     - Why it is safe
+   * - chain link
+     - ADC to core
+     - 4, one a chain
+     - a DLLx1 lockup latch on the ADC tree, transparent while that clock is low, holds the bit
+       for half a scan period (about 4,980 ps of hold at FF)
+   * - chain link
+     - core to ADC
+     - 4, one a chain
+     - launched by a falling-edge flip-flop (``pt_waddr``, ``pt_wdata``, ``ring_wdata``), a
+       half-period link (about 5,060 ps of hold at FF)
+   * - FIFO Gray pointers, first synchronizer stage
+     - both ways
+     - 4 each way
+     - timed over the window
+   * - run request and its echo, first synchronizer stage
+     - core to ADC and back
+     - 1 each way
+     - timed over the window
+   * - reset-active flags, first synchronizer stage
+     - both ways
+     - 1 each way
+     - timed over the window
+   * - FIFO entries (``entry_q``) read by the core into the detection word register
+     - ADC to core
+     - 104 (96 ``word_q``, 8 ``sequence_q``)
+     - timed over the window
+
+In ``func`` the synchronizer and FIFO paths are crossings with no hold check. In shift every
+flip-flop takes its scan input, so these paths carry no chain data, but they are timed as paths on
+one clock all the same, so that the shift constraints need no exception. They are the tightest
+paths between the trees.
+
+The scan clock reaches the lanes' pins as follows in the routed top of the sign-off run (route 10),
+from the top's ``scan_clk`` port, midway between early and late arrivals of the rising edge. The
+difference is ``adc_clk`` less ``core_clk`` over both edges and both arrivals. The lane's figure is
+the mean arrival at its registers behind its pins, from the lane's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``core_clk`` pins
+     - ``adc_clk`` pins
+     - Difference
+     - Lane registers, mean
+   * - SS
+     - 246 to 270 ps
+     - 290 to 292 ps
+     - +18 to +48 ps
+     - 213 ps
+   * - TT
+     - 186 to 209 ps
+     - 221 to 223 ps
+     - +11 to +41 ps
+     - 157 ps
+   * - FF
+     - 152 to 174 ps
+     - 182 to 184 ps
+     - +8 to +36 ps
+     - 125 ps
+
+The top's own registers take the scan clock 420 ps after the port at SS (315 ps at TT, 256 ps at
+FF), on their mean.
 
 Lane function
 =============
@@ -1030,14 +1118,153 @@ Routing layers
 Power grid and IR budget
 ------------------------
 
-The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) is divided between the levels, because
-their drops add. The lane may drop 1% (6.3 mV) from its M6 supply pins to any cell. The top may drop
-2% (12.6 mV) from its supply sources to any lane pin, macro pin or top cell. The supply sources model
-the chip's bump array, each rail's bumps 50 um apart with 16 um pads, the two rails' grids offset by
-25 um in both directions. For IR analysis each 128x64 macro draws 3 mW and each 64x64 macro 2 mW,
-46 mW in all (73 mA a rail). Strap widths and pitches are set in the power grid script to meet the
-budget.
+The requirements put the supply on M8 and M9, and the top's mesh there spreads it from the bumps
+over the die. The layers below carry only the connections from that mesh down to the cells: the
+lane's M5 and M6 straps, the top's M7 straps over its rows and lanes, and each memory's own M5 to
+M7 straps. The lane's signals stay on M1 to M5 and the top's on M1 to M7. Each level's grid is
+built from its power grid script with the following straps. A pitch is the distance between two
+straps of one rail, and each VDD strap has its VSS strap beside it at the spacing given.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 10 10 44
+
+   * - Level, region
+     - Layer
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Use
+   * - lane
+     - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - follow-pin rails under every row
+   * - lane
+     - M5
+     - 0.12
+     - 0.072
+     - 5.4
+     - straps across the rails, 12 a rail
+   * - lane
+     - M6
+     - 0.288
+     - 0.096
+     - 5.4
+     - 25 straps a rail across the lane's width, which are its supply pins
+   * - top
+     - M1, M2
+     - 0.018
+     -
+     - 0.54
+     - follow-pin rails under the top's rows
+   * - top
+     - M7
+     - 0.544
+     - 0.544
+     - 5.4
+     - over the whole die, the rails' way up to M8. Over each lane, 13 straps a rail meet its M6
+       pins.
+   * - top
+     - M8
+     - 1.6
+     - 1.6
+     - 8.4
+     - mesh
+   * - top
+     - M9
+     - 1.6
+     - 1.6
+     - 12.5
+     - mesh under the bumps
+   * - top, over each memory
+     - M5
+     - 0.12
+     - 0.072
+     - 1.8
+     - onto the macro's M4 supply bars, 4 or 5 a rail
+   * - top, over each memory
+     - M6
+     - 0.288
+     - 0.096
+     - 2.7
+     - 10 to 13 a rail
+   * - top, over each memory
+     - M7
+     - 0.544
+     - 0.544
+     - 2.4
+     - 3 or 4 a rail across the macro's 8.36 um, up to the three or four M8 straps a rail that
+       cross it
+
+The routed top (route 10) joins each lane's M6 pins to the M7 straps above them through 1,800 to
+1,875 cuts a rail. A memory takes 180 to 440 cuts a rail from its M4 bars to M5, 96 to 130 from
+M5 to M6 and 180 to 312 from M6 to M7. The M6 to M7 cuts of the rail stacks stand 80 nm apart and
+those over the lanes and memories 340 nm by 80 nm, as the rule deck wants.
+
+The static drop is analysed at TT with the supply at 0.7 V and the power of the workload run. The
+limit of 3% per rail (21.0 mV) is divided between the levels, because their drops add. The lane
+may drop 1% (7.0 mV) from its M6 supply pins to any cell. The top may drop 2% (14.0 mV) from its
+supply sources to any lane pin, macro pin or top cell. The supply sources model the chip's bump
+array, each rail's bumps 50 um apart with 16 um pads, the two rails' grids offset by 25 um in both
+directions. Each memory draws the power of its timing view on the workload plus the figure given for
+IR analysis, 3 mW for a 128x64 macro and 2 mW for a 64x64 macro. Since the memories' views are
+typical only, the memory currents and the top's drop are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load at TT, 0.7 V
+     - Count
+     - Power each
+     - Current a rail, each
+   * - lane
+     - 8
+     - 12.63 mW
+     - 18.0 mA
+   * - pattern table (5.0 mW on the workload and 3 mW)
+     - 8
+     - 8.0 mW
+     - 11.4 mA
+   * - edge ring (5.0 mW on the workload and 2 mW)
+     - 8
+     - 7.0 mW
+     - 10.0 mA
+   * - mark list (0.1 mW on the workload and 3 mW)
+     - 2
+     - 3.1 mW
+     - 4.5 mA
+   * - top's own cells
+     - 1
+     - 3.0 mW
+     - 4.3 mA
+   * - top in all
+     -
+     - 230.0 mW
+     - 328.6 mA
+
+The sign-off runs measured these drops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Lane, limit 7.0 mV
+     - Top, limit 14.0 mV
+     - Sum, limit 21.0 mV
+   * - VDD
+     - 2.29 mV (0.33%)
+     - 10.6 mV (1.51%)
+     - 12.9 mV (1.84%)
+   * - VSS
+     - 2.69 mV (0.38%)
+     - 13.8 mV (1.97%), at ``u_edge_ring4``
+     - 16.5 mV (2.35%)
+
+The sum adds each level's worst point, whether or not they lie together.
 
 Clocking
 ========
@@ -1080,13 +1307,25 @@ edge next to the stream logic. Clock buffers are LVT.
      - 80 ps
 
 The ``core_clk`` insertion adds to 550 ps, 50 ps under the limit. The ``adc_clk`` insertion adds to
-330 ps, 20 ps under the limit. The top's part (driving cell 28 ps, port buffer 31 to 48 ps, scan
-multiplexer 30 to 50 ps) is 89 to 126 ps, so 110 ps is its budget at SS and the lane keeps 220 ps.
+330 ps, 20 ps under the limit. The first estimate of the top's part (driving cell 28 ps, port buffer
+31 to 48 ps, scan multiplexer 30 to 50 ps) was 89 to 126 ps and wire, more than the 110 ps budget.
+The 110 ps holds with the cells as built, an LVT BUFx16f port buffer and an AO22x2 multiplexer,
+which bring each ADC clock to its lane pin in 54 to 67 ps at SS (31 to 37 ps at FF). Through both
+levels the ADC insertion is 233.8 ps at SS.
+
 Two lane registers in different lanes differ by at most 50 + 20 = 70 ps of ``core_clk`` skew. A macro
 or top flip-flop lies within 15 ps of the lanes' mean, so at most 15 + 25 + 10 = 50 ps from any lane
 register. The remaining 30 ps covers the difference between the lane's timing view and the routed
 lane, and the trunk's shift between SS and FF. Each ADC domain lives in one lane, so its skew is the
 lane's 60 ps.
+
+The top's shares are a guide for its tree, not a limit. As built at SS (route 10) the lanes'
+``core_clk`` pins are clocked at 171 to 189 ps, their registers about 222 ps later, and the top's
+472 registers at 373 to 450 ps with a mean of 407 ps, so the 15 ps share is not met. What must hold
+is the timing of every path between registers and macros through both levels, and the limit of
+100 ps over all sinks (66.7 ps at SS as built). Because every port budget on ``core_clk`` counts
+from the mean clock arrival at the registers of its own level (see `Port timing margins`_), the
+lane's own insertion, about 220 ps from its pins to its registers, enters no port budget.
 
 Clock gates
 -----------
@@ -1101,22 +1340,28 @@ gates stay ungated.
 Port timing margins
 -------------------
 
-The port budgets are listed in *Yadkin-TIE interface*, section Port timing. The main margins at SS
-are these:
+The port budgets are listed in *Yadkin-TIE interface*, section Port timing. Every budget on
+``core_clk`` or ``mem_clk`` counts from the mean clock arrival at the registers of the level that
+owns the port, which the constraints take from the built tree: the lane's registers for a lane port
+(about 222 ps after its ``core_clk`` pin at SS), the top's for a top port (407 ps after
+``core_clk`` at SS). The top's registers and macro clocks are balanced to the lanes' registers, so
+both sides of a lane port count from nearly the same instant. The ADC buses count from the clock at
+the pin. The main margins at SS are these:
 
 - ADC bus. Data from 150 to 1,150 ps after the clock at the pin is captured on the next rising edge,
-  2,560 ps later, through about 330 ps of clock insertion. Setup keeps about 1.3 ns after
-  uncertainty, delay cells and the strip. Hold needs about 190 ps of data delay behind the 150 ps
-  minimum, which the lane's delay cells give.
-- Timebase. 450 ps of input delay against the 1,078 ps left after uncertainty, with the west-edge
-  register's clock at about 300 ps.
+  2,560 ps later, through at most 350 ps of clock insertion (233.8 ps as built). Setup keeps about
+  1.0 ns after uncertainty, delay cells and the strip. Hold is met by delay cells in front of the
+  capture register inside the lane.
+- Timebase. 450 ps of input delay after the top's mean arrival against the 1,078 ps left after
+  uncertainty. The west-edge registers are clocked at 391 to 456 ps at SS, up to 49 ps after that
+  mean (38 ps at FF), which the data path must cover for hold (see `Hold budget`_). As built, setup
+  keeps 61 ps at SS and hold 81 ps at FF.
 - Mark stream. 1,000 ps of output delay against 1,940 ps after uncertainty. The receiver's 50 ps of
   hold is met by the ``mem_clk`` insertion alone.
 - Macro pins. Addresses and write data leave on the falling edge and reach the macro half a period
   (555 ps) before its rising edge, which leaves about 300 ps of setup after the macro's 55 ps setup,
   wire and skew, and half a period of hold margin. Read data arrive 240 ps after the macro's clock
   and are registered on the next rising edge, which leaves about 870 ps for wire and setup.
-
 
 Sizes and margins
 =================
@@ -1147,7 +1392,7 @@ plain cells. With scan flip-flops it is 5,036 um2.
    * - top logic
      - 16,000
      - 3,471
-     - not yet measured alone
+     - not measured at synthesis. 1,560 um2 of standard cells routed.
    * - all
      - 224,000
      - 264,007
@@ -1205,8 +1450,9 @@ keeps T in 2^-8 samples modulo 2^50 (about 1,400 s).
 Hold budget
 -----------
 
-Hold buffers must stay under 8% of the cell area in a lane (about 400 um2 at the synthesized size)
-and 10% of the top's own cell area. Four sources draw on that budget:
+Hold buffers must stay under 8% of the standard-cell area in a lane and 10% at the top, counted
+without taps, fill and macros. As routed for sign-off that is 439 um2 of the lane's 5,493 um2 and
+156 um2 of the top's 1,560 um2. Six sources draw on that budget:
 
 .. list-table::
    :header-rows: 1
@@ -1216,22 +1462,33 @@ and 10% of the top's own cell area. Four sources draw on that budget:
      - Treatment
      - Area
    * - ADC bus, 150 ps minimum
-     - worst at SS, where the capture clock arrives about 330 ps after the pin. About four BUFx2 a bit
-       stand inside the lane in front of the capture register, none in the top's strip.
-     - lane, 384 cells, 28 um2 (0.6%)
+     - worst at SS, where the capture clock arrives up to 350 ps after the top's pin (233.8 ps as
+       built). Delay cells stand inside the lane in front of the capture register, none in the
+       top's strip.
+     - lane, 731 cells, 57.8 um2 (1.1%) as built, against 384 cells planned
    * - lane pins facing macros
      - falling-edge launch, no buffers. Read data return 218 ps after the macro's clock.
      - none
+   * - lane pins facing the top's registers
+     - both sides count from their level's mean register arrival, and the top's registers are
+       balanced to the lanes' mean, so hold covers only the skew between the levels
+     - within the repair below
+   * - timebase input, 0 ps minimum
+     - the input counts from the top's mean register arrival, and the west-edge registers are
+       clocked up to 49 ps after it at SS and 38 ps at FF. The repair pads the path.
+     - top, 467 buffers, 40.9 um2 (2.6%) as built
    * - gated branches near roots
      - gates placed at the root and balanced by the tree builder
      - none
    * - scan across lanes and domains
      - half-period links at lane boundaries, DLLx1 lockup latches between rising-edge flip-flops of
-       two trees, chains stitched inside clock-tree clusters
-     - latches, not buffers
+       two trees, chains stitched inside clock-tree clusters. Paths between a lane's two trees are
+       repaired over the shift window (see `Shift mode in a lane`_).
+     - latches, and buffers within the repair below
 
-This leaves more than 7% of the lane and the whole top budget for ordinary hold repair at FF.
-
+As routed for sign-off, the lane holds 1,628 hold buffers and delay cells, 132.2 um2 or 2.41% of its
+cell area, and the top 1,180 hold buffers, 98.6 um2 or 6.3%. The timebase input takes 41% of the
+top's repair and keeps 81 ps of hold slack at FF, more than it needs.
 
 Scan
 ====
@@ -1244,7 +1501,8 @@ that needs no lockup. That covers every lane boundary. Where a chain passes betw
 flip-flops of two clock trees (ADC to core inside a lane, lane to top, core to memory clock), a DLLx1
 lockup latch stands in front of the receiving flip-flop. No lockup stands in front of a falling-edge
 flip-flop. Stitching follows placement within each clock-tree cluster, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage. The paths between a lane's two trees in shift, and why each is safe,
+are given in `Shift mode in a lane`_.
 
 
 Idle power
