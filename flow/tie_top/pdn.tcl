@@ -7,15 +7,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails under the top's rows rise to M7 straps; an M8 and M9 mesh spreads the bump supply
 # over the die. Vias on M6 to M7 and M8 to M9 are spaced apart, as the rule deck wants.
 # With M8 at a 25 um pitch only one M8 pair crossed each memory, and the memories' drop
-# reached 6.1% of VDD; M8 at 8.4 um, M9 at 12.5 um (every bump stays on its strap) and
-# M7 at 5.4 um bring each memory three or four M8 pairs and the cells between them twice
-# the straps.
+# reached 6.1% of VDD; M8 at 8.4 um and M7 at 5.4 um bring each memory three or four M8
+# pairs and the cells between them twice the straps.
+# The bump array leaves VSS 36 bumps on the die against VDD's 52, and the edge rings about
+# 30 um from the nearest VSS row, so VSS dropped most there (1.97%). M8 at the widest the
+# layer takes, 2.0 um, and M9 at 50/6 um, so that every sixth strap lies under a bump,
+# brought VSS to 1.65% and VDD to 1.28%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 8.4 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.6 -pitch 8.4 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 8.333 -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
 # The M6 to M7 cuts of the rail stacks stand 80 nm apart: at the default 66 nm the deck's
 # V6 spacing rule failed under every M7 strap.
