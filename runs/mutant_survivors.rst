@@ -1,43 +1,88 @@
 Surviving mutants
 =================
 
-The whole sign-off runs left 3 of 30 and 3 of 20 mutants uncaught at the top, and 4 of 30
-and 5 of 20 at the lane. Each survivor was traced to what it changes at the ports, by reading
-the RTL and, for the edge queue, by measuring its depth in the benches; the reasons below
-come from that reading, not from a proof. Two lane
-survivors now fail the lane-level bench; a lane-level mutants run after that change
-(``signoff run signoff/tie_lane.toml --only mutants``, same draw) catches 27 of 30 and 16
-of 20. The top's draw was not run again, since its bench did not change.
+At a release only each level's own bench counts, so the figures below come from the top-level
+testbench alone at both levels, on the RTL with the input FIFO's flush term (the fix for the idle
+ADC reset miss, see below). The lane's draw is tested where the lane stands, as ``dut.u_lane0`` of
+the top-level testbench.
 
-The lane bench gained two checks, both from *Yadkin-TIE specification*, "Capture and input
-FIFO":
+=====  ==========================  ============  ============  =================================
+Level  Run                         All           Control       Survivors
+=====  ==========================  ============  ============  =================================
+lane   lane mutants, own bench     27 of 30      15 of 20      24, 25, 29; 91, 95, 99, 107, 109
+top    top mutants                 27 of 30      17 of 20      3, 25, 26; 95, 96, 98
+=====  ==========================  ============  ============  =================================
 
-- short runs: the lane is disarmed one to four cycles after CLEAR ends on a signal of two
-  crossings a word, and each run must still write a few words, since the core holds the
-  run request until the ADC side has answered (catches lane survivor 20);
-- a second burst pattern that leaves words waiting in the input FIFO while a word of four
-  crossings takes its second detection cycle (catches lane survivor 97).
+The lane's run used the lane configuration without its extra bench
+(``signoff run ... --only mutants``, since a release run takes no ``--only``). Before the new
+testbench checks the lane stood at 26 of 30 and 13 of 20 with the top-level testbench alone.
+The flush term added one expression to the lane's draw, which took number 8 and moved the
+next nine by one; the survivors' numbers did not change. The top's draw and verdicts are the
+same as before.
 
-Lane survivors left
--------------------
+The top-level testbench gained three checks, each from *Yadkin-TIE specification*:
+
+================  ==================  ================================================  ========
+Check             Run                 What it checks                                    Catches
+================  ==================  ================================================  ========
+idle ADC resets   ``reset_adc``       every lane disarmed in mid-traffic, then its ADC  lane 100
+                                      reset alone in its own clock, 64 to 66.2 ns
+                                      long, at a phase that moves with lane and round,
+                                      three rounds. While idle, ``STATUS`` and
+                                      ``EDGE_COUNT`` must not change. Then a strobe,
+                                      and arming on a flat input with a TIE limit of
+                                      0: the counters stay 0, ``ring_wptr`` 0, ring
+                                      slot 0 unchanged, no mark streamed, and the
+                                      first word takes the pending strobe ("ADC reset
+                                      alone", "Capture and input FIFO", "Timestamps")
+short runs        ``arm_disarm``      lane 0 disarmed eight times, 125 to 134 cycles    lane 20
+                                      after arming, on two crossings a word: no edge
+                                      when the disarm lands in CLEAR, at least two
+                                      words' edges once a run has started ("Capture
+                                      and input FIFO", "Arm, clear and disarm")
+bursts            ``crossings_runs``  lane 0 on words of four crossings and none, with  lane 97
+                                      words waiting in the input FIFO while a word
+                                      takes its second detection cycle, compared edge
+                                      by edge with the bench's model ("Crossing
+                                      detection")
+================  ==================  ================================================  ========
+
+Lane 20 is the run request falling before the ADC side has answered, lane 97 the detector
+moving a word while the selector still holds two crossings of the one before, and lane 100 the
+arming clear in CLEAR cycles 1 to 127 in place of cycle 0. In lane 100 the stale word read in
+the first CLEAR cycle leaves detection with the strobe, and the clear in the following cycles
+drops its edges and its ``ts_valid``, so the strobe pending at arming is lost.
+
+Lane survivors
+--------------
+
+The reasons below come from reading the RTL, not from a proof.
 
 =========  ====================================================================================
-Survivor   Why no check at the lane's ports sees it
+Survivor   Why no check at the top's ports sees it
 =========  ====================================================================================
 24         The FIFO's last write pointer and the run echo cross on synchronizers of equal depth,
            and the echo is held one cycle longer, so the other drain-end terms never hold while
            a written word waits; inside an ADC reset the FIFO is emptied anyway.
 25         It releases the ADC reset one ADC cycle earlier, which changes only how many words
-           the reset loses; the specification leaves that count open.
-29, 91     They corrupt entries 12 and 14 of the 16-entry edge queue. The deepest queue
-           measured was 9 entries, at the edge of FIFO loss, and the read credit (a word is
-           read only while four more edges fit) keeps it from growing further.
+           the reset loses. Timestamps are invalid after an ADC reset until the next strobe, so
+           that count never shows.
+29, 91     They corrupt entries 12 and 14 of the 16-entry edge queue. The read credit (a word
+           is read only while four more edges fit) counts the edges in flight, and the loop
+           takes one edge a cycle but for one held cycle a table read, so the queue stays near
+           9 entries at most.
 95         It holds the ADC clock gate open. Every register behind it keeps its value or is
            loaded again before use, so it costs only power.
 99         The slot fields travel with the slot's valid bit through the dividers, so loading
            them while the slot is empty is never seen.
-100        It clears the crossing detector in CLEAR cycles 1 to 127 in place of cycle 0, which
-           differs only on the path of the idle ADC reset miss below.
+107        It keeps ``pt_ren`` high while the core clock runs. The lane takes ``pt_rdata`` only
+           for an update or a register read, whose address is driven as without the mutant,
+           so only the macro's idle reads change. The lane bench sees it at the pin.
+109        The lane's core reset-active term ends at release in place of eight cycles later.
+           The top's own term holds the register port and both timebase stages for those
+           eight cycles, so no request or strobe reaches the lane meanwhile, and every
+           pipeline was flushed behind the open gates during the reset itself. The lane bench
+           sees it at the pins.
 =========  ====================================================================================
 
 Top survivors
@@ -57,17 +102,16 @@ Survivor   Why no check at the top's ports sees it
            kept out of the wait.
 =========  ====================================================================================
 
-A miss found on the way
+The idle ADC reset miss
 -----------------------
 
 A lane that is disarmed after traffic, then has its ADC reset alone while idle and is armed
-on a flat input, made a false edge from a word left in the input FIFO and wrote it to the
-edge ring before CLEAR ended, in 3 of 6 rounds. *Yadkin-TIE specification*, "ADC reset
-alone", says that an idle lane shows nothing, and "Capture and input FIFO" that arming drops
-any word an ADC reset left in the FIFO. The test stays in the lane bench as
-``+test=idle_adc_reset`` and runs as ``make check-lane-idle-reset``, where it fails on the
-frozen RTL. It is not among the sign-off's bench runs: a failing run there would also fail
-the gate-level runs and leave every mutant of both levels without a verdict, since a mutant
-counts as caught only against runs that all pass without it. The likely cause
-is that in CLEAR's first cycle the crossing detector reads the stale entry in the same cycle
-in which the flush moves the read pointer: the FIFO's read enable has no flush term.
+on a flat input, read a word left in the input FIFO in the first cycle of CLEAR, made a false
+edge from it and wrote it to the edge ring. *Yadkin-TIE specification*, "ADC reset alone",
+says that an idle lane shows nothing, and "Capture and input FIFO" that arming drops any word
+an ADC reset left in the FIFO. The read enable lacked a flush term; the RTL now blocks the
+read on the flush edge. The top-level testbench's idle ADC resets fail on the RTL before that
+change in 22 of 24 lane rounds (every lane in round 0, all but lane 1 in rounds 1 and 2), and
+pass on the changed RTL. Each lane of round 0, the part of the log within the bench's 40 printed
+errors, showed one or two edges, 255 lost words and a ring write at slot 0. The lane bench keeps
+its own test as ``+test=idle_adc_reset``.

@@ -235,6 +235,10 @@ module tie_tb;
     adc_rst_n = 8'hFF;
   endtask
 
+  longint core_cycles = 0;
+
+  always @(posedge core_clk) core_cycles++;
+
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -763,7 +767,10 @@ module tie_tb;
     case (test_name)
       "workload": test_workload();
       "limits_marks": test_limits_marks();
-      "crossings_runs": test_case_plain("crossings_runs");
+      "crossings_runs": begin
+        test_case_plain("crossings_runs");
+        bursts(0, 3);
+      end
       "saturation": test_saturation();
       "table_read": test_table_read();
       "arm_disarm": test_arm_disarm();

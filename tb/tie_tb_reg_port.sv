@@ -35,7 +35,12 @@ module tie_tb_reg_port (
 
   always @(reg_rdata) last_rdata_change = $realtime;
 
-  always @(posedge reg_ack) ack_rises++;
+  realtime last_ack_time = 0;
+
+  always @(posedge reg_ack) begin
+    ack_rises++;
+    last_ack_time = $realtime;
+  end
 
   // no acknowledge while the core domain is in reset or in its hold after release
   always @(posedge core_clk) begin

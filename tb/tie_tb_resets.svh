@@ -171,6 +171,139 @@
     for (int n = 0; n < 8; n++) u_adc.set_mid(n);
     wait_words(0, 30);
     for (int n = 0; n < 8; n++) check_newest_records(n, 16, "after the ADC resets");
+    idle_adc_resets(3);
+  endtask
+
+  // an ADC reset in lane n's own clock, its phase and length varied with the lane and round
+  task automatic adc_reset_in_phase(int n, int round);
+    @(posedge adc_clk[n]);
+    #(0.32 * ((3 * n + 5 * round) % 8) + 0.05);
+    adc_rst_n[n] = 1'b0;
+    #(RESET_NS + 0.55 * ((n + 3 * round) % 5));
+    adc_rst_n[n] = 1'b1;
+  endtask
+
+  // ADC resets alone on idle lanes after traffic, then arming on a flat input: nothing is seen while
+  // idle, and the arming finds no word of the earlier run in the input FIFO
+  task automatic idle_adc_resets(int rounds);
+    int counter_offset [5] = '{EDGE_COUNT, LOST_WORDS, DROPPED_CROSSINGS, MARK_COUNT, LONG_RUN_COUNT};
+    logic [31:0] status_before [8];
+    logic [31:0] edges_before [8];
+    logic [63:0] slot_before [8];
+    int beats_before [8];
+    logic [31:0] value;
+    logic [63:0] record;
+    int lane_errors;
+    int missed;
+
+    note("ADC resets on idle lanes");
+    for (int n = 0; n < 8; n++) disarm(n);
+    for (int n = 0; n < 8; n++) wait_idle(n);
+    missed = 0;
+    for (int round = 0; round < rounds; round++) begin
+      bit [7:0] failed;
+
+      // two edges a word, each lane disarmed in mid-traffic after its own number of words
+      for (int n = 0; n < 8; n++) begin
+        set_wave(n, 3.97 + 0.01 * n, 0.3, 0, 'h3FFFF);
+        if (round == 0) configure(n, model[n]);
+        else lane_write(n, TIE_LIMIT, 'h3FFFF);
+      end
+      for (int n = 0; n < 8; n++) arm(n);
+      for (int n = 0; n < 8; n++) wait_armed(n);
+      for (int n = 0; n < 8; n++) u_adc.start_wave(n);
+      wait_words(0, 20);
+      for (int n = 0; n < 8; n++) begin
+        wait_words(n, (3 * n + 5 * round) % 11);
+        disarm(n);
+      end
+      for (int n = 0; n < 8; n++) wait_idle(n);
+
+      // flat at the low level, so that a stale word's last high sample would also give an edge
+      for (int n = 0; n < 8; n++) begin
+        u_adc.mid_level[n] = u_adc.low_level[n];
+        u_adc.set_mid(n);
+        read_status(n, status_before[n]);
+        lane_read(n, EDGE_COUNT, edges_before[n]);
+        read_ring(n, 0, slot_before[n]);
+      end
+      fork
+        adc_reset_in_phase(0, round);
+        adc_reset_in_phase(1, round);
+        adc_reset_in_phase(2, round);
+        adc_reset_in_phase(3, round);
+        adc_reset_in_phase(4, round);
+        adc_reset_in_phase(5, round);
+        adc_reset_in_phase(6, round);
+        adc_reset_in_phase(7, round);
+      join
+      wait_core(40);
+
+      // idle: nothing seen
+      failed = 0;
+      for (int n = 0; n < 8; n++) begin
+        lane_errors = errors;
+        read_status(n, value);
+        if (value !== status_before[n]) begin
+          fail($sformatf("lane %0d round %0d: STATUS 0x%08h after an ADC reset while idle, 0x%08h before", n, round,
+                         value, status_before[n]));
+        end
+        lane_read(n, EDGE_COUNT, value);
+        if (value !== edges_before[n]) begin
+          fail($sformatf("lane %0d round %0d: EDGE_COUNT %0d after an ADC reset while idle, %0d before", n, round,
+                         value, edges_before[n]));
+        end
+        if (errors != lane_errors) failed[n] = 1'b1;
+      end
+
+      // arming on the flat input with a strobe pending, and every valid TIE a mark
+      strobe(48'h9_0000 + 48'h1_0000 * round);
+      for (int n = 0; n < 8; n++) begin
+        lane_write(n, TIE_LIMIT, 0);
+        beats_before[n] = u_stream.beats[n].size();
+        arm(n);
+      end
+      for (int n = 0; n < 8; n++) wait_armed(n);
+      wait_words(0, 40);
+      for (int n = 0; n < 8; n++) begin
+        lane_errors = errors;
+        for (int k = 0; k < 5; k++) begin
+          lane_read(n, counter_offset[k], value);
+          if (value !== 32'h0) begin
+            fail($sformatf("lane %0d round %0d: register 0x%03h reads %0d after an idle ADC reset and a flat input", n,
+                           round, counter_offset[k], value));
+          end
+        end
+        read_status(n, value);
+        if (value[13:8] !== 6'd0 || value[4] !== 1'b0) begin
+          fail($sformatf("lane %0d round %0d: STATUS 0x%08h, a ring write after an idle ADC reset", n, round, value));
+        end
+        if (value[5] !== 1'b1 || value[7] !== 1'b0) begin
+          fail($sformatf("lane %0d round %0d: STATUS 0x%08h, the strobe pending at arming not taken by the first word",
+                         n, round, value));
+        end
+        read_ring(n, 0, record);
+        if (record !== slot_before[n]) begin
+          fail($sformatf("lane %0d round %0d: ring slot 0 0x%016h, 0x%016h before the arming", n, round, record,
+                         slot_before[n]));
+        end
+        if (errors != lane_errors) failed[n] = 1'b1;
+      end
+      for (int n = 0; n < 8; n++) disarm(n);
+      for (int n = 0; n < 8; n++) wait_idle(n);
+      #200;
+      for (int n = 0; n < 8; n++) begin
+        if (u_stream.beats[n].size() != beats_before[n]) begin
+          fail($sformatf("lane %0d round %0d: %0d marks streamed after an idle ADC reset and a flat input", n, round,
+                         u_stream.beats[n].size() - beats_before[n]));
+          failed[n] = 1'b1;
+        end
+        u_adc.mid_level[n] = 'h800;
+      end
+      note($sformatf("idle ADC reset round %0d: lanes failing 0x%02h", round, failed));
+      for (int n = 0; n < 8; n++) missed += failed[n];
+    end
+    if (missed != 0) fail($sformatf("%0d of %0d lane rounds saw a change after an idle ADC reset", missed, 8 * rounds));
   endtask
 
   // core resets alone: across FIFO transfers, register handshakes and mark-list hand-overs

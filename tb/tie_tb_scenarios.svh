@@ -146,6 +146,81 @@
       sync_model(n, "at the end");
       compare_with_model(n, "after re-arming", first_beat[n]);
     end
+    short_runs(0);
+  endtask
+
+  // Disarm a few cycles before and after CLEAR ends, on a signal of two crossings a word. A disarm during
+  // CLEAR leaves no edge; a run that has started writes a few words, because the core holds the run
+  // request until the ADC side has answered.
+  task automatic short_runs(int n);
+    int delays [8] = '{124, 126, 130, 130, 131, 131, 132, 133};
+    logic [31:0] value;
+    logic [31:0] edges;
+    bit acknowledged;
+    longint raised;
+    realtime arm_ack;
+    int apart;
+
+    set_wave(n, 4.0, 0.05, 0, 'h3FFFF);
+    configure(n, model[n]);
+    u_adc.start_wave(n);
+    foreach (delays[k]) begin
+      @(posedge core_clk);
+      #0.2;
+      raised = core_cycles;
+      u_reg.raise(1'b1, 16'((n << 12) | CTRL), 32'h1);
+      u_reg.finish_raised(value, acknowledged);
+      arm_ack = u_reg.last_ack_time;
+      while (core_cycles < raised + delays[k]) @(posedge core_clk);
+      #0.2;
+      u_reg.raise(1'b1, 16'((n << 12) | CTRL), 32'h0);
+      u_reg.finish_raised(value, acknowledged);
+      apart = int'((u_reg.last_ack_time - arm_ack) / core_period);
+      wait_idle(n);
+      lane_read(n, EDGE_COUNT, edges);
+      note($sformatf("lane %0d: disarm %0d cycles after arming, %0d edges", n, apart, edges));
+      if (apart <= 126 && edges != 0) fail($sformatf("lane %0d: %0d edges after a disarm during CLEAR", n, edges));
+      if (apart >= 130 && edges < 3) begin
+        fail($sformatf("lane %0d: a disarm %0d cycles after arming took %0d edges, fewer than two words", n, apart,
+                       edges));
+      end
+    end
+    u_adc.set_mid(n);
+  endtask
+
+  // words of the burst run: A has four crossings, B none. Words wait in the input FIFO when the last A
+  // pair arrives, so a word must wait while the one before it takes its second detection cycle.
+  task automatic bursts(int n, int repeats);
+    string pattern = "AAAAAAAABABABABABABABABABBBBBBBBAAAAAAAABBAABBBBBBBBBBBBBBBBBBBBB";
+    int words;
+    int first_beat;
+
+    set_wave(n, 2.0, 0.0, 0, ('h40 << F) >> 10);
+    model[n].unit_interval = 'h20000;
+    configure(n, model[n]);
+    global_write(MARK_CTRL, 64);
+    words = repeats * pattern.len();
+    for (int k = 0; k < words; k++) begin
+      for (int i = 0; i < 8; i++) begin
+        u_adc.file_words[n][k][12*i +: 12] = (pattern[k % pattern.len()] == "A" && i % 4 < 2) ? 12'hC00 : 12'h400;
+      end
+    end
+    u_adc.file_length[n] = words;
+    clear_offsets(n, 0);
+    first_beat = u_stream.beats[n].size();
+    arm(n);
+    model[n].arm(1'b0);
+    model[n].keep_history = 1;
+    preamble(n);
+    u_adc.start_file(n);
+    wave_start[n] = u_adc.index[n];
+    model_fed[n] = wave_start[n];
+    wait_words(n, words + 20);
+    disarm(n);
+    wait_idle(n);
+    #500;
+    sync_model(n, "after the bursts");
+    compare_with_model(n, "bursts", first_beat);
   endtask
 
   // words lost at a full input FIFO, and table reads at full edge load on every lane
