@@ -328,7 +328,7 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j 1 ci-model ci-bench ci-mutants reset-x
+	$(MAKE) --no-print-directory -j 1 ci-model ci-bench ci-mutants reset-x check-lane-idle-reset
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 LANE_VIEWS=place ci-lane-place ci-equivalence ci-early check-floorplan

@@ -115,4 +115,4 @@ reason = "FIFO words, written one ADC cycle before the write pointer moves and r
 [[extra_bench]]
 top = "tie_lane_tb"
 files = ["models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv", "tb/tie_lane_tb.sv"]
-plusargs = ["+test=reset", "+test=quiet", "+test=traffic", "+test=crossings"]
+plusargs = ["+test=reset", "+test=quiet", "+test=traffic", "+test=crossings", "+test=idle_adc_reset"]
