@@ -45,7 +45,7 @@ LANE_FLOW_SDC := $(LANE)/flow.sdc
 TOP_FLOW_SDC := $(TOP)/flow.sdc
 STAMP := python3 flow/scripts/stamp.py
 
-.PHONY: all synth place route views reports images signoff ci ci-function ci-layout ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
+.PHONY: all synth place route views reports images signoff ci ci-function ci-layout ci-mutants-top ci-mutants-lane ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place views reports images
@@ -322,13 +322,14 @@ check-lane-idle-reset:
 	grep "BENCH" $(LANE_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
 	! grep -q "BENCH FAIL" $(LANE_BENCH_DIR)/run.log
 
-# Checks for continuous integration, in two streams side by side: the benches and mutants,
-# and the layout checks, which take the lane's views from its placement.
+# Checks for continuous integration, in three streams side by side: the benches with the
+# lane's mutants, the top's mutants, and the layout checks, which take the lane's views
+# from its placement.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-function ci-mutants-top ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j 1 ci-model ci-bench ci-mutants reset-x check-lane-idle-reset
+	$(MAKE) --no-print-directory -j 1 ci-model ci-bench reset-x check-lane-idle-reset ci-mutants-lane
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 LANE_VIEWS=place ci-lane-place ci-equivalence ci-early check-floorplan
@@ -340,9 +341,13 @@ ci-model:
 	python3 model/gen_cases.py --check > $(BUILD)/gen_cases_check.log
 
 # mutants of the RTL against the testbenches at both levels
-ci-mutants:
-	signoff run signoff/tie_top.toml --only mutants --out $(BUILD)/signoff/tie_top.mutants -j 6
-	signoff run signoff/tie_lane.toml --only mutants --out $(BUILD)/signoff/tie_lane.mutants -j 6
+ci-mutants: ci-mutants-top ci-mutants-lane
+
+ci-mutants-top:
+	signoff run signoff/tie_top.toml --only mutants --out $(BUILD)/signoff/tie_top.mutants -j 5
+
+ci-mutants-lane:
+	signoff run signoff/tie_lane.toml --only mutants --out $(BUILD)/signoff/tie_lane.mutants -j 4
 
 # four-state reset check: no control output unknown after reset, with every lane disarmed
 reset-x:
