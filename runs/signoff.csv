@@ -5,19 +5,19 @@ tie_lane,bench_idle_start_ns,24159.3
 tie_lane,bench_load_end_ns,22216.6
 tie_lane,bench_load_start_ns,1143.1
 tie_lane,bench_lost_edges,0
-tie_lane,cell_area_um2,5493.04
+tie_lane,cell_area_um2,5499.85
 tie_lane,core_area_um2,8679.77
 tie_lane,die_area_um2,9112.5
 tie_lane,excepted_endpoints,396
 tie_lane,exceptions,17
-tie_lane,hold_slack_ns,0.010017
+tie_lane,hold_slack_ns,0.00921
 tie_lane,max_delays_ns,18.671
 tie_lane,period_ns,1.111
-tie_lane,power_mw,12.6333
-tie_lane,setup_slack_ns,0.039544
-tie_lane,synth_cells,32838
+tie_lane,power_mw,12.6894
+tie_lane,setup_slack_ns,0.039436
+tie_lane,synth_cells,32893
 tie_lane,timed_endpoints,24388
-tie_lane,wire_length_um,172619
+tie_lane,wire_length_um,177523
 tie_top,bench_edge_load_pct,87.01
 tie_top,bench_idle_end_ns,26159.3
 tie_top,bench_idle_start_ns,24159.3
