@@ -24,16 +24,16 @@ tie_top,bench_idle_start_ns,24159.3
 tie_top,bench_load_end_ns,22216.6
 tie_top,bench_load_start_ns,1143.1
 tie_top,bench_lost_edges,0
-tie_top,cell_area_um2,1559.91
+tie_top,cell_area_um2,1503.24
 tie_top,core_area_um2,120280
 tie_top,die_area_um2,122040
 tie_top,excepted_endpoints,735
 tie_top,exceptions,26
-tie_top,hold_slack_ns,0.006666
+tie_top,hold_slack_ns,0.007298
 tie_top,max_delays_ns,21.671
 tie_top,period_ns,1.111
-tie_top,power_mw,229.998
-tie_top,setup_slack_ns,0.046001
+tie_top,power_mw,230.347
+tie_top,setup_slack_ns,0.043638
 tie_top,synth_cells,3552
 tie_top,timed_endpoints,11120
-tie_top,wire_length_um,391176
+tie_top,wire_length_um,381202
