@@ -1,0 +1,1009 @@
+==============================
+Yadkin-TIE integration manual
+==============================
+
+Yadkin-TIE is delivered as one hard block, ``tie_top``, 620.028 x 196.830 um in ASAP7, with its
+supply on M8 and M9 and its signals on M1 to M7. It contains eight copies of the hardened lane
+``tie_lane`` in a row along its south edge, the 18 register-file macros above them, and the top's
+own logic. The chip sees only ``tie_top``. This manual gives what the chip team needs to place,
+supply, clock, reset, test and time it. The function behind the ports is given in *Yadkin-TIE
+specification* and the ports, registers and handshakes in *Yadkin-TIE interface*.
+
+Every figure names the run that made it. Two runs recur:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Name used here
+     - Run
+   * - lane sign-off run
+     - the whole sign-off of ``tie_lane`` on the layout of commit ed6e362
+   * - top sign-off run
+     - the whole sign-off of ``tie_top`` on top route 10, the layout of commit 2560631, with the
+       lane of the lane sign-off run inside it
+
+Both runs ended in ``SIGNOFF PASS``. Both layouts were built from the RTL frozen at f51e8fd, before
+the input FIFO's read was blocked on the arming flush edge (commit 8f5b924). The project's own
+checks named below were run on the final netlists, layouts and parasitics of these two runs.
+
+
+Outline and placement
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 24 34
+
+   * - Level
+     - Outline (um)
+     - Core (um)
+     - Source
+   * - ``tie_top``
+     - 620.028 x 196.830
+     - 1.08 to 618.948 by 1.08 to 195.750
+     - DEF of the top sign-off run
+   * - ``tie_lane``
+     - 67.500 x 135.000
+     - 1.08 to 66.42 by 1.08 to 133.92
+     - DEF of the lane sign-off run
+
+The block's origin is its lower left corner, and the edges named in this manual (ADC buses south,
+register port and stream north, timebase west) hold for orientation R0. Every coordinate below,
+including the assumed bump positions, is in the block's own frame. A chip that places the block in
+another orientation must transform them. The block has no pin on its east edge.
+
+The lanes are placed in channel order from west to east, all in R0 (``N`` in the DEF), 5.940 um
+above the die's south edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Instance
+     - Origin x (um)
+     - Origin y (um)
+     - Orientation
+     - Macros above it (origin x, orientation)
+   * - ``u_lane0``
+     - 5.040
+     - 5.940
+     - R0
+     - pattern table 23.412 MY, edge ring 45.772 R0
+   * - ``u_lane1``
+     - 82.512
+     - 5.940
+     - R0
+     - pattern table 100.902 MY, edge ring 123.262 R0
+   * - ``u_lane2``
+     - 159.984
+     - 5.940
+     - R0
+     - pattern table 178.392 MY, edge ring 200.752 R0
+   * - ``u_lane3``
+     - 237.456
+     - 5.940
+     - R0
+     - pattern table 255.882 MY, edge ring 278.242 R0
+   * - ``u_lane4``
+     - 315.072
+     - 5.940
+     - R0
+     - pattern table 333.372 MY, edge ring 355.732 R0
+   * - ``u_lane5``
+     - 392.544
+     - 5.940
+     - R0
+     - pattern table 410.916 MY, edge ring 433.276 R0
+   * - ``u_lane6``
+     - 470.016
+     - 5.940
+     - R0
+     - pattern table 488.406 MY, edge ring 510.766 R0
+   * - ``u_lane7``
+     - 547.488
+     - 5.940
+     - R0
+     - pattern table 565.896 MY, edge ring 588.256 R0
+
+The channels between lanes are 9.972 um wide, and 10.116 um between lanes 3 and 4. Every macro
+stands at y = 149.040 um. The mark lists stand at x = 295.654 um (list A, MY) and 316.014 um
+(list B, R0). All positions are from the DEF of the top sign-off run.
+
+
+Signal pins
+===========
+
+Pins are placed on the tracks of their layer and alternate between two layers along each edge.
+Counts, layers and spacings below are counted from the PINS section of each sign-off run's DEF.
+The spacing is between the centres of neighbouring pins. The same-layer pitch is between
+neighbouring pins on one layer.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 16 22 22 22
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span (um)
+     - Spacing (um)
+     - Same-layer pitch (um)
+   * - south
+     - 784
+     - M5 392, M7 392
+     - 5.388 to 614.672, 98 under each lane
+     - 0.636 to 0.708, mean 0.689 within a lane
+     - M5 1.344 to 1.392, M7 1.344 to 1.408
+   * - north
+     - 165
+     - M5 83, M7 82
+     - 210.636 to 409.404
+     - 1.164 to 1.236, mean 1.212
+     - M5 2.400 to 2.448, M7 2.368 to 2.432
+   * - west
+     - 49
+     - M4 25, M6 24
+     - y 141.612 to 195.276
+     - 1.076 to 1.132, mean 1.118
+     - M4 2.208 to 2.256, M6 2.176 to 2.240
+   * - east
+     - 0
+     -
+     -
+     -
+     -
+
+Pin shapes are 0.024 x 0.096 um on M4 and M5 and 0.032 x 0.128 um on M6 and M7, the long side
+into the die. Buses run with bit 0 first, from west to east or from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Order, west to east or south to north
+     - Positions (um)
+   * - south
+     - under lane n: ``adc_data<n>[0]`` to ``[47]``, ``adc_rst_n<n>``, ``adc_clk<n>``,
+       ``adc_data<n>[48]`` to ``[95]``
+     - lane n spans 5.388 + 77.47n to 72.208 + 77.47n (within 0.2 um). ``adc_clk0`` to
+       ``adc_clk7`` at 39.120, 116.624, 194.128, 271.568, 349.072, 426.640, 504.080, 581.584.
+       Each pin stands within 0.6 um of the lane pin above it.
+   * - north
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``,
+       ``core_rst_n``, ``core_clk``, ``mark_tvalid``, ``mark_tready``, ``mark_tlast``,
+       ``mark_tdata``, ``mem_clk``, ``mem_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - register port 210.636 to 309.996, ``core_clk`` 312.444, ``mark_tdata`` 317.292 to
+       393.680, ``mem_clk`` 394.860, ``scan_clk`` 397.308, scan and test 398.480 to 409.404
+   * - west
+     - ``timebase_start``, ``timebase_epoch[0]`` to ``[47]``
+     - y 141.612 to 195.276
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 16 22 22 22
+
+   * - Edge
+     - Pins
+     - Layers
+     - Span (um)
+     - Spacing (um)
+     - Same-layer pitch (um)
+   * - south
+     - 98
+     - M3 49, M5 49
+     - 0.837 to 66.684
+     - 0.639 to 0.693, mean 0.679
+     - M3 1.332 to 1.368, M5 1.344 to 1.392
+   * - north
+     - 492
+     - M3 246, M5 246
+     - 0.585 to 66.924
+     - 0.099 to 0.153, mean 0.135
+     - M3 0.252 to 0.288, M5 0.240 to 0.288
+   * - east, west
+     - 0
+     -
+     -
+     -
+     -
+
+Lane pin shapes are 0.018 x 0.072 um on M3 and 0.024 x 0.096 um on M5. The south edge carries
+``adc_data[0]`` to ``[47]``, ``adc_rst_n`` (33.417 um), ``adc_clk`` (34.092 um) and
+``adc_data[48]`` to ``[95]``. The north edge carries, from west to east, ``timebase_*``,
+``cfg_*``, ``pt_*`` (17.865 to 37.212 um), ``pt_clk_en``, ``core_clk`` (37.452 um),
+``core_rst_n``, ``ring_clk_en``, ``ring_*`` (37.881 to 56.940 um), ``mark_*`` and the scan and test
+pins (65.709 to 66.924 um). A lane M3 pin meets an M5 pin of the top below it, and a lane M5 pin an
+M7 pin.
+
+The abstracts of both levels obstruct every layer that the level uses over its whole outline: M1
+to M6 for the lane and M1 to M9 for the top. Nothing of the chip can be routed over the block.
+
+
+Supply
+======
+
+Pins and mesh
+-------------
+
+The top's supply pins are its M9 straps, which run north to south over the core height (y = 1.071
+to 195.759 um). The lane's supply pins are its M6 straps, 25 a rail, 0.288 um wide at a 5.4 um
+pitch across the core width, with VSS centred at y = 2.430 um and VDD at 2.814 um plus multiples
+of 5.4 um. The top meets them with M7 straps.
+
+The top's mesh is built by its power grid script with these straps. A pitch is between two straps
+of one rail, and each VDD strap has a VSS strap beside it at the spacing given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 12 12 12 28
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Offset (um)
+     - Use
+   * - M7
+     - north-south
+     - 0.544
+     - 0.544
+     - 5.4
+     - 2.0
+     - over the whole die, down to the rows, the lanes' M6 pins and the macros' grids
+   * - M8
+     - east-west
+     - 2.0
+     - 1.6
+     - 8.4
+     - 4.0
+     - mesh
+   * - M9
+     - north-south
+     - 1.6
+     - 1.6
+     - 8.333 (50/6)
+     - 4.0
+     - mesh and supply pins, every sixth strap of a rail under its bumps
+
+M8 at 2.0 um and M9 at 8.333 um replaced M8 at 1.6 um and M9 at 12.5 um after the top sign-off
+run, to lower the VSS drop at the edge rings (see `Static IR drop`_). No routed DEF of the new mesh
+is part of the runs named here. In the top sign-off run's DEF (former pitch) the VSS M9 straps are
+centred at x = 5.08 um plus multiples of 12.5 um with each VDD strap 3.2 um east of one, the M8
+straps at y = 5.08 um (VSS) and 8.28 um (VDD) plus multiples of 8.4 um, and the VDD pin has 49 M9
+shapes and the VSS pin 50. The number of shapes follows the pitch.
+
+Assumed bumps
+-------------
+
+The top's IR analysis feeds the mesh from the chip's bump array as the sign-off configuration
+assumes it. Each rail's bumps stand 50 um apart in both directions, and the VSS array is offset by
+half a pitch. Each bump is a 16 um pad over one M9 strap of its rail, fed at its centre and 6 um
+either side along the strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 10 20
+
+   * - Rail
+     - Bump centres x (um)
+     - Bump centres y (um)
+     - Bumps
+     - Feed points
+   * - VDD
+     - 8.28 + 50i, i = 0 to 12
+     - 25, 75, 125, 175
+     - 52
+     - 156
+   * - VSS
+     - 30.08 + 50i, i = 0 to 11
+     - 50, 100, 150
+     - 36
+     - 108
+
+The VSS columns stand 21.8 um east of the VDD columns, which puts each VSS bump on a VSS strap. A
+fourth VSS row would fall at y = 200 um, beyond the die, so VSS has fewer bumps than VDD. A chip
+whose bumps differ from this array must run the top's IR analysis again.
+
+Static IR drop
+--------------
+
+The limit of 3% a rail is divided between the levels, because their drops add: 1% (7.0 mV) in the
+lane from its M6 pins to any cell, and 2% (14.0 mV) in the top from its supply sources to any lane
+pin, macro pin or top cell (*Yadkin-TIE specification*, "Power grid and IR budget"). The analysis is
+static at TT and 0.7 V with the power of the workload run. Each macro adds the figure stated for IR
+analysis to its own power, so the top's figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 20 30 24
+
+   * - Level
+     - Rail
+     - Share (limit)
+     - Measured
+     - Run
+   * - lane
+     - VDD
+     - 1% (7.0 mV)
+     - 2.29 mV (0.33%)
+     - lane sign-off run
+   * - lane
+     - VSS
+     - 1% (7.0 mV)
+     - 2.69 mV (0.38%)
+     - lane sign-off run
+   * - top, former mesh
+     - VDD
+     - 2% (14.0 mV)
+     - 10.6 mV (1.51%), at ``u_edge_ring3``
+     - top sign-off run
+   * - top, former mesh
+     - VSS
+     - 2% (14.0 mV)
+     - 13.8 mV (1.97%), at ``u_edge_ring4``
+     - top sign-off run
+   * - top, new mesh
+     - VDD
+     - 2% (14.0 mV)
+     - 8.93 mV (1.28%)
+     - the sign-off's IR check alone, on the top rebuilt with the new mesh and the lane of the
+       lane sign-off run
+   * - top, new mesh
+     - VSS
+     - 2% (14.0 mV)
+     - 11.5 mV (1.65%)
+     - the same run
+
+The routed layout with the new mesh has not had a whole sign-off run.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 12 46
+
+   * - Clock
+     - Source and pin
+     - Period
+     - Drives
+   * - ``core_clk``
+     - system PLL, north edge at x = 312.444 um
+     - 1.111 ns
+     - every lane after its input FIFO, the top's registers except the stream side, every macro
+       clock except the mark lists' read side
+   * - ``adc_clk0`` to ``adc_clk7``
+     - forwarded by ADC n, south edge under lane n
+     - 2.56 ns
+     - lane n's capture register and FIFO write side
+   * - ``mem_clk``
+     - memory controller, north edge at x = 394.860 um
+     - 2.0 ns
+     - the mark lists' read side and the stream
+   * - ``scan_clk``
+     - test pin, north edge at x = 397.308 um
+     - 10.0 ns
+     - every root in shift mode
+
+The four sources are asynchronous to each other, and so are the eight ADC clocks. Setup
+uncertainty is 3% of each period (33.3, 76.8, 60 and 300 ps) and hold uncertainty 8 ps.
+
+Arrival is from the level's clock pin to each sink's clock pin. Insertion is the latest arrival
+and skew the latest less the earliest, over the sinks listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 25 16 9 16 9 12
+
+   * - Clock
+     - Sinks
+     - Arrival SS (ps)
+     - Skew SS
+     - Arrival FF (ps)
+     - Skew FF
+     - Run
+   * - ``core_clk``
+     - through both levels: 40,579 sinks (every lane's registers, the top's registers and the 34
+       macro clock pins)
+     - 413.4 to 480.1
+     - 66.7
+     - 243.0 to 301.5
+     - 58.5
+     - A
+   * - ``core_clk``
+     - the lane alone, 5,002 sinks from its pin
+     - 218.4 to 228.3
+     - 9.9
+     - 127.6 to 136.8
+     - 9.2
+     - B
+   * - ``core_clk``
+     - the top's 529 own registers
+     - 388.6 to 433.4
+     - 44.8
+     - 228.0 to 270.9
+     - 43.0
+     - C
+   * - ``adc_clk<n>``
+     - through both levels, 965 sinks each
+     - 223.5 to 234.0
+     - 9.9
+     - 126.0 to 133.4
+     - 7.2
+     - A
+   * - ``adc_clk``
+     - the lane alone, 969 sinks from its pin
+     - 156.6 to 172.4
+     - 15.8
+     - 87.9 to 97.6
+     - 9.7
+     - B
+   * - ``mem_clk``
+     - the top's 253 registers
+     - 254.8 to 265.3
+     - 10.5
+     - 157.0 to 163.5
+     - 6.5
+     - C
+   * - ``scan_clk``
+     - the top's 782 own registers, in shift
+     - 308.7 to 495.4
+     - 186.7
+     - 190.9 to 309.2
+     - 118.3
+     - C
+   * - ``scan_clk``
+     - the lane alone, 5,971 sinks of both trees, in shift
+     - 156.6 to 228.3
+     - 71.7
+     - 87.9 to 136.8
+     - 48.9
+     - B
+
+Runs: A is the project's clock skew check (``make check-clock-skew``) on the final netlists and
+parasitics of both sign-off runs. B and C are the clock sink arrivals in the timing reports of the
+lane and the top sign-off runs. The limits through both levels are 600 ps insertion and 100 ps skew
+on ``core_clk``, 350 ps and 80 ps on each ADC clock. Through both levels ``scan_clk`` was not
+measured as a whole.
+
+Scan clock in shift
+-------------------
+
+In shift a multiplexer in front of every root selects ``scan_clk``: ``u_core_clock_mux``,
+``u_mem_clock_mux`` and ``u_adc_clock_mux0`` to ``u_adc_clock_mux7`` (each an AO22x2 with its
+select inverter). The scan clock runs from its pin through a tree of BUFx12f buffers that the
+layout flow keeps as built:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Buffer
+     - Position (um)
+     - Drives
+   * - ``scan_clock_root``
+     - 384.9, 189.5, at the north edge
+     - ``scan_clock_channel``
+   * - ``scan_clock_channel``
+     - 310.8, 129.3, head of the channel between lanes 3 and 4
+     - the core and memory multiplexers, ``scan_clock_trunk``
+   * - ``scan_clock_trunk``
+     - 310.2, 70.5, in that channel
+     - ``scan_clock_stem``
+   * - ``scan_clock_stem``
+     - 309.7, 3.0, in the south strip
+     - ``scan_clock_branch0`` and ``scan_clock_branch2``
+   * - ``scan_clock_branch0``, ``scan_clock_branch2``
+     - 155.1 and 465.1, in the strip
+     - ``scan_clock_leaf0`` and ``leaf1``, ``leaf2`` and ``leaf3``
+   * - ``scan_clock_leaf0`` to ``scan_clock_leaf3``
+     - 77.7, 232.5, 387.9 and 541.9, in the strip
+     - two ADC multiplexers each, lanes 0 and 1 to lanes 6 and 7
+
+Each ADC multiplexer stands in the strip beside its lane's ``adc_clk`` pin. The core multiplexer's
+output feeds the ``core_clk`` tree, which reaches every lane's ``core_clk`` pin, the macros and the
+top's registers. Positions are from the DEF of the top sign-off run.
+
+Shift window between a lane's clock pins
+----------------------------------------
+
+In shift both of a lane's trees take the scan clock, so paths that cross between clocks in
+functional mode become paths between two trees of one clock. The top must bring the scan clock to
+each lane's ``adc_clk`` pin within 60 ps of its ``core_clk`` pin, either way, at SS, TT and FF, on
+both edges and for early and late arrival.
+
+The lane's shift constraints name the clock at ``core_clk`` ``scan_clk`` and the clock at
+``adc_clk`` ``scan_adc_clk``, in phase. Every path between the two trees takes the window as 60 ps
+more uncertainty (360 ps for setup, 68 ps for hold), and the lane's layout flow repairs hold
+between the trees with the same 68 ps. The paths concerned and why each is safe are listed in
+*Yadkin-TIE specification*, "Shift mode in a lane". The window is ``SHIFT_WINDOW_PS`` (60) in the
+Makefile.
+
+Two checks hold the top to the window, and each fails outside it:
+
+- the top's layout flow, after its final stage, measures every lane at SS, TT and FF and writes
+  ``build/tie_top/shift_window.rpt``,
+- the clock skew check measures it again on the final netlists of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``adc_clk`` less ``core_clk``, rising edge
+     - Lanes nearest the limit
+     - Run
+   * - SS
+     - +20.4 to +48.5 ps
+     - 4 and 5 (+48.0, +48.5 ps late)
+     - A
+   * - TT
+     - +12.6 to +39.0 ps
+     - 4 and 5
+     - A
+   * - FF
+     - +8.4 to +33.0 ps
+     - 4 and 5
+     - A
+   * - all, both edges
+     - +7.2 to +48.5 ps
+     -
+     - A
+   * - all, both edges
+     - +1.5 to +27.1 ps
+     - 2 and 3
+     - the top flow's own report on a rebuild of the top after route 10, not the signed-off
+       layout
+
+The lane of the lane sign-off run was built before its constraints carried the window, so that
+run did not time the paths between the trees over it. A whole sign-off run of the lane built at
+commit 21730b6 under the window constraints recorded setup +39.4 ps and hold +9.2 ps, and failed
+only its comparison with the earlier recorded figures.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - every root takes its functional clock, the resets act through their synchronizers, the
+       clock gates follow their enables. ``scan_in`` must be held at 0.
+   * - ``shift``
+     - 1
+     - 1
+     - every root takes ``scan_clk``, every reset synchronizer holds its domain out of reset, every
+       clock gate is transparent and every scan flip-flop takes its scan input
+
+Only these two settings are constrained and signed off. Both inputs are static in each mode, and
+no other combination (such as a capture cycle with ``scan_en`` at 0 and ``test_mode`` at 1) has
+been timed.
+
+
+Resets
+======
+
+Each domain has its own active-low reset input. Assertion is asynchronous and release passes
+through a two-stage synchronizer in the domain that it releases. Every reset input, alone or with
+others, must be held low for at least 64 ns. The derivation is in *Yadkin-TIE specification*,
+"Minimum reset length".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - Input
+     - Domain
+     - Minimum
+     - Clears
+   * - ``core_rst_n``
+     - ``core_clk``, top and every lane
+     - 64 ns (57.6 cycles)
+     - every lane disarmed and idle with its counters, snapshots, timebase register, ring freeze
+       and ring pointer cleared. The mark queues, the merger and the global counters are
+       cleared, and marks in them are lost uncounted. The ADC side of each input FIFO restarts
+       with it. The stream finishes a list in progress and discards the lists still waiting.
+       Tables and rings keep their contents.
+   * - ``adc_rst_n<n>``
+     - ``adc_clk<n>``, lane n
+     - 64 ns (25 cycles)
+     - lane n's capture register, FIFO write side, sequence counter and run synchronizer. The core
+       side holds the FIFO empty, and the next edge restarts the loop. An armed lane stays armed.
+   * - ``mem_rst_n``
+     - ``mem_clk``, top
+     - 64 ns (32 cycles)
+     - the stream side. ``mark_tvalid`` drops at once, so a packet in progress ends without
+       ``mark_tlast``. Lists with the stream side are returned and counted as dropped.
+
+While a domain's reset is active (and for eight cycles of that domain after release) ``reg_ack``,
+``mark_tvalid`` and each lane's ``mark_valid`` are held low, so no port accepts a transfer. A
+``reg_req`` that is high when the core reset ends is served once. With ``test_mode`` at 1 the
+synchronizers hold every domain out of reset. The behaviour of each reset alone and of resets
+together is given in *Yadkin-TIE specification*, "Resets".
+
+
+Scan chains
+===========
+
+Four chains run from ``scan_in[n]`` through lanes 0 to 7 in order, then through the top's own
+flip-flops, to ``scan_out[n]``. In each segment the falling-edge flip-flops come first, so the
+first flip-flop of every chain is a falling-edge flip-flop of lane 0 and each segment ends on
+rising-edge flip-flops. A link from a rising-edge to a falling-edge flip-flop is a half-period
+path with no lockup, which covers every lane boundary. Where a chain passes between two trees on
+the same edge, a lockup latch clocked by the sending tree stands in front of the receiving
+flip-flop (DLLx1 after a rising edge, DHLx1 after a falling one).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 14 14 16 16
+
+   * - Chain
+     - First flip-flop (falling edge)
+     - Flip-flops
+     - Lockup latches
+     - Shift cycles, in to out
+     - Polarity, in to out
+   * - 0
+     - ``u_lane0/u_stats.pt_ren``
+     - 12,131
+     - 10
+     - 12,122
+     - inverted
+   * - 1
+     - ``u_lane0/u_ring.ring_wdata[1]``
+     - 12,131
+     - 10
+     - 12,122
+     - inverted
+   * - 2
+     - ``u_lane0/u_stats.pt_wdata[7]``
+     - 12,131
+     - 10
+     - 12,122
+     - inverted
+   * - 3
+     - ``u_lane0/u_stats.pt_waddr[1]``
+     - 12,082
+     - 9
+     - 12,073
+     - not inverted
+
+Each lane segment of chains 0 to 2 holds 1,492 flip-flops (40 falling-edge, 241 on the ADC tree,
+1,211 on the core tree) and one DLLx1 between its ADC and core trees. In chain 3 it holds 1,487
+(38, 240 and 1,209) and one DLLx1. The top's own segment holds 195 flip-flops and two latches in
+chains 0 to 2, and 186 flip-flops and one latch in chain 3.
+
+A bit put on ``scan_in[n]`` a fifth of a period after a rising edge of ``scan_clk`` appears on
+``scan_out[n]`` the number of shift cycles given later, sampled four fifths of a period after a
+rising edge. The shift constraints give ``scan_in`` an input delay of 0 to 3.0 ns and ``scan_out``
+an output delay of 0 to 7.0 ns, both from the mean clock arrival. Chain contents and the shift figures are from the
+project's scan shift check (``make check-scan-shift``) on the final netlists of both sign-off runs,
+which shifted a random pattern through every chain with no wrong or unknown bit.
+
+
+Port budgets
+============
+
+Each budget counts from the mean clock arrival at the registers of the level that owns the port,
+at each corner (through ``at_mean_arrival`` of the sign-off's ``sdc.tcl``), except ``adc_data``,
+which counts from the rising edge of its clock at the pin. Inputs are driven by
+BUFx2_ASAP7_75t_R and outputs drive 5 fF in both modes. The constraints and the sign-off
+configuration's port limits give the same values. The maximum delays on asynchronous ports and
+resets stand in the constraints alone.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 14 24
+
+   * - Ports, ``func``
+     - Clock
+     - Min
+     - Max
+     - Kind
+   * - ``adc_data<n>``
+     - ``adc_clk<n>``
+     - 0.15 ns
+     - 1.15 ns
+     - input, against the pin
+   * - ``timebase_start``, ``timebase_epoch``
+     - ``core_clk``
+     - 0
+     - 0.45 ns
+     - input
+   * - ``mark_tdata``, ``mark_tvalid``, ``mark_tlast``
+     - ``mem_clk``
+     - -0.05 ns
+     - 1.0 ns
+     - output, receiver hold 50 ps
+   * - ``mark_tready``
+     - ``mem_clk``
+     - 0
+     - 1.0 ns
+     - input
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - none
+     -
+     - 1.0 ns
+     - maximum delay to the first register, hold not checked
+   * - ``reg_ack``, ``reg_rdata``
+     - none
+     -
+     - 1.0 ns
+     - maximum delay from the last register, hold not checked
+   * - ``core_rst_n``, ``mem_rst_n``, ``adc_rst_n<n>``
+     - none
+     -
+     - 1.111, 2.0, 2.56 ns
+     - maximum delay to the synchronizers
+   * - ``scan_in``
+     -
+     -
+     -
+     - held at 0
+   * - ``scan_out``
+     - none
+     -
+     - 5.0 ns
+     - maximum delay, hold not checked
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 14 24
+
+   * - Ports, ``shift``
+     - Clock
+     - Min
+     - Max
+     - Kind
+   * - ``scan_in``, ``adc_data<n>``, ``timebase_*``, ``mark_tready``
+     - ``scan_clk``
+     - 0
+     - 3.0 ns
+     - input
+   * - ``scan_out``, ``mark_tdata``, ``mark_tvalid``, ``mark_tlast``
+     - ``scan_clk``
+     - 0
+     - 7.0 ns
+     - output
+   * - register port
+     - none
+     -
+     - 1.0 ns
+     - as in ``func``
+   * - resets
+     - none
+     -
+     - 10.0 ns
+     - maximum delay to the synchronizers
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 14 24
+
+   * - Ports, ``func``
+     - Clock
+     - Min
+     - Max
+     - Kind
+   * - ``adc_data``
+     - ``adc_clk``
+     - 0.05 ns
+     - 1.45 ns
+     - input, against the pin
+   * - ``pt_rdata``, ``ring_rdata``
+     - ``core_clk``
+     - 0.18 ns
+     - 0.355 ns
+     - input
+   * - ``pt_ren`` to ``pt_wdata``, ``ring_ren`` to ``ring_wdata``
+     - ``core_clk``
+     - -0.06 ns
+     - 0.175 ns
+     - output, from falling-edge registers
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``, ``mark_ready``, ``timebase_*``
+     - ``core_clk``
+     - 0
+     - 0.40 ns
+     - input
+   * - ``cfg_ack``, ``cfg_rdata``, ``mark_valid``, ``mark_data``, ``mark_active``, ``pt_clk_en``,
+       ``ring_clk_en``
+     - ``core_clk``
+     - 0
+     - 0.55 ns
+     - output
+   * - ``core_rst_n``, ``adc_rst_n``
+     - none
+     -
+     - 1.111, 2.56 ns
+     - maximum delay to the synchronizers
+   * - ``scan_in``, ``scan_out``
+     -
+     -
+     -
+     - as at the top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 14 14 24
+
+   * - Ports, ``shift``
+     - Clock
+     - Min
+     - Max
+     - Kind
+   * - every input but the resets
+     - ``scan_clk`` (``adc_data``: ``scan_adc_clk``)
+     - 0
+     - 3.0 ns
+     - input
+   * - macro outputs ``pt_*`` and ``ring_*``
+     - ``scan_clk``
+     - 0
+     - 2.0 ns
+     - output
+   * - every other output
+     - ``scan_clk``
+     - 0
+     - 7.0 ns
+     - output
+   * - ``core_rst_n``, ``adc_rst_n``
+     - none
+     -
+     - 10.0 ns
+     - maximum delay to the synchronizers
+
+The lane's ``adc_data`` bound of 1.45 ns covers the top's routed late arrival of 1.35 ns at SS
+(top sign-off run). The derivation of each budget is in *Yadkin-TIE specification*, "Port timing
+margins".
+
+
+Hold buffers and idle power
+===========================
+
+Hold buffers count with the ADC delay cells against the level's standard-cell area without taps,
+fill, decaps, macros and lanes. Idle power is standard-cell power at TT with every channel
+disarmed and the clocks running, against full load on the workload run. The lane row gives the
+highest of the eight lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 30 16
+
+   * - Level
+     - Hold buffers and delay cells
+     - Limit
+     - Idle against full load
+     - Limit
+   * - lane
+     - 2.41% (1,628 cells, 132.2 of 5,493.0 um2, the 731 ADC delay cells among them)
+     - 8%
+     - 4.9% (``u_lane2``, 0.592 against 12.200 mW), lanes 3.9 to 4.9%
+     - 15%
+   * - top
+     - 6.32% (1,180 cells, 98.6 of 1,559.9 um2)
+     - 10%
+     - 30.1% (0.896 against 2.975 mW), over the limit
+     - 15%
+   * - whole design
+     -
+     -
+     - 5.0% (5.633 against 112.160 mW)
+     - 15%
+
+Runs: hold buffers from the project's hold-buffer area check (``make check-hold-area``) at commit
+147b16c, and idle power from its idle power check (``make check-idle-power``) at commit f5dcac8,
+both on the layouts and final netlists of the two sign-off runs. The idle windows are 1,163.1 to
+22,195.5 ns at full load and 24,179.3 to 26,139.3 ns disarmed. In the top's own cells the ``core_clk``
+trunk to the lanes' pins takes 0.30 mW, and most of the rest goes to the ungated timebase and
+register port registers with their clock. The miss stands on the project's pending list.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes one folder a level, ``build/handoff/tie_lane/`` and
+``build/handoff/tie_top/``, from that level's current layout in ``build/``. The views match a
+signed-off layout only when that layout is the one built there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout. The top's GDS holds the lanes and the standard cells merged in. The register-file
+       macros have no layout in the kit and stand as empty cells.
+   * - ``LEVEL.lef``
+     - abstract, every used layer obstructed over the outline
+   * - ``LEVEL.v``
+     - netlist without physical-only cells
+   * - ``LEVEL_physical.v``
+     - netlist with fill, tap and decap cells
+   * - ``LEVEL_pg.v``
+     - netlist with fill, tap and decap cells and supply connections, for LVS
+   * - ``LEVEL.spef``
+     - parasitics. One file serves SS, TT and FF, because the platform's RC rules hold one model.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints as the sign-off reads them. They source the sign-off's ``sdc.tcl`` for
+       ``at_mean_arrival``, which sets each port budget at the mean clock arrival, so reading them
+       needs that file or an equivalent procedure.
+   * - ``LEVEL_MODE_CORNER.lib``
+     - timing views for ``func`` and ``shift`` at slow, typical and fast, six a level, written
+       from the constraints without the driving cell and with no source latency. The top's views
+       read the lane's view of the same mode and corner and the macros' typical-only Liberty, so
+       arcs through the macros are estimates.
+   * - ``manifest.csv``
+     - each file with its stage, the run that wrote it, the commit, its time, size and SHA-256,
+       headed by the layouts it came from and the commit at which it was checked
+
+``make handoff`` fails, and writes no manifest, when a file is missing, empty or older than its
+layout.
+
+
+Not checked, or estimated
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - register-file macros, timing
+     - the only timing view is typical (218 ps clock to output, 50 ps setup and hold). The
+       constraints derate it by 10% early and late at every corner, so every path through a macro
+       is an estimate.
+   * - register-file macros, power
+     - the power of the workload run from that view plus the figure stated for IR analysis, 3 mW
+       for each 128x64 and 2 mW for each 64x64. The top's power and IR drop are estimates.
+   * - register-file macros, layout
+     - no GDS. DRC and LVS take them as black boxes from their LEF pins.
+   * - LVS
+     - the kit has no LVS deck. The GDS's metal and vias were traced to the cells' pins, and no
+       device was extracted. At the top the lanes were traced to their pins only.
+   * - DRC
+     - the deck ran on sampled windows: 36 of the lane's 98 (lane sign-off run) and 252 of the
+       top's 1,260 (top sign-off run). Markers in rules that stock blocks break too were not
+       judged.
+   * - antennas
+     - the kit has no antenna rules, so none were checked
+   * - parasitic corners
+     - one RC model serves SS, TT and FF, so wire delay does not vary between corners
+   * - glitch power
+     - left out. Activity comes from a simulation without cell delays, in the sign-off and in the
+       idle power check.
+   * - the new supply mesh
+     - measured by the sign-off's IR check alone. No whole sign-off run of a routed top with it.
+   * - RTL of the signed-off layouts
+     - f51e8fd, before the input FIFO fix of 8f5b924
+   * - modes
+     - only ``func`` and ``shift``. No capture mode was timed.
+   * - top global routing
+     - 7 overflowing edges at the end of global routing on route 10, no violation left by the
+       detailed router
