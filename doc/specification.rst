@@ -1168,16 +1168,16 @@ straps of one rail, and each VDD strap has its VSS strap beside it at the spacin
        pins.
    * - top
      - M8
-     - 1.6
+     - 2.0
      - 1.6
      - 8.4
-     - mesh
+     - mesh, at the layer's widest strap
    * - top
      - M9
      - 1.6
      - 1.6
-     - 12.5
-     - mesh under the bumps
+     - 8.333
+     - mesh under the bumps, every sixth strap of a rail under a bump column
    * - top, over each memory
      - M5
      - 0.12
@@ -1222,8 +1222,8 @@ typical only, the memory currents and the top's drop are estimates.
      - Current a rail, each
    * - lane
      - 8
-     - 12.63 mW
-     - 18.0 mA
+     - 12.69 mW
+     - 18.1 mA
    * - pattern table (5.0 mW on the workload and 3 mW)
      - 8
      - 8.0 mW
@@ -1256,15 +1256,18 @@ The sign-off runs measured these drops:
      - Top, limit 14.0 mV
      - Sum, limit 21.0 mV
    * - VDD
-     - 2.29 mV (0.33%)
-     - 10.6 mV (1.51%)
-     - 12.9 mV (1.84%)
+     - 1.58 mV (0.23%)
+     - 8.91 mV (1.27%), at ``u_edge_ring3``
+     - 10.5 mV (1.50%)
    * - VSS
-     - 2.69 mV (0.38%)
-     - 13.8 mV (1.97%), at ``u_edge_ring4``
-     - 16.5 mV (2.35%)
+     - 1.79 mV (0.26%)
+     - 11.5 mV (1.65%), at ``u_edge_ring4``
+     - 13.3 mV (1.90%)
 
-The sum adds each level's worst point, whether or not they lie together.
+The sum adds each level's worst point, whether or not they lie together. VSS drops more than VDD
+at the top because the bump array leaves 36 VSS bumps on the die against 52 VDD bumps: its fourth
+VSS row would stand past the north edge, so the edge rings lie about 30 um from the nearest VSS
+row while a VDD row passes over them.
 
 Clocking
 ========
