@@ -34,6 +34,9 @@ top route 5                    GDS           +20.9     0.0        +6.2   5      
 top routes 6 to 8              GDS           n/a       n/a        n/a    n/a       0     n/a
 top route 9                    GDS           +21.2     0.0        +6.4   7         0     79,595 (66%)
 top route 10                   GDS           +21.2     0.0        +6.4   7         0     79,595 (66%)
+lane route 3                   GDS           +39.4     0.0        +9.2   0         0     5,500 (63%)
+top trials 11 to 16            global route  n/a       n/a        n/a    4 to 50   n/a   n/a
+top route 17                   GDS           +43.6     0.0        +7.3   7         0     79,085 (66%)
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -56,6 +59,14 @@ trials, timed only through both levels), and route 10 takes the lanes' crossing 
 of the top's constraints again, with the same layout as route 9. Route 10 is the layout of
 the top's passing sign-off run.
 
+Lane route 3 is the lane of the RTL frozen at 8f5b924, with the shift window between its two
+clock pins in its constraints (60 ps either way) and the ADC bus to 1,450 ps; routes 1 and 2
+of the lane had the earlier RTL. Top trials 11 to 16 tried six layouts against the global
+router's overflow and the VSS drop at the edge rings, on the lane of route 10
+(``top_overflow_and_vss.rst``). Top route 17 has the new lane and the wider M8 and denser M9
+supply mesh. Lane route 3 and top route 17 are the layouts of the closing run; their slack
+is the sign-off's.
+
 Records
 -------
 
@@ -73,8 +84,13 @@ Records
 - ``top_supply_and_scan_clock.rst``: the top's supply mesh, the rail stacks' cut spacing,
   the scan stitch, the constraints for timing through both levels and the scan clock's
   balance between each lane's two trees in shift.
-- ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the last
-  sign-off run of each level.
+- ``idle_adc_reset.rst``: the input FIFO's read on the arming flush edge, the failing lane
+  test and the fix behind the RTL freeze at 8f5b924.
+- ``top_overflow_and_vss.rst``: six layouts tried against the top's global-route overflow,
+  and the VSS path from the edge rings to the bumps.
+- ``mutant_survivors.rst``: the surviving mutants of both levels and why each survives.
+- ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the closing
+  run's sign-off of each level.
 
 Pictures
 --------
