@@ -25,7 +25,10 @@ Every figure names the run that made it. Two runs recur:
 
 Both runs ended in ``SIGNOFF PASS``. Both layouts were built from the RTL frozen at f51e8fd, before
 the input FIFO's read was blocked on the arming flush edge (commit 8f5b924). The project's own
-checks named below were run on the final netlists, layouts and parasitics of these two runs.
+checks named below were run on the final netlists, layouts and parasitics of these two runs,
+except where a figure names the closing run: ``make signoff`` on a clean checkout of e8a79a9, whose
+layouts (lane route 3, top route 17) carry the RTL of 8f5b924, the lane's shift window and the
+top's wider M8 and denser M9. Outlines, pins and clock structure are the same in both.
 
 
 Outline and placement
@@ -900,24 +903,23 @@ highest of the eight lanes.
      - Idle against full load
      - Limit
    * - lane
-     - 2.41% (1,628 cells, 132.2 of 5,493.0 um2, the 731 ADC delay cells among them)
+     - 3.08% (2,056 hold buffers and 760 ADC delay cells, 233.3 of 5,499.9 um2)
      - 8%
-     - 4.9% (``u_lane2``, 0.592 against 12.200 mW), lanes 3.9 to 4.9%
+     - 4.8% (``u_lane2``, 0.589 against 12.263 mW), lanes 3.9 to 4.8%
      - 15%
    * - top
-     - 6.32% (1,180 cells, 98.6 of 1,559.9 um2)
+     - 4.74% (836 hold buffers, 71.2 of 1,503.2 um2)
      - 10%
-     - 30.1% (0.896 against 2.975 mW), over the limit
+     - 31.0% (0.904 against 2.915 mW), over the limit
      - 15%
    * - whole design
      -
      -
-     - 5.0% (5.633 against 112.160 mW)
+     - 5.0% (5.619 against 112.771 mW)
      - 15%
 
-Runs: hold buffers from the project's hold-buffer area check (``make check-hold-area``) at commit
-147b16c, and idle power from its idle power check (``make check-idle-power``) at commit f5dcac8,
-both on the layouts and final netlists of the two sign-off runs. The idle windows are 1,163.1 to
+Runs: the project's hold-buffer area check (``make check-hold-area``) and idle power check
+(``make check-idle-power``) on the layouts of the closing run. The idle windows are 1,163.1 to
 22,195.5 ns at full load and 24,179.3 to 26,139.3 ns disarmed. In the top's own cells the ``core_clk``
 trunk to the lanes' pins takes 0.30 mW, and most of the rest goes to the ungated timebase and
 register port registers with their clock. The miss stands on the project's pending list.
