@@ -12,93 +12,98 @@ port and the clock and reset control.
 
 ![The routed top level: eight lanes on the south edge, each lane's pattern table and edge ring above it, the mark lists at the centre](runs/tie_top_route.png)
 
-The whole sign-off run of each level ends in `SIGNOFF PASS`, the lane's on the layout of
-commit ed6e362 and the top's on the layout of commit 2560631, with no pending item. Both
-levels are routed to GDS with no router violation, meet setup and hold at SS, TT and FF in
-the functional and shift modes, and hold the static drop under the specification's shares.
-The RTL is frozen (see below). A lane-level test written after those runs fails on the
-frozen RTL, however: an ADC reset on an idle lane leaves a word that the next arming turns
-into a false edge (first of the open items). What the sign-off command does not measure is
-covered by the project's own checks, whose state and the other open items follow.
+The design is **not signed off**. A `make signoff` from a clean checkout of e8a79a9 with an
+empty build folder (the closing run) gives `SIGNOFF PASS` at both levels, and every own check
+passes in that run but one: idle power per level, where the top's own cells draw 31.0% of
+their full-load power when disarmed, against 15%. That miss stands in `signoff/pending`.
+Both levels are routed to GDS with no router violation, meet setup and hold at SS, TT and FF
+in the functional and shift modes, and hold the static drop under the specification's shares.
+The RTL is frozen at 8f5b924 (see below).
 
 ## Targets and results
 
-Figures are from the runs named; `runs/README.rst` has the table of layout runs and a record
-of each run that decided something. "Lane sign-off" is the whole run of
-`signoff/tie_lane.toml` on the layout built from ed6e362, "top sign-off" the whole run of
-`signoff/tie_top.toml` on the layout built from 2560631 (top route 10); the project's own
-checks ran on those runs' final netlists and extracted parasitics.
+Figures are from the closing run: `make signoff` on a clean checkout of e8a79a9 with an empty
+build folder, 8 threads, which rebuilt both levels and ran the whole sign-off of
+`signoff/tie_lane.toml` ("lane sign-off"), then of `signoff/tie_top.toml` ("top sign-off"),
+then the project's own checks (`make signoff-checks`, `checks/README.rst`) and the four-state
+reset check on those runs' final netlists and extracted parasitics. `runs/README.rst` has the
+table of layout runs and a record of each run that decided something; `runs/signoff_tie_lane.txt`
+and `runs/signoff_tie_top.txt` hold the verdict lines.
 
-| target | specification | result | run, commit |
+| target | specification | result | run |
 |---|---|---|---|
-| lane whole sign-off | SIGNOFF PASS | PASS, 26 checks passed, 8 not applicable | lane sign-off, ed6e362 |
-| top whole sign-off | SIGNOFF PASS | PASS, 29 checks passed, 5 not applicable | top sign-off, 2560631 |
-| edges taken by the slowest lane's loop | at least 86.8% of core cycles | 87.01% | bench `+test=workload` in both sign-off runs |
-| edges lost at two edges per ADC word, all lanes | 0 | 0 | bench `+test=workload` in both sign-off runs |
-| testbench runs | every run passes | 12 of 12 at the top, 16 of 16 at the lane (its 4 own runs included), on the RTL and on both final netlists | bench and gatesim of both sign-off runs |
-| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 16 of 20 (80%) | top sign-off; lane in the clean CI run at a8151f5, with the extended lane bench (26 and 15 in the lane sign-off) |
-| line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% | coverage of both sign-off runs |
-| no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x` in the clean CI run, a8151f5 |
-| lane setup and hold, SS/TT/FF, both modes | met | setup +39.5 ps at SS, hold +10.0 ps at FF | lane sign-off, ed6e362 |
-| top setup and hold, SS/TT/FF, both modes | met | setup +46.0 ps at SS, hold +6.7 ps at FF | top sign-off, 2560631 |
-| timing through both levels, SS/TT/FF, both modes | met | met between registers and macros: setup +37.4 ps at SS, hold +6.7 ps at FF, in both modes | `make check-flat-timing`, on both sign-off runs |
-| lane clock skew, latency, clock slew | 80 ps / 350 ps, slew 60 ps | 71.7 ps / 222.7 ps, 27.9 ps | lane sign-off, ed6e362 |
-| skew and insertion through both levels at SS | 80 ps / 350 ps ADC, 100 ps / 600 ps core | ADC 9.9 ps / 233.8 ps; core 66.7 ps / 480.1 ps over 40,579 sinks with the memories' clock pins (58.5 ps / 301.5 ps at FF) | `make check-clock-skew`, on both sign-off runs |
-| static IR drop | 1% lane, 2% top | lane 0.38%; top 1.51% VDD, 1.97% VSS | both sign-off runs |
-| DRC, LVS, router | clean | clean at both levels; the deck ran on 36 of the lane's 98 windows and 252 of the top's 1,260 | both sign-off runs |
-| power on the workload | recorded | lane 12.63 mW; top 230.0 mW with the lanes and memories | both sign-off runs |
-| idle power | at most 15% of full load | 5.0%: standard-cell power at TT 5.6 mW disarmed against 111.7 mW at full load, from 2 us windows of the workload on both final netlists | `make check-idle-power`, on both sign-off runs |
-| hold buffers | under 8% lane, 10% top | lane 2.41% of cell area with the ADC delay cells, top 1.58% | `make check-hold-area`, on both sign-off runs |
+| lane whole sign-off | SIGNOFF PASS | PASS, 27 checks passed, 7 not applicable (lock among them: the clean checkout's folder has no lock to compare, and `signoff lock` passes in the work tree) | lane sign-off |
+| top whole sign-off | SIGNOFF PASS | PASS, 29 checks passed, 5 not applicable (lock as for the lane) | top sign-off |
+| edges taken by the slowest lane's loop | at least 86.8% of core cycles | 87.01% | bench `+test=workload` in both sign-offs |
+| edges lost at two edges per ADC word, all lanes | 0 | 0 | bench `+test=workload` in both sign-offs |
+| testbench runs | every run passes | 12 of 12 at the top, 17 of 17 at the lane (its 5 own runs included), on the RTL and on both final netlists | bench and gatesim of both sign-offs |
+| idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench and 24 of 24 lane rounds of the top bench | `make check-lane-idle-reset`, `+test=reset_adc` in both sign-offs |
+| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 17 of 20 (85%) with its own bench and the lane bench, and 27 of 30 by its own bench alone | both sign-offs |
+| line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% (the lane by its own bench alone) | both sign-offs |
+| no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x` in the closing run |
+| lane setup and hold, SS/TT/FF, both modes | met | setup +39.4 ps at SS, hold +9.2 ps at FF | lane sign-off |
+| top setup and hold, SS/TT/FF, both modes | met | setup +43.6 ps at SS, hold +7.3 ps at FF | top sign-off |
+| timing through both levels, SS/TT/FF, both modes, every path | met | met, ports included: setup +36.9 ps at SS, hold +7.3 ps at FF; port paths +43.9 ps setup, +22.5 ps hold | `make check-flat-timing` |
+| lane clock skew, latency, clock slew | 80 ps / 350 ps, slew 60 ps | 12.5 ps / 217.5 ps, 26.9 ps | lane sign-off |
+| skew and insertion through both levels at SS | 80 ps / 350 ps ADC, 100 ps / 600 ps core | ADC 5.5 ps / 255.4 ps; core 81.2 ps / 485.4 ps over 40,579 sinks with the memories' clock pins (57.1 ps / 292.9 ps at FF) | `make check-clock-skew` |
+| shift window between each lane's clock pins | `adc_clk` within 60 ps of `core_clk` | +13.9 to +52.4 ps at SS, TT and FF, every lane, edge and side | `make check-clock-skew`; the top's flow (`build/tie_top/shift_window.rpt`) |
+| static IR drop | 1% lane, 2% top | lane 0.23% VDD, 0.26% VSS; top 1.27% VDD, 1.65% VSS | both sign-offs |
+| DRC, LVS, router | clean | clean at both levels; the deck ran on 36 of the lane's 98 windows and 252 of the top's 1,260 | both sign-offs |
+| power on the workload | recorded | lane 12.69 mW; top 230.3 mW with the lanes and memories | both sign-offs |
+| idle power per level | at most 15% of full load | lane 4.8% (u_lane2, the highest of eight: 0.589 against 12.263 mW); top's own cells 31.0% (0.904 against 2.915 mW), a miss; whole design 5.0% (5.619 against 112.771 mW); standard-cell power at TT | `make check-idle-power` |
+| hold buffers per level | under 8% lane, 10% top | lane 3.08% of cell area with the ADC delay cells, top 4.74% | `make check-hold-area` |
 | SLVT share | at most 28% per level | 0% (RVT and LVT only) | `make check-floorplan-figures` |
-| scan shift through every chain | every chain shifts | 4 chains of 12,073 to 12,131 flip-flops through all lanes, no wrong or unknown bit | `make check-scan-shift`, on both sign-off runs |
-| lane cells | about 26,000 (plan) | 32,832 logic cells | lane sign-off, ed6e362 |
-| top logic cells | about 16,000 (plan) | 3,551 | top sign-off, 2560631 |
-| lane outline | 1:2, 58% starting utilization | 67.5 x 135.0 um (9,112.5 um2), 58% at start, 63.8% routed | lane sign-off, ed6e362 |
-| top die, channels | channels at most 12 um | 620.0 x 196.8 um, channels about 10 um, 66.2% utilization | top sign-off, 2560631 |
+| scan shift through every chain | every chain shifts | 4 chains of 12,082 to 12,131 flip-flops (12,073 to 12,122 shift cycles) through all lanes, no wrong or unknown bit | `make check-scan-shift` |
+| lane cells | about 26,000 (plan) | 32,893 logic cells | lane sign-off |
+| top logic cells | about 16,000 (plan) | 3,552; 265,463 with the lanes | top sign-off |
+| lane outline | 1:2, 58% starting utilization | 67.5 x 135.0 um (9,112.5 um2), frozen with the RTL; 58.3% at start, 63.4% routed | lane sign-off, floorplan log |
+| top die, channels | channels at most 12 um | 620.0 x 196.8 um, channels 10 um | top sign-off |
 
 The lane is about 25% over its planned cell count at every accepted value of `FRAC_BITS`,
-and the top logic is about a fifth of its plan. Neither was padded or cut: the lane outline
-and the top die were sized from the real netlists.
+and the top logic is about a fifth of its plan. Neither was padded or cut. The lane outline
+was sized from the netlist at the first RTL freeze and is now a fixed figure in the flow;
+the fix below moved the starting utilization from 58.0% to 58.3%.
 
 ## RTL freeze
 
-The RTL (`rtl/` and the macro models in `models/`) is frozen at commit f51e8fd. Every layout
-and sign-off figure above comes from it. A later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
+The RTL (`rtl/` and the macro models in `models/`) is frozen at commit 8f5b924, which blocks
+the input FIFO's read on the arming flush edge. The reason for that change was a failing
+test, the lane's `+test=idle_adc_reset`: an ADC reset alone on an idle lane, then arming on a
+flat input, gave a false edge and a ring write during CLEAR in 3 of 6 rounds on the RTL of the
+earlier freeze, f51e8fd (`runs/idle_adc_reset.rst`). Every layout and figure above comes from
+the RTL of 8f5b924. A later RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 ## Open items
 
-- An ADC reset alone on an idle lane, then arming on a flat input, gives a false edge and
-  a ring write during CLEAR in 3 of 6 rounds (`make check-lane-idle-reset`, which fails).
-  *Yadkin-TIE specification*, "ADC reset alone" and "Capture and input FIFO", rule this
-  out. The input FIFO's read enable appears to lack a flush term; the fix is an RTL change,
-  and this failing test is its reason (`runs/mutant_survivors.rst`).
-- The top's static drop on VSS is 1.97% against 2% (13.8 mV at `u_edge_ring4.u_macro`),
-  which leaves almost no room for more current at the edge rings.
-- Timing through both levels judges paths between registers and macros. Port paths count
-  from the mean clock arrival of both levels in that session but of one level in each
-  level's sign-off, so they are printed and left to the sign-off; in shift mode they read
-  up to 40 ps short of hold against the flat mean.
-- Shift-mode hold across each lane's core and ADC trees depends on where the top takes the
-  scan clock for its core multiplexer: the lanes' paths keep hold while the `adc_clk` pin
-  arrives between about 8 ps before and 34 ps after the `core_clk` pin, and the routed top
-  gives 15 to 26 ps after at FF. The lane's own constraints do not carry that window.
-- The architecture's budgets for the top's core clock (lane pins within 20 ps, macros and
+- Idle power of the top's own cells: 31.0% of full load (0.904 against 2.915 mW at TT),
+  against 15%. The core clock trunk
+  that reaches the lanes' pins takes about 0.30 mW of it, and the timebase and register-port
+  registers (212 flip-flops without a clock gate) with their clock leaves most of the rest.
+  Clock gates on those two groups are the fix, an RTL change that this miss gives reason for;
+  it has not been made. Each lane (at most 4.8%) and the whole design (5.0%) pass.
+- Global routing of the top ends its repairs with 4 to 8 overflowing gcell edges (7 in the
+  closing run's top), all over the router's adjusted capacity with free tracks, at the edge
+  rings' pin edges of lanes 4 and 5; the detailed router leaves no violation. Six layouts were
+  tried against it (`runs/top_overflow_and_vss.rst`); none reached zero.
+- The shift window at SS comes within 8 ps of its 60 ps bound on lanes 2 to 5; it moved by
+  some 20 ps between layouts of the scan clock tree.
+- The architecture's finer budgets for the top's core clock (lane pins within 20 ps, macros and
   top flip-flops within 15 ps of the lanes' mean) are not met; the specification's limit
-  through both levels is (see the skew row). The larger outline has not had a review of
-  its own.
-- Surviving mutants: 3 of 30 and 3 of 20 at the top, 3 of 30 and 4 of 20 at the lane. Each
-  was traced by reading the RTL, and the edge queue's by measuring its depth in the benches;
-  by that reasoning, which is no proof, none shows at a port in a case the specification
-  allows, apart from lane survivor 100, which differs only on the path of the idle ADC reset
-  miss (`runs/mutant_survivors.rst`). At a release only the lane's own bench counts, and its
-  control draw falls one mutant short of the bar there.
+  through both levels is (see the skew row).
+- Surviving mutants: 3 of 30 and 3 of 20 at each level in the closing run. With the
+  top bench alone, which is what binds the lane at a release, the lane keeps 3 of 30 and 5 of
+  20 (27 and 15 caught against bars of 26 and 14, in a run of the lane's configuration without
+  its lane bench on the bench of 656b84e). Each is traced by reading the RTL in
+  `runs/mutant_survivors.rst`; that reasoning is no proof.
 - The saturation run uses a 3.0 ns ADC clock, because its case offers 2.5 edges a word,
   more than the loop takes at the nominal 2.56 ns.
-- `make signoff` from a clean checkout of 894a9b3 gave `SIGNOFF PASS` at both levels, and
-  its scan shift, flat timing, clock skew and hold-buffer checks passed; its idle power check
-  had not ended when these figures were taken (each of its two simulations of the workload
-  on both netlists takes about 25 minutes, and reading the dump about an hour).
+- The lane's shift clock at its `adc_clk` pin (`scan_adc_clk`) has its limits, the scan
+  clock's period and uncertainty, in the lane's configuration: the locked limits name only
+  `scan_clk`.
+- `make handoff` ran in the closing run's folder after `make signoff` (104 seconds) and wrote
+  and checked 14 views a level. Release 1.0 and the release bars (`signoff run --release`)
+  have not been run; a release run takes every check of a level again.
 
 ## Building and testing
 
@@ -106,19 +111,25 @@ The test command is
 
     make ci
 
-It runs the reference model's tests, the testbench on the RTL at both levels with its line
-and branch coverage, the mutants of both levels, the four-state reset check, the lane's flow
-through placement with checks for unconstrained endpoints, unmatched constraints, illegal
-macros and unconnected supplies, the equivalence of the placed lane with its RTL, the early
-sign-off of both levels and the floorplan and scan check. A clean run of `.ci/run` with an empty
-home folder took 31 minutes on this machine and passed at a8151f5.
+It runs, in three streams side by side, the reference model's tests, the testbench on the RTL
+at both levels with its line and branch coverage, the four-state reset check, the lane's idle
+ADC reset test and the lane's mutants; the top's mutants; and the lane's flow through
+placement with checks for unconstrained endpoints, unmatched constraints, illegal macros and
+unconnected supplies, the equivalence of the placed lane with its RTL, the early sign-off of
+both levels (the top on its synthesized netlist, with the lane's views from its placement)
+and the floorplan and scan check. A clean run of `.ci/run` with an empty home folder took
+16.5 minutes on this machine and passed at e8a79a9, beside other runs.
 
-`make` alone builds both levels to GDS with the lane's views and the layout pictures; from
-a clean checkout of 2560631 it took 15 minutes on 8 threads and gave the same netlists,
-DEFs, views and GDS geometry as the build behind the figures above. `make signoff` runs the
-sign-off of both levels and the project's own checks (`make signoff-checks`, listed in
-`checks/README.rst`) with the four-state reset check; the lane's idle ADC reset test among
-them fails, as listed above.
+`make` alone builds both levels to GDS with the lane's views and the layout pictures (7
+minutes on 8 threads in the closing run). `make signoff` runs the sign-off of both levels,
+the project's own checks (`make signoff-checks`) and the four-state reset check; in the
+closing run it took 89 minutes and ended with the idle power check's failure, the only one.
+`make handoff` writes the hand-off views of both levels from their routed databases into
+`build/handoff/tie_lane` and `build/handoff/tie_top`: GDS, LEF abstract, Liberty views at SS,
+TT and FF in the `func` and `shift` modes, netlists with and without physical-only cells and
+with supplies, SPEF, and the constraints of both modes, each folder with a `manifest.csv` that
+names each file's stage, run and commit. The target fails when a file is missing, empty or
+older than its layout. `doc/integration.rst` is the reference for chip integration.
 
 The project needs the installed `signoff` command, which is its sign-off (only a
 `SIGNOFF PASS` from it counts as signed off), OpenROAD-flow-scripts with the ASAP7
@@ -139,5 +150,5 @@ are listed in `tools/README.rst`.
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree and routing scripts and settings |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | specification, interface description, design review |
+| `doc/` | specification, interface description, integration notes, design review |
 | `runs/` | table of runs, run records and layout pictures |
