@@ -45,7 +45,7 @@ LANE_FLOW_SDC := $(LANE)/flow.sdc
 TOP_FLOW_SDC := $(TOP)/flow.sdc
 STAMP := python3 flow/scripts/stamp.py
 
-.PHONY: all synth place route views reports images signoff ci ci-function ci-layout ci-mutants-top ci-mutants-lane ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
+.PHONY: all synth place route views reports images signoff release release-lane release-top ci ci-function ci-layout ci-mutants-top ci-mutants-lane ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place views reports images
@@ -277,6 +277,20 @@ signoff: $(LANE)/final.done $(LANE)/views.done $(TOP)/final.done
 	signoff run signoff/tie_lane.toml --out $(BUILD)/sig_full_lane -j $(SIGNOFF_JOBS)
 	signoff run signoff/tie_top.toml --out $(BUILD)/sig_full_top -j $(SIGNOFF_JOBS)
 	$(MAKE) -k signoff-checks reset-x
+
+# The release bars of both levels side by side, after make signoff: at a release only the
+# design's own testbench counts, and nothing may stand open. The top's run reads the lane's
+# report of that sign-off.
+RELEASE_JOBS := 7
+
+release: $(LANE)/final.done $(LANE)/views.done $(TOP)/final.done
+	$(MAKE) --no-print-directory -j 2 -O release-lane release-top
+
+release-lane:
+	signoff run signoff/tie_lane.toml --release --out $(BUILD)/sig_release_lane -j $(RELEASE_JOBS)
+
+release-top:
+	signoff run signoff/tie_top.toml --release --out $(BUILD)/sig_release_top -j $(RELEASE_JOBS)
 
 # the project's own sign-off checks, on the sign-off run's final netlists and parasitics
 # where both levels have them, else on the placed layouts with estimated parasitics
