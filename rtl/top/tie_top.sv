@@ -56,6 +56,10 @@ module tie_top (
   logic             core_reset_flag;
   logic             mem_reset_flag;
   logic             merger_gclk;
+  logic             branch_gclk;
+  logic             branch_enable;
+  logic             port_active;
+  logic             timebase_active;
   logic             stream_gclk;
   logic             merger_enable;
   logic             stream_enable;
@@ -220,9 +224,21 @@ module tie_top (
     .reset_flag   (mem_reset_flag)
   );
 
+  // branch gate of the top's own sinks; the lanes' pins stay on the free clock
+  assign branch_enable = core_reset | port_active | timebase_active | merger_enable
+                       | list_a_write_enable | list_b_write_enable
+                       | (|pt_clk_en) | (|ring_clk_en);
+
+  tie_clock_gate u_branch_clock_gate (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_gclk)
+  );
+
   // branch gates of the mark path
   tie_clock_gate u_merger_clock_gate (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (merger_enable),
     .test_enable (scan_en),
     .gclk        (merger_gclk)
@@ -237,15 +253,19 @@ module tie_top (
 
   tie_top_timebase u_timebase (
     .clk            (core_root),
+    .gclk           (branch_gclk),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .timebase_start (timebase_start),
     .timebase_epoch (timebase_epoch),
     .lane_start     (lane_start),
-    .lane_epoch     (lane_epoch)
+    .lane_epoch     (lane_epoch),
+    .active         (timebase_active)
   );
 
   tie_top_register_port u_register_port (
     .clk               (core_root),
+    .gclk              (branch_gclk),
     .reset             (core_reset),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
@@ -265,7 +285,8 @@ module tie_top (
     .active_fill       (active_fill),
     .lists_sent        (lists_sent),
     .lists_dropped     (lists_dropped),
-    .marks_dropped     (marks_dropped)
+    .marks_dropped     (marks_dropped),
+    .active            (port_active)
   );
 
   // lanes, scan chains in channel order
@@ -579,7 +600,7 @@ module tie_top (
 
   // pattern tables and edge rings, both ports on the lane's gated clock
   tie_clock_gate u_pattern_table_gate0 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[0]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[0])
@@ -597,7 +618,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate0 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[0]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[0])
@@ -615,7 +636,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate1 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[1]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[1])
@@ -633,7 +654,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate1 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[1]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[1])
@@ -651,7 +672,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate2 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[2]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[2])
@@ -669,7 +690,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate2 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[2]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[2])
@@ -687,7 +708,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate3 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[3]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[3])
@@ -705,7 +726,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate3 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[3]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[3])
@@ -723,7 +744,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate4 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[4]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[4])
@@ -741,7 +762,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate4 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[4]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[4])
@@ -759,7 +780,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate5 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[5]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[5])
@@ -777,7 +798,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate5 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[5]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[5])
@@ -795,7 +816,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate6 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[6]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[6])
@@ -813,7 +834,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate6 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[6]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[6])
@@ -831,7 +852,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate7 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (pt_clk_en[7]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[7])
@@ -849,7 +870,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate7 (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (ring_clk_en[7]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[7])
@@ -900,14 +921,14 @@ module tie_top (
   );
 
   tie_clock_gate u_mark_list_a_write_gate (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (list_a_write_enable),
     .test_enable (scan_en),
     .gclk        (list_a_write_gclk)
   );
 
   tie_clock_gate u_mark_list_b_write_gate (
-    .clk         (core_root),
+    .clk         (branch_gclk),
     .enable      (list_b_write_enable),
     .test_enable (scan_en),
     .gclk        (list_b_write_gclk)
