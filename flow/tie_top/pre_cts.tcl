@@ -19,11 +19,3 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "clock tree: [llength $::memory_clock_pins] memory clock pins set aside"
-
-# The branch gate's enable gathers the lanes' mark and memory terms from the whole die and
-# is the slowest path to any gate: it takes the LVT gate, with the shorter setup.
-set branch_gate [[ord::get_db_block] findInst u_branch_clock_gate.u_icg]
-if { $branch_gate eq "NULL" } {
-  error "no branch clock gate u_branch_clock_gate.u_icg"
-}
-$branch_gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]

@@ -56,10 +56,6 @@ module tie_top (
   logic             core_reset_flag;
   logic             mem_reset_flag;
   logic             merger_gclk;
-  logic             branch_gclk;
-  logic             branch_enable;
-  logic             port_active;
-  logic             timebase_active;
   logic             stream_gclk;
   logic             merger_enable;
   logic             stream_enable;
@@ -224,21 +220,9 @@ module tie_top (
     .reset_flag   (mem_reset_flag)
   );
 
-  // branch gate of the top's own sinks; the lanes' pins stay on the free clock
-  assign branch_enable = core_reset | port_active | timebase_active | merger_enable
-                       | list_a_write_enable | list_b_write_enable
-                       | (|pt_clk_en) | (|ring_clk_en);
-
-  tie_clock_gate u_branch_clock_gate (
-    .clk         (core_root),
-    .enable      (branch_enable),
-    .test_enable (scan_en),
-    .gclk        (branch_gclk)
-  );
-
   // branch gates of the mark path
   tie_clock_gate u_merger_clock_gate (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (merger_enable),
     .test_enable (scan_en),
     .gclk        (merger_gclk)
@@ -253,19 +237,15 @@ module tie_top (
 
   tie_top_timebase u_timebase (
     .clk            (core_root),
-    .gclk           (branch_gclk),
     .reset          (core_reset),
-    .scan_en        (scan_en),
     .timebase_start (timebase_start),
     .timebase_epoch (timebase_epoch),
     .lane_start     (lane_start),
-    .lane_epoch     (lane_epoch),
-    .active         (timebase_active)
+    .lane_epoch     (lane_epoch)
   );
 
   tie_top_register_port u_register_port (
     .clk               (core_root),
-    .gclk              (branch_gclk),
     .reset             (core_reset),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
@@ -285,8 +265,7 @@ module tie_top (
     .active_fill       (active_fill),
     .lists_sent        (lists_sent),
     .lists_dropped     (lists_dropped),
-    .marks_dropped     (marks_dropped),
-    .active            (port_active)
+    .marks_dropped     (marks_dropped)
   );
 
   // lanes, scan chains in channel order
@@ -600,7 +579,7 @@ module tie_top (
 
   // pattern tables and edge rings, both ports on the lane's gated clock
   tie_clock_gate u_pattern_table_gate0 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[0]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[0])
@@ -618,7 +597,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate0 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[0]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[0])
@@ -636,7 +615,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate1 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[1]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[1])
@@ -654,7 +633,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate1 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[1]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[1])
@@ -672,7 +651,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate2 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[2]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[2])
@@ -690,7 +669,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate2 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[2]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[2])
@@ -708,7 +687,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate3 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[3]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[3])
@@ -726,7 +705,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate3 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[3]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[3])
@@ -744,7 +723,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate4 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[4]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[4])
@@ -762,7 +741,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate4 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[4]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[4])
@@ -780,7 +759,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate5 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[5]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[5])
@@ -798,7 +777,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate5 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[5]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[5])
@@ -816,7 +795,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate6 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[6]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[6])
@@ -834,7 +813,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate6 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[6]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[6])
@@ -852,7 +831,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate7 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (pt_clk_en[7]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[7])
@@ -870,7 +849,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate7 (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (ring_clk_en[7]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[7])
@@ -921,14 +900,14 @@ module tie_top (
   );
 
   tie_clock_gate u_mark_list_a_write_gate (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (list_a_write_enable),
     .test_enable (scan_en),
     .gclk        (list_a_write_gclk)
   );
 
   tie_clock_gate u_mark_list_b_write_gate (
-    .clk         (branch_gclk),
+    .clk         (core_root),
     .enable      (list_b_write_enable),
     .test_enable (scan_en),
     .gclk        (list_b_write_gclk)

@@ -1,6 +1,5 @@
 module tie_top_register_port (
   input  logic             clk,
-  input  logic             gclk,
   input  logic             reset,
   input  logic             reg_req,
   input  logic             reg_write,
@@ -20,8 +19,7 @@ module tie_top_register_port (
   input  logic [7:0]       active_fill,
   input  logic [31:0]      lists_sent,
   input  logic [31:0]      lists_dropped,
-  input  logic [31:0]      marks_dropped,
-  output logic             active
+  input  logic [31:0]      marks_dropped
 );
 
   typedef enum logic [2:0] {
@@ -58,7 +56,7 @@ module tie_top_register_port (
   end
 
   // access sequence
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
       cfg_req <= 8'h00;
@@ -106,7 +104,7 @@ module tie_top_register_port (
   end
 
   // address and data are stable from request to acknowledge
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (state == IDLE && request) begin
       lane <= reg_addr[14:12];
       cfg_write <= reg_write;
@@ -115,7 +113,7 @@ module tie_top_register_port (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (state == LANE && cfg_ack[lane]) begin
       reg_rdata <= cfg_rdata[lane];
     end else if (state == GLOBAL && cfg_write) begin
@@ -126,8 +124,5 @@ module tie_top_register_port (
   end
 
   assign reg_ack = ack & !reset;
-
-  // an access in flight
-  assign active = request | (state != IDLE);
 
 endmodule
