@@ -37,6 +37,12 @@ top route 10                   GDS           +21.2     0.0        +6.4   7      
 lane route 3                   GDS           +39.4     0.0        +9.2   0         0     5,500 (63%)
 top trials 11 to 16            global route  n/a       n/a        n/a    4 to 50   n/a   n/a
 top route 17                   GDS           +43.6     0.0        +7.3   7         0     79,085 (66%)
+top idle trial 1               GDS           -181.7    -10,968.2  +10.2  n/a       n/a   n/a
+top idle trial 2               global route  +48.0     0.0        n/a    n/a       n/a   n/a
+top idle trials 2b and 3d      GDS           +59.7     0.0        +7.4   n/a       n/a   n/a
+                                             +53.2     0.0        +7.1
+top idle trials 3 to 3c        GDS           -384.7    n/a        n/a    n/a       n/a   n/a
+                                             to +1.5
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -67,6 +73,10 @@ router's overflow and the VSS drop at the edge rings, on the lane of route 10
 supply mesh. Lane route 3 and top route 17 are the layouts of the closing run; their slack
 is the sign-off's.
 
+The top idle trials added clock gates to the top against its idle power miss, on the lane of
+the closing run (``top_idle_power.rst``); their slack is the flow's. Trial 3d passed the
+project's checks but clock skew through both levels, and was taken back.
+
 Records
 -------
 
@@ -88,6 +98,8 @@ Records
   test and the fix behind the RTL freeze at 8f5b924.
 - ``top_overflow_and_vss.rst``: six layouts tried against the top's global-route overflow,
   and the VSS path from the edge rings to the bumps.
+- ``top_idle_power.rst``: the top's idle power, and three kinds of clock gating tried
+  against it.
 - ``mutant_survivors.rst``: the surviving mutants of both levels and why each survives.
 - ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the closing
   run's sign-off of each level.

@@ -78,11 +78,11 @@ figure                                     run 3d            limit
 core_clk skew at SS, 40,579 sinks          179.7 ps          100 ps
 core_clk skew at FF                        110.1 ps          100 ps
 core_clk insertion at SS                   603.0 ps          600 ps
-earliest sink, SS                          423.3 ps (request synchronizer, free clock)
-latest sinks, SS                           602.9 ps (lane 7's edge ring), 566.2 ps (its pattern table)
 =========================================  ================  =========
 
-Without lane 7's two memories the sinks span 423 to 496 ps. The branch tree reached those two
+At SS the earliest sink was the request synchronizer on the free clock (423.3 ps) and the
+latest lane 7's edge ring (602.9 ps) and pattern table (566.2 ps); without those two memories
+the sinks span 423 to 496 ps. The branch tree reached those two
 memory gates 120 to 135 ps after the gates of lanes 0 and 6 (gate clock pins at 441 and 486
 ps, against 349 to 367), over 300 um from the branch's root buffer through BUFx4f and BUFx6f
 buffers, and the memory-clock step found no earlier net of the branch near them. Before the
