@@ -42,7 +42,7 @@ run     change                                                          setup (S
         the reset and request synchronizers stay on the free clock
 3b      3, with the timebase's west stage back on the free clock        -384.7 ps       -14.3 to -34.6 ps    not run
 3c      3b, the memory-clock step stopping below any gate               +1.5 ps         -4.4 to -27.1 ps     13.8% (0.416 / 3.016 mW)
-3d      3c, with the branch gate an LVT ICGx2                           +53.2 ps        +9.8 to +27.3 ps     see below
+3d      3c, with the branch gate an LVT ICGx2                           +53.2 ps        +9.8 to +27.3 ps     13.5% (0.386 / 2.861 mW)
 ======  ==============================================================  ==============  ===================  ==========================
 
 Run 1 gated every register that idles, and the core tree was still 0.449 mW of the 0.636:
@@ -68,7 +68,8 @@ was the branch gate's enable, from a lane's ``mark_active`` through the merger's
 (+1.5 ps at SS on the flow's extraction). Run 3d gives the branch gate an LVT cell, with its
 shorter setup, and was taken to the top's sign-off and the project's own checks (RTL ac18ce9,
 flow 0e8130c, on the lane of the closing run). Flat timing, scan shift, hold area, floorplan
-figures, clock slew and the four-state reset check passed on it, and the sign-off's checks
+figures, clock slew and the four-state reset check passed on it, and so did the idle check on
+the sign-off's extraction (13.5%, in the table above); the sign-off's checks
 that ran before it was stopped passed (slack, electrical, equivalence, crossings, bench,
 gate-level simulation, routing, LVS). The clock-skew check through both levels failed:
 
@@ -87,6 +88,23 @@ memory gates 120 to 135 ps after the gates of lanes 0 and 6 (gate clock pins at 
 ps, against 349 to 367), over 300 um from the branch's root buffer through BUFx4f and BUFx6f
 buffers, and the memory-clock step found no earlier net of the branch near them. Before the
 branch gate the gates could take the free trunk, which runs beside every lane.
+
+Two more layouts of 3d's RTL tried the memory-clock step's reach, after the branch gate had
+been taken back from the design (flow only, skew from the project's check on the flow's
+extraction):
+
+======  ==============================================================  ==========  ===========  ==========
+run     change                                                          setup (SS)  skew SS, FF  insertion
+======  ==============================================================  ==========  ===========  ==========
+3e      a BUFx16f repeater from the top of the branch, midway to each   +77.7 ps    114.1 ps,    523.0 ps
+        memory gate still over 30 ps late                                           86.5 ps
+3f      3e with the repeaters fed from the branch gate's output, and a  -138.1 ps   233.7 ps,    674.4 ps
+        BUFx4f before the free clock's early registers                              127.1 ps
+======  ==============================================================  ==========  ===========  ==========
+
+In 3e the sinks spanned 408.9 ps (the request synchronizer, on the free clock) to 523.0 ps
+(lane 7's edge ring); without lane 7's memories, 409 to 491 ps. 3f loaded the branch gate
+with the repeaters and slowed the whole branch, and was not taken further.
 
 The branch gate was taken back (d49bd40), and the layouts stay those of 8f5b924's RTL, with
 the idle miss pending. Three attempts of different kinds were made: gates on the idle
