@@ -9,7 +9,7 @@ own logic. The chip sees only ``tie_top``. This manual gives what the chip team 
 supply, clock, reset, test and time it. The function behind the ports is given in *Yadkin-TIE
 specification* and the ports, registers and handshakes in *Yadkin-TIE interface*.
 
-Every figure names the run that made it. Two runs recur:
+Every figure names the run that made it. Most come from the release run and its two sign-offs:
 
 .. list-table::
    :header-rows: 1
@@ -17,18 +17,23 @@ Every figure names the run that made it. Two runs recur:
 
    * - Name used here
      - Run
+   * - release run
+     - ``make``, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of
+       commit 688d673, with an empty build folder and 8 threads. Its layouts are lane route 3 and
+       top route 17.
    * - lane sign-off run
-     - the whole sign-off of ``tie_lane`` on the layout of commit ed6e362
+     - the whole sign-off of ``tie_lane`` in the release run
    * - top sign-off run
-     - the whole sign-off of ``tie_top`` on top route 10, the layout of commit 2560631, with the
-       lane of the lane sign-off run inside it
+     - the whole sign-off of ``tie_top`` in the release run, with the lane of the lane sign-off run
+       inside it
 
-Both runs ended in ``SIGNOFF PASS``. Both layouts were built from the RTL frozen at f51e8fd, before
-the input FIFO's read was blocked on the arming flush edge (commit 8f5b924). The project's own
-checks named below were run on the final netlists, layouts and parasitics of these two runs,
-except where a figure names the closing run: ``make signoff`` on a clean checkout of e8a79a9, whose
-layouts (lane route 3, top route 17) carry the RTL of 8f5b924, the lane's shift window and the
-top's wider M8 and denser M9. Outlines, pins and clock structure are the same in both.
+Both sign-off runs ended in ``SIGNOFF PASS``. Both layouts carry the RTL frozen at 8f5b924, with
+the input FIFO's read blocked on the arming flush edge, the lane's shift window and the top's wider
+M8 and denser M9. The project's own checks named below ran on the final netlists, layouts and
+parasitics of the two sign-off runs, and the hand-off views are those of the release run. Every one
+of them passed except the idle power check, which fails on the top's own cells (see `Hold buffers
+and idle power`_). The few figures that the release run does not give name the older run that made
+them.
 
 
 Outline and placement
@@ -139,19 +144,19 @@ Top
      - 784
      - M5 392, M7 392
      - 5.388 to 614.672, 98 under each lane
-     - 0.636 to 0.708, mean 0.689 within a lane
+     - 0.636 to 0.740, mean 0.689 within a lane
      - M5 1.344 to 1.392, M7 1.344 to 1.408
    * - north
      - 165
      - M5 83, M7 82
      - 210.636 to 409.404
-     - 1.164 to 1.236, mean 1.212
+     - 1.164 to 1.260, mean 1.212
      - M5 2.400 to 2.448, M7 2.368 to 2.432
    * - west
      - 49
      - M4 25, M6 24
      - y 141.612 to 195.276
-     - 1.076 to 1.132, mean 1.118
+     - 1.076 to 1.164, mean 1.118
      - M4 2.208 to 2.256, M6 2.176 to 2.240
    * - east
      - 0
@@ -204,13 +209,13 @@ Lane
      - 98
      - M3 49, M5 49
      - 0.837 to 66.684
-     - 0.639 to 0.693, mean 0.679
+     - 0.639 to 0.717, mean 0.679
      - M3 1.332 to 1.368, M5 1.344 to 1.392
    * - north
      - 492
      - M3 246, M5 246
      - 0.585 to 66.924
-     - 0.099 to 0.153, mean 0.135
+     - 0.099 to 0.171, mean 0.135
      - M3 0.252 to 0.288, M5 0.240 to 0.288
    * - east, west
      - 0
@@ -278,12 +283,11 @@ of one rail, and each VDD strap has a VSS strap beside it at the spacing given.
      - 4.0
      - mesh and supply pins, every sixth strap of a rail under its bumps
 
-M8 at 2.0 um and M9 at 8.333 um replaced M8 at 1.6 um and M9 at 12.5 um after the top sign-off
-run, to lower the VSS drop at the edge rings (see `Static IR drop`_). No routed DEF of the new mesh
-is part of the runs named here. In the top sign-off run's DEF (former pitch) the VSS M9 straps are
-centred at x = 5.08 um plus multiples of 12.5 um with each VDD strap 3.2 um east of one, the M8
-straps at y = 5.08 um (VSS) and 8.28 um (VDD) plus multiples of 8.4 um, and the VDD pin has 49 M9
-shapes and the VSS pin 50. The number of shapes follows the pitch.
+M8 at 2.0 um and M9 at 8.333 um replaced M8 at 1.6 um and M9 at 12.5 um after top route 10, to
+lower the VSS drop at the edge rings (see `Static IR drop`_). In the DEF of the top sign-off run the
+VSS M9 straps are centred at x = 5.08 um plus multiples of 8.333 um with each VDD strap 3.2 um east
+of one, the M8 straps at y = 5.08 um (VSS) and 8.68 um (VDD) plus multiples of 8.4 um, and each
+supply pin has 74 M9 shapes. The number of shapes follows the pitch.
 
 Assumed bumps
 -------------
@@ -338,36 +342,33 @@ analysis to its own power, so the top's figures are estimates.
    * - lane
      - VDD
      - 1% (7.0 mV)
-     - 2.29 mV (0.33%)
+     - 1.58 mV (0.226%)
      - lane sign-off run
    * - lane
      - VSS
      - 1% (7.0 mV)
-     - 2.69 mV (0.38%)
+     - 1.79 mV (0.255%)
      - lane sign-off run
+   * - top
+     - VDD
+     - 2% (14.0 mV)
+     - 8.91 mV (1.27%), at ``u_edge_ring3``
+     - top sign-off run
+   * - top
+     - VSS
+     - 2% (14.0 mV)
+     - 11.5 mV (1.65%), at ``u_edge_ring4``
+     - top sign-off run
    * - top, former mesh
      - VDD
      - 2% (14.0 mV)
      - 10.6 mV (1.51%), at ``u_edge_ring3``
-     - top sign-off run
+     - the sign-off of top route 10 (commit 2560631)
    * - top, former mesh
      - VSS
      - 2% (14.0 mV)
      - 13.8 mV (1.97%), at ``u_edge_ring4``
-     - top sign-off run
-   * - top, new mesh
-     - VDD
-     - 2% (14.0 mV)
-     - 8.93 mV (1.28%)
-     - the sign-off's IR check alone, on the top rebuilt with the new mesh and the lane of the
-       lane sign-off run
-   * - top, new mesh
-     - VSS
-     - 2% (14.0 mV)
-     - 11.5 mV (1.65%)
      - the same run
-
-The routed layout with the new mesh has not had a whole sign-off run.
 
 
 Clocks
@@ -419,66 +420,66 @@ and skew the latest less the earliest, over the sinks listed.
    * - ``core_clk``
      - through both levels: 40,579 sinks (every lane's registers, the top's registers and the 34
        macro clock pins)
-     - 413.4 to 480.1
-     - 66.7
-     - 243.0 to 301.5
-     - 58.5
+     - 404.2 to 485.4
+     - 81.2
+     - 235.8 to 292.9
+     - 57.1
      - A
    * - ``core_clk``
      - the lane alone, 5,002 sinks from its pin
-     - 218.4 to 228.3
-     - 9.9
-     - 127.6 to 136.8
-     - 9.2
+     - 214.081 to 226.548
+     - 12.467
+     - 124.130 to 134.206
+     - 10.076
      - B
    * - ``core_clk``
      - the top's 529 own registers
-     - 388.6 to 433.4
-     - 44.8
-     - 228.0 to 270.9
-     - 43.0
+     - 408.933 to 443.503
+     - 34.570
+     - 235.730 to 265.668
+     - 29.938
      - C
    * - ``adc_clk<n>``
      - through both levels, 965 sinks each
-     - 223.5 to 234.0
-     - 9.9
-     - 126.0 to 133.4
-     - 7.2
+     - 248.9 to 255.4
+     - 5.5
+     - 142.1 to 150.2
+     - 7.3
      - A
    * - ``adc_clk``
      - the lane alone, 969 sinks from its pin
-     - 156.6 to 172.4
-     - 15.8
-     - 87.9 to 97.6
-     - 9.7
+     - 173.311 to 183.581
+     - 10.270
+     - 96.538 to 105.294
+     - 8.756
      - B
    * - ``mem_clk``
      - the top's 253 registers
-     - 254.8 to 265.3
-     - 10.5
-     - 157.0 to 163.5
-     - 6.5
+     - 277.540 to 309.920
+     - 32.380
+     - 168.327 to 185.335
+     - 17.008
      - C
    * - ``scan_clk``
      - the top's 782 own registers, in shift
-     - 308.7 to 495.4
-     - 186.7
-     - 190.9 to 309.2
-     - 118.3
+     - 334.878 to 502.950
+     - 168.072
+     - 206.291 to 307.049
+     - 100.758
      - C
    * - ``scan_clk``
      - the lane alone, 5,971 sinks of both trees, in shift
-     - 156.6 to 228.3
-     - 71.7
-     - 87.9 to 136.8
-     - 48.9
+     - 173.311 to 226.548
+     - 53.237
+     - 96.538 to 134.206
+     - 37.668
      - B
 
 Runs: A is the project's clock skew check (``make check-clock-skew``) on the final netlists and
-parasitics of both sign-off runs. B and C are the clock sink arrivals in the timing reports of the
-lane and the top sign-off runs. The limits through both levels are 600 ps insertion and 100 ps skew
-on ``core_clk``, 350 ps and 80 ps on each ADC clock. Through both levels ``scan_clk`` was not
-measured as a whole.
+parasitics of both sign-off runs. Its ADC row spans all eight clocks and gives the largest skew of
+any one. B and C are the clock sink arrivals in the timing reports of the lane and the top sign-off
+runs. The limits through both levels are 600 ps insertion and 100 ps skew on ``core_clk``, 350 ps
+and 80 ps on each ADC clock. Through both levels ``scan_clk`` was not measured as a whole.
 
 Scan clock in shift
 -------------------
@@ -496,27 +497,27 @@ layout flow keeps as built:
      - Position (um)
      - Drives
    * - ``scan_clock_root``
-     - 384.9, 189.5, at the north edge
+     - 397.332, 193.860, at the north edge
      - ``scan_clock_channel``
    * - ``scan_clock_channel``
-     - 310.8, 129.3, head of the channel between lanes 3 and 4
+     - 309.312, 126.630, head of the channel between lanes 3 and 4
      - the core and memory multiplexers, ``scan_clock_trunk``
    * - ``scan_clock_trunk``
-     - 310.2, 70.5, in that channel
+     - 310.014, 70.470, in that channel
      - ``scan_clock_stem``
    * - ``scan_clock_stem``
-     - 309.7, 3.0, in the south strip
+     - 308.718, 3.780, in the south strip
      - ``scan_clock_branch0`` and ``scan_clock_branch2``
    * - ``scan_clock_branch0``, ``scan_clock_branch2``
-     - 155.1 and 465.1, in the strip
+     - 155.034 and 464.994, in the strip
      - ``scan_clock_leaf0`` and ``leaf1``, ``leaf2`` and ``leaf3``
    * - ``scan_clock_leaf0`` to ``scan_clock_leaf3``
-     - 77.7, 232.5, 387.9 and 541.9, in the strip
+     - 78.084, 232.254, 387.504 and 542.862, in the strip
      - two ADC multiplexers each, lanes 0 and 1 to lanes 6 and 7
 
 Each ADC multiplexer stands in the strip beside its lane's ``adc_clk`` pin. The core multiplexer's
 output feeds the ``core_clk`` tree, which reaches every lane's ``core_clk`` pin, the macros and the
-top's registers. Positions are from the DEF of the top sign-off run.
+top's registers. Positions are the cells' origins in the DEF of the top sign-off run.
 
 Shift window between a lane's clock pins
 ----------------------------------------
@@ -548,31 +549,29 @@ Two checks hold the top to the window, and each fails outside it:
      - Lanes nearest the limit
      - Run
    * - SS
-     - +20.4 to +48.5 ps
-     - 4 and 5 (+48.0, +48.5 ps late)
+     - +33.6 to +51.7 ps
+     - 2 and 3 (+51.7, +50.5 ps late)
      - A
    * - TT
-     - +12.6 to +39.0 ps
-     - 4 and 5
+     - +21.8 to +41.1 ps
+     - 2 and 3
      - A
    * - FF
-     - +8.4 to +33.0 ps
-     - 4 and 5
+     - +15.5 to +35.0 ps
+     - 2 and 3
      - A
    * - all, both edges
-     - +7.2 to +48.5 ps
+     - +13.9 to +52.4 ps
      -
      - A
    * - all, both edges
-     - +1.5 to +27.1 ps
-     - 2 and 3
-     - the top flow's own report on a rebuild of the top after route 10, not the signed-off
-       layout
+     - +19.4 to +54.4 ps
+     - 2 and 4 (+54.4, +53.8 ps at SS)
+     - the top flow's own report on the layout of the top sign-off run
 
-The lane of the lane sign-off run was built before its constraints carried the window, so that
-run did not time the paths between the trees over it. A whole sign-off run of the lane built at
-commit 21730b6 under the window constraints recorded setup +39.4 ps and hold +9.2 ps, and failed
-only its comparison with the earlier recorded figures.
+The lane of the lane sign-off run carries the window in its shift constraints, so that run timed
+the paths between the trees over it. Its worst slacks over both modes and all three corners are
++39.436 ps for setup and +9.21 ps for hold.
 
 
 Modes
@@ -672,19 +671,19 @@ flip-flop (DLLx1 after a rising edge, DHLx1 after a falling one).
      - 12,122
      - inverted
    * - 1
-     - ``u_lane0/u_ring.ring_wdata[1]``
+     - ``u_lane0/u_ring.ring_waddr[4]``
      - 12,131
      - 10
      - 12,122
      - inverted
    * - 2
-     - ``u_lane0/u_stats.pt_wdata[7]``
+     - ``u_lane0/u_stats.pt_wdata[17]``
      - 12,131
      - 10
      - 12,122
      - inverted
    * - 3
-     - ``u_lane0/u_stats.pt_waddr[1]``
+     - ``u_lane0/u_stats.pt_wdata[61]``
      - 12,082
      - 9
      - 12,073
@@ -698,9 +697,11 @@ chains 0 to 2, and 186 flip-flops and one latch in chain 3.
 A bit put on ``scan_in[n]`` a fifth of a period after a rising edge of ``scan_clk`` appears on
 ``scan_out[n]`` the number of shift cycles given later, sampled four fifths of a period after a
 rising edge. The shift constraints give ``scan_in`` an input delay of 0 to 3.0 ns and ``scan_out``
-an output delay of 0 to 7.0 ns, both from the mean clock arrival. Chain contents and the shift figures are from the
-project's scan shift check (``make check-scan-shift``) on the final netlists of both sign-off runs,
-which shifted a random pattern through every chain with no wrong or unknown bit.
+an output delay of 0 to 7.0 ns, both from the mean clock arrival. The counts, shift cycles and
+polarities are from the project's scan shift check (``make check-scan-shift``) on the final
+netlists of both sign-off runs, which shifted a random pattern through every chain with no wrong or
+unknown bit. The first flip-flops and the make-up of each segment are traced from the same
+netlists.
 
 
 Port budgets
@@ -881,8 +882,8 @@ Lane
      - maximum delay to the synchronizers
 
 The lane's ``adc_data`` bound of 1.45 ns covers the top's routed late arrival of 1.35 ns at SS
-(top sign-off run). The derivation of each budget is in *Yadkin-TIE specification*, "Port timing
-margins".
+(sign-off of top route 10, commit 2560631, not measured again in the release run). The derivation
+of each budget is in *Yadkin-TIE specification*, "Port timing margins".
 
 
 Hold buffers and idle power
@@ -910,7 +911,7 @@ highest of the eight lanes.
    * - top
      - 4.74% (836 hold buffers, 71.2 of 1,503.2 um2)
      - 10%
-     - 31.0% (0.904 against 2.915 mW), over the limit
+     - 31.0% (0.904 against 2.915 mW), a miss
      - 15%
    * - whole design
      -
@@ -919,10 +920,16 @@ highest of the eight lanes.
      - 15%
 
 Runs: the project's hold-buffer area check (``make check-hold-area``) and idle power check
-(``make check-idle-power``) on the layouts of the closing run. The idle windows are 1,163.1 to
-22,195.5 ns at full load and 24,179.3 to 26,139.3 ns disarmed. In the top's own cells the ``core_clk``
-trunk to the lanes' pins takes 0.30 mW, and most of the rest goes to the ungated timebase and
-register port registers with their clock. The miss stands on the project's pending list.
+(``make check-idle-power``) on the final layouts, netlists and parasitics of both sign-off runs.
+The idle windows are 1,163.1 to 22,195.5 ns at full load and 24,179.3 to 26,139.3 ns disarmed.
+
+The top's own cells miss the idle limit: with every lane disarmed they draw 31.0% of their
+full-load power against 15%, and the idle power check fails. In the layouts of the closing run
+(``make signoff`` on a clean checkout of e8a79a9, the same design) the ``core_clk`` tree to the
+lanes' pins, the memory gates and the top's registers took 0.49 mW of the 0.904 mW, and the
+ungated timebase and register port registers 0.25 mW. Three kinds of clock gating were tried against the miss, as the run
+record *Top: idle power of the top's own cells* describes, and the design is not signed off while
+it stands. The miss stands on the project's pending list.
 
 
 Hand-off views
@@ -930,7 +937,9 @@ Hand-off views
 
 ``make handoff`` writes one folder a level, ``build/handoff/tie_lane/`` and
 ``build/handoff/tie_top/``, from that level's current layout in ``build/``. The views match a
-signed-off layout only when that layout is the one built there.
+signed-off layout only when that layout is the one built there. In the release run they were
+written from lane route 3 and top route 17, the layouts of both sign-off runs, and their manifests
+were checked at commit 688d673.
 
 .. list-table::
    :header-rows: 1
@@ -1001,11 +1010,12 @@ Not checked, or estimated
      - left out. Activity comes from a simulation without cell delays, in the sign-off and in the
        idle power check.
    * - the new supply mesh
-     - measured by the sign-off's IR check alone. No whole sign-off run of a routed top with it.
+     - signed off as a whole in the top sign-off run, which routed the top with it. Its IR figures
+       rest on the assumed bump array and the macros' stated power.
    * - RTL of the signed-off layouts
-     - f51e8fd, before the input FIFO fix of 8f5b924
+     - 8f5b924, with the input FIFO fix. Both layouts of the release run carry it.
    * - modes
      - only ``func`` and ``shift``. No capture mode was timed.
    * - top global routing
-     - 7 overflowing edges at the end of global routing on route 10, no violation left by the
-       detailed router
+     - 7 overflowing edges (7 tracks) at the end of global routing, after its repairs, on top
+       route 17 in the release run, no violation left by the detailed router
