@@ -70,7 +70,7 @@ clock pins in its constraints (60 ps either way) and the ADC bus to 1,450 ps; ro
 of the lane had the earlier RTL. Top trials 11 to 16 tried six layouts against the global
 router's overflow and the VSS drop at the edge rings, on the lane of route 10
 (``top_overflow_and_vss.rst``). Top route 17 has the new lane and the wider M8 and denser M9
-supply mesh. Lane route 3 and top route 17 are the layouts of the closing run; their slack
+supply mesh. Lane route 3 and top route 17 are the layouts of the closing run and of the release run; their slack
 is the sign-off's.
 
 The top idle trials added clock gates to the top against its idle power miss, on the lane of
@@ -101,8 +101,10 @@ Records
 - ``top_idle_power.rst``: the top's idle power, and three kinds of clock gating tried
   against it.
 - ``mutant_survivors.rst``: the surviving mutants of both levels and why each survives.
-- ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the closing
-  run's sign-off of each level.
+- ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the release
+  run's sign-off of each level, on a clean checkout of 688d673.
+- ``release_tie_lane.txt`` and ``release_tie_top.txt``: the verdict lines of the release
+  bars of each level in the same run.
 
 Pictures
 --------

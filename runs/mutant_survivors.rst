@@ -3,7 +3,8 @@ Surviving mutants
 
 At a release only each level's own bench counts, so the figures below come from the top-level
 testbench alone at both levels, on the RTL with the input FIFO's flush term (the fix for the idle
-ADC reset miss, see below). The lane's draw is tested where the lane stands, as ``dut.u_lane0`` of
+ADC reset miss, see below). The release run's bars (``make release`` on a clean checkout of
+688d673) gave the same counts and survivors at both levels. The lane's draw is tested where the lane stands, as ``dut.u_lane0`` of
 the top-level testbench.
 
 =====  ==========================  ============  ============  =================================

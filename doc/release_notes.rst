@@ -1,0 +1,91 @@
+Yadkin-TIE release notes
+========================
+
+Release 1.0
+-----------
+
+Commit: 688d673. RTL frozen at 8f5b924. Release run: on a clean checkout of 688d673 with an empty
+build folder and 8 threads, ``make``, ``make signoff``, ``make handoff`` and ``make release``.
+
+Yadkin-TIE is the eight-lane jitter engine of a real-time oscilloscope's acquisition ASIC. Each
+lane takes its ADC's 96-bit sample bus at 3.125 GS/s, finds threshold crossings with hysteresis,
+timestamps them by linear interpolation, tracks them with a second-order model of the receiver's
+clock recovery and reports each edge's time interval error. Per-pattern statistics give
+data-dependent jitter, and edges that break programmed limits are marked and streamed out on a
+64-bit AXI4-Stream. The block is built in ASAP7 at a 900 MHz core clock in two levels:
+``tie_lane``, hardened once and placed eight times, and ``tie_top`` with the 18 register-file
+macros, the mark merger and stream, the register port and the clock and reset control.
+
+Sign-off
+^^^^^^^^
+
+The block is **not signed off**: both levels pass the sign-off and its release bars, but one of the
+project's own checks, idle power per level, fails on the top's own cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``tie_lane``
+     - ``tie_top``
+   * - whole sign-off (``make signoff``)
+     - SIGNOFF PASS, 27 passed, 7 not applicable
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+   * - release bars (``make release``)
+     - SIGNOFF PASS, 27 passed, 7 not applicable; mutants 27 of 30 and 15 of 20 with the
+       top-level testbench alone
+     - SIGNOFF PASS, 29 passed, 5 not applicable; mutants 27 of 30 and 17 of 20
+   * - setup and hold, SS/TT/FF, both modes
+     - +39.4 ps at SS, +9.2 ps at FF
+     - +43.6 ps at SS, +7.3 ps at FF; through both levels +36.9 ps and +7.3 ps
+   * - static IR drop
+     - 0.23% VDD, 0.26% VSS (limit 1%)
+     - 1.27% VDD, 1.65% VSS (limit 2%)
+   * - hold buffers
+     - 3.08% of cell area (limit 8%)
+     - 4.74% (limit 10%)
+   * - idle against full-load power, TT
+     - 4.8% at most (limit 15%)
+     - 31.0% of the top's own cells (limit 15%), **a miss**; whole design 5.0%
+   * - power on the workload
+     - 12.69 mW
+     - 230.3 mW with the lanes and memories
+   * - own checks
+     - scan shift, timing through both levels, clock skew and insertion with the shift window,
+       clock slew, hold area, floorplan figures, four-state reset and the lane's idle ADC reset
+       test pass
+     - as for the lane; idle power fails
+
+The idle miss stands in ``signoff/pending`` as ``idle_power_top``. Three kinds of clock gating were
+tried against it; one gate on the top's whole branch of ``core_clk`` met the limit (13.5%) but broke
+the core clock skew limit through both levels, and was taken back (the project's run record "Top:
+idle power of the top's own cells").
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` writes, for each level, under ``build/handoff/LEVEL/``: the GDS (the top's
+merged with the lane's and the standard cells'), the LEF abstract, timing views for ``func`` and
+``shift`` at slow, typical and fast, the netlists without and with physical-only cells and with
+supplies, the SPEF, the SDC of both modes and a manifest with each file's stage, run, commit and
+digest (*Yadkin-TIE integration manual*, "Hand-off views").
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+- Idle power of the top's own cells, 31.0% of full load against 15% (above).
+- Global routing of the top ends its repairs with 7 gcell edges over the router's adjusted
+  capacity, all with free tracks; the detailed router leaves no violation.
+- The register-file macros have a typical timing view only (derated 10% at every corner), no
+  layout (black boxes in DRC and LVS) and a stated power; paths through them, the top's power and
+  its IR drop are estimates.
+- LVS traces metal and vias to the cells' pins; no device is extracted. DRC ran on sampled
+  windows (36 of 98 in the lane, 252 of 1,260 in the top). The kit has no antenna rules.
+- One RC model serves SS, TT and FF; glitch power is left out; no capture mode was timed.
+- The handed-off SPEF is the flow's extraction, about 10% more capacitance than the sign-off's;
+  the handed-off SDCs source the sign-off's ``sdc.tcl`` for the port budgets.
+- The shift window between each lane's clock pins reads +13.9 to +52.4 ps against 60 ps either
+  way.
+- Surviving mutants and the reasons read from the RTL are listed in the project's record of
+  surviving mutants; that reasoning is no proof.

@@ -12,21 +12,27 @@ port and the clock and reset control.
 
 ![The routed top level: eight lanes on the south edge, each lane's pattern table and edge ring above it, the mark lists at the centre](runs/tie_top_route.png)
 
-The design is **not signed off**. A `make signoff` from a clean checkout of e8a79a9 with an
-empty build folder (the closing run) gives `SIGNOFF PASS` at both levels, and every own check
-passes in that run but one: idle power per level, where the top's own cells draw 31.0% of
-their full-load power when disarmed, against 15%. That miss stands in `signoff/pending`.
-Both levels are routed to GDS with no router violation, meet setup and hold at SS, TT and FF
-in the functional and shift modes, and hold the static drop under the specification's shares.
-The RTL is frozen at 8f5b924 (see below).
+Release 1.0 is commit 688d673 (`doc/release_notes.rst`). The design is **not signed off**:
+the release run, `make signoff`, `make handoff` and `make release` on a clean checkout of
+688d673 with an empty build folder, gives `SIGNOFF PASS` at both levels, and every own check
+passes in that run but one, idle power per level, where the top's own cells draw 31.0% of
+their full-load power when disarmed, against 15%. That miss stands in `signoff/pending`
+(`idle_power_top`) after three kinds of clock gating were tried against it
+(`runs/top_idle_power.rst`). Both levels are routed to GDS with no router violation, meet
+setup and hold at SS, TT and FF in the functional and shift modes, and hold the static drop
+under the specification's shares. The RTL is frozen at 8f5b924 (see below).
 
 ## Targets and results
 
-Figures are from the closing run: `make signoff` on a clean checkout of e8a79a9 with an empty
+Figures are from the release run: `make signoff` on a clean checkout of 688d673 with an empty
 build folder, 8 threads, which rebuilt both levels and ran the whole sign-off of
 `signoff/tie_lane.toml` ("lane sign-off"), then of `signoff/tie_top.toml` ("top sign-off"),
 then the project's own checks (`make signoff-checks`, `checks/README.rst`) and the four-state
-reset check on those runs' final netlists and extracted parasitics. `runs/README.rst` has the
+reset check on those runs' final netlists and extracted parasitics; then `make handoff` and
+`make release` in the same folder. The design at 688d673 is that of the closing run of
+e8a79a9: the commits between added the release target, documents and run records, and an RTL
+change that was taken back whole (d49bd40). Every figure of `runs/signoff.csv` repeated
+exactly in the release run. `runs/README.rst` has the
 table of layout runs and a record of each run that decided something; `runs/signoff_tie_lane.txt`
 and `runs/signoff_tie_top.txt` hold the verdict lines.
 
@@ -38,9 +44,10 @@ and `runs/signoff_tie_top.txt` hold the verdict lines.
 | edges lost at two edges per ADC word, all lanes | 0 | 0 | bench `+test=workload` in both sign-offs |
 | testbench runs | every run passes | 12 of 12 at the top, 17 of 17 at the lane (its 5 own runs included), on the RTL and on both final netlists | bench and gatesim of both sign-offs |
 | idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench and 24 of 24 lane rounds of the top bench | `make check-lane-idle-reset`, `+test=reset_adc` in both sign-offs |
-| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 17 of 20 (85%) with its own bench and the lane bench, and 27 of 30 by its own bench alone | both sign-offs |
+| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 17 of 20 (85%) with its own bench and the lane bench, and 27 of 30 (90%) and 15 of 20 (75%) by its own bench alone | both sign-offs; the release bars for the lane's own bench |
+| release bars | SIGNOFF PASS with `--release` | PASS at both levels: lane 27 passed, top 29 passed | `make release` in the release run |
 | line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% (the lane by its own bench alone) | both sign-offs |
-| no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x` in the closing run |
+| no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x` in the release run |
 | lane setup and hold, SS/TT/FF, both modes | met | setup +39.4 ps at SS, hold +9.2 ps at FF | lane sign-off |
 | top setup and hold, SS/TT/FF, both modes | met | setup +43.6 ps at SS, hold +7.3 ps at FF | top sign-off |
 | timing through both levels, SS/TT/FF, both modes, every path | met | met, ports included: setup +36.9 ps at SS, hold +7.3 ps at FF; port paths +43.9 ps setup, +22.5 ps hold | `make check-flat-timing` |
@@ -77,13 +84,18 @@ failing test, named in its commit.
 ## Open items
 
 - Idle power of the top's own cells: 31.0% of full load (0.904 against 2.915 mW at TT),
-  against 15%. The core clock trunk
-  that reaches the lanes' pins takes about 0.30 mW of it, and the timebase and register-port
-  registers (212 flip-flops without a clock gate) with their clock leaves most of the rest.
-  Clock gates on those two groups are the fix, an RTL change that this miss gives reason for;
-  it has not been made. Each lane (at most 4.8%) and the whole design (5.0%) pass.
+  against 15%; the design is not signed off while it stands. The core clock tree to the lanes'
+  pins, the memory gates and the top's registers takes 0.49 mW of it. Three kinds of clock
+  gating were tried (`runs/top_idle_power.rst`): gates on every idle register (25.5%, and the
+  lane-bound registers then missed setup), gates on the registers that do not drive the lanes
+  (28.0%), and one gate on the top's whole branch of `core_clk` (13.5%, on its own layout with
+  the sign-off's extraction). The third meets the limit but broke the core clock skew limit
+  through both levels, 179.7 ps against 100 at SS, because the branch tree reached lane 7's
+  two memory gates 120 to 135 ps late; repeaters from the branch's root brought that to
+  114.1 ps. It was taken back (d49bd40); a tree built for the memory gates at the die's ends
+  is the next step. Each lane (at most 4.8%) and the whole design (5.0%) pass.
 - Global routing of the top ends its repairs with 4 to 8 overflowing gcell edges (7 in the
-  closing run's top), all over the router's adjusted capacity with free tracks, at the edge
+  release run's top), all over the router's adjusted capacity with free tracks, at the edge
   rings' pin edges of lanes 4 and 5; the detailed router leaves no violation. Six layouts were
   tried against it (`runs/top_overflow_and_vss.rst`); none reached zero.
 - The shift window at SS comes within 8 ps of its 60 ps bound on lanes 2 to 5; it moved by
@@ -91,19 +103,21 @@ failing test, named in its commit.
 - The architecture's finer budgets for the top's core clock (lane pins within 20 ps, macros and
   top flip-flops within 15 ps of the lanes' mean) are not met; the specification's limit
   through both levels is (see the skew row).
-- Surviving mutants: 3 of 30 and 3 of 20 at each level in the closing run. With the
+- Surviving mutants: 3 of 30 and 3 of 20 at each level in the release run's sign-offs. With the
   top bench alone, which is what binds the lane at a release, the lane keeps 3 of 30 and 5 of
-  20 (27 and 15 caught against bars of 26 and 14, in a run of the lane's configuration without
-  its lane bench on the bench of 656b84e). Each is traced by reading the RTL in
+  20 (27 and 15 caught against bars of 26 and 14, in the release bars). Each is traced by reading the RTL in
   `runs/mutant_survivors.rst`; that reasoning is no proof.
 - The saturation run uses a 3.0 ns ADC clock, because its case offers 2.5 edges a word,
   more than the loop takes at the nominal 2.56 ns.
 - The lane's shift clock at its `adc_clk` pin (`scan_adc_clk`) has its limits, the scan
   clock's period and uncertainty, in the lane's configuration: the locked limits name only
   `scan_clk`.
-- `make handoff` ran in the closing run's folder after `make signoff` (104 seconds) and wrote
-  and checked 14 views a level. Release 1.0 and the release bars (`signoff run --release`)
-  have not been run; a release run takes every check of a level again.
+- Release 1.0 (688d673): the release bars (`make release`) passed at both levels in the
+  release run, `SIGNOFF PASS tie_lane: 27 passed` and `SIGNOFF PASS tie_top: 29 passed`
+  (`runs/release_tie_lane.txt`, `runs/release_tie_top.txt`); with the top-level testbench
+  alone the lane's mutants stand at 27 of 30 and 15 of 20, against bars of 26 and 14. The
+  release is not signed off while the idle miss above stands. `make handoff` wrote and checked
+  14 views a level in the same folder (105 seconds), beside the project's own checks.
 
 ## Building and testing
 
@@ -118,12 +132,15 @@ placement with checks for unconstrained endpoints, unmatched constraints, illega
 unconnected supplies, the equivalence of the placed lane with its RTL, the early sign-off of
 both levels (the top on its synthesized netlist, with the lane's views from its placement)
 and the floorplan and scan check. A clean run of `.ci/run` with an empty home folder took
-16.5 minutes on this machine and passed at e8a79a9, beside other runs.
+17.1 minutes (1,023 s) on this machine and passed at 688d673, at low priority beside the
+release run.
 
 `make` alone builds both levels to GDS with the lane's views and the layout pictures (7
-minutes on 8 threads in the closing run). `make signoff` runs the sign-off of both levels,
+minutes on 8 threads in the release run). `make signoff` runs the sign-off of both levels,
 the project's own checks (`make signoff-checks`) and the four-state reset check; in the
-closing run it took 89 minutes and ended with the idle power check's failure, the only one.
+release run it took 109 minutes, beside other runs, and ended with the idle power check's
+failure, the only one. `make release` then runs the release bars of both levels side by side
+(`signoff run ... --release`, into `build/sig_release_lane` and `build/sig_release_top`).
 `make handoff` writes the hand-off views of both levels from their routed databases into
 `build/handoff/tie_lane` and `build/handoff/tie_top`: GDS, LEF abstract, Liberty views at SS,
 TT and FF in the `func` and `shift` modes, netlists with and without physical-only cells and
@@ -150,5 +167,5 @@ are listed in `tools/README.rst`.
 | `flow/` | floorplan, pins, macros, power grid, scan, placement, clock tree and routing scripts and settings |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | specification, interface description, integration notes, design review |
+| `doc/` | specification, interface description, integration notes, design review, release notes |
 | `runs/` | table of runs, run records and layout pictures |
