@@ -132,8 +132,8 @@ placement with checks for unconstrained endpoints, unmatched constraints, illega
 unconnected supplies, the equivalence of the placed lane with its RTL, the early sign-off of
 both levels (the top on its synthesized netlist, with the lane's views from its placement)
 and the floorplan and scan check. A clean run of `.ci/run` with an empty home folder took
-17.1 minutes (1,023 s) on this machine and passed at 688d673, at low priority beside the
-release run.
+15.6 minutes (934 s) on this machine and passed at cacebd0, the commit before this
+README's last change (at 688d673, at low priority beside the release run, 1,023 s).
 
 `make` alone builds both levels to GDS with the lane's views and the layout pictures (7
 minutes on 8 threads in the release run). `make signoff` runs the sign-off of both levels,
