@@ -484,12 +484,14 @@ Requester:
 
 Port:
 
-1. ``reg_req`` is synchronized into ``core_clk`` by two registers. The port keeps a record of the
-   synchronized request from the previous cycle. That record is forced to 0 while the core domain's
-   reset-active term is high.
-2. An access starts in a cycle in which the synchronized request is 1, the record is 0 and the core
-   domain's reset-active term is low. The port samples ``reg_write``, ``reg_addr`` and ``reg_wdata``
-   in that cycle.
+1. ``reg_req`` is synchronized into ``core_clk`` by two registers. The port's state is its record
+   of the request: it stays in its acknowledge state until the synchronized request is 0, and the
+   core domain's reset-active term returns it to idle.
+2. An access starts in a cycle in which the port is idle, the synchronized request is 1, the core
+   domain's reset-active term is low and the top's core branch is awake. With every channel idle
+   the branch is closed, the first cycle of the synchronized request wakes it and the access starts
+   one cycle later (*Yadkin-TIE specification*, section Branch gate). The port samples
+   ``reg_write``, ``reg_addr`` and ``reg_wdata`` in that cycle.
 3. ``reg_addr[15:12]`` from 0 to 7 selects that lane, from 8 to 15 the global registers, which
    repeat at each of these values. ``reg_addr[11:0]`` is the offset, with bits 1:0 ignored.
 4. ``reg_rdata`` is loaded with the read data, or with 0 for a write, one core cycle before
@@ -497,8 +499,9 @@ Port:
 5. ``reg_ack`` stays high until the synchronized request is 0, and falls on the third core edge
    after ``reg_req`` falls.
 
-The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers the request's synchronization, the
-access and one cycle for ``reg_ack``, and it grows with a table read's wait (see
+The time from ``reg_req`` to ``reg_ack`` is not fixed. It covers the request's synchronization, one
+cycle to wake the top's core branch when it is closed, the access and one cycle for ``reg_ack``,
+and it grows with a table read's wait (see
 `Lane configuration bus`_).
 
 ``reg_ack`` is low while the core domain's reset-active term is high, and no access starts then.

@@ -680,18 +680,23 @@ Timebase
 --------
 
 ``timebase_start`` and ``timebase_epoch`` are registered at the west edge and again in one stage at
-the die's centre, which drives every lane's ``timebase_*`` ports. Both stages are ungated, so every
-lane sees a strobe in the same cycle.
+the die's centre, which drives every lane's ``timebase_*`` ports, so every lane sees a strobe in the
+same cycle. The west stage runs on the free clock, its epoch register behind a gate of its own that
+``timebase_start`` opens. The centre stage is behind the top's branch gate, which
+``timebase_start`` wakes in time for it (see `Branch gate`_).
 
 Register port
 -------------
 
 The register port is a four-phase request and acknowledge handshake, asynchronous to every clock of
-the block. ``reg_req`` is synchronized into ``core_clk`` by two registers. An access starts in a
-cycle in which the synchronized request is 1, the request was 0 in the cycle before and the core
-domain's reset-active term is low. While that term is high the port's record of the previous request
-is forced to 0, so a ``reg_req`` that is high when the term falls is taken as a new request and
-served once. An access cut short by a reset is thus repeated if ``reg_req`` is still high.
+the block. ``reg_req`` is synchronized into ``core_clk`` by two registers on the free clock. The port's state
+behind the branch gate is its record of the request: an access starts in a cycle in which the port
+is idle, the synchronized request is 1, the core domain's reset-active term is low and the branch
+enable's register is 1, and the port stays in its acknowledge state until the synchronized request
+is 0. The reset returns the port to idle, so a ``reg_req`` that is high when the term falls is taken
+as a new request and served once. An access cut short by a reset is thus repeated if ``reg_req`` is
+still high. With the branch closed, the first cycle of the synchronized request wakes it and the
+access starts one cycle later.
 
 ``reg_addr[15]`` selects the lanes or the global registers. With bit 15 at 0, ``reg_addr[14:12]``
 selects a lane and ``reg_addr[11:0]`` is the offset on its ``cfg_*`` bus. With bit 15 at 1 the
@@ -1511,10 +1516,141 @@ are given in `Shift mode in a lane`_.
 Idle power
 ==========
 
-A disarmed lane stops its core and ADC branches and its macros' clocks. The top stops the merger and
-the stream side once no lane is armed, clearing or draining, every mark queue is empty and both lists
-are empty. What still toggles is the trunk above the gates, the register port, the timebase
-registers, the synchronizers and leakage. With the channels disarmed and the clocks running at their
-sources, standard-cell power must be at most 15% of full-load power. RVT is the default threshold
-voltage, with LVT and SLVT only where timing needs them, and SLVT at most 28% of the cells at each
-level.
+A disarmed lane stops its core and ADC branches and its macros' clocks. The top stops its own
+branch of ``core_clk`` once no lane is armed, clearing or draining, every mark queue and both lists
+are empty and no register access is under way, and it stops the stream side once no list is pending.
+What still toggles is the ``core_clk`` tree up to the lanes' pins and the branch gates, the
+synchronizers, the branch enable's register and leakage. With the channels disarmed and the clocks
+running at their sources, standard-cell power must be at most 15% of full-load power at each level,
+and for the top's own cells. RVT is the default threshold voltage, with LVT and SLVT only where
+timing needs them, and SLVT at most 28% of the cells at each level.
+
+Branch gate
+-----------
+
+The top's own ``core_clk`` sinks sit behind one branch gate, built as nine copies of one ICG on one
+enable. The centre copy clocks the register port's state, address and data registers, the
+timebase's centre stage, the merger's gate and the two mark lists' write-side gates. Each lane's
+copy clocks that lane's pattern-table and edge-ring gates. The following stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Sink
+     - Reason
+   * - the lanes' ``core_clk`` pins
+     - each lane gates its own branches, and its register slave and idle logic must run
+   * - the reset synchronizer and reset hold of ``core_clk``
+     - they make the reset-active term that opens the branch
+   * - the request synchronizer of the register port
+     - it sees ``reg_req`` while the branch is closed
+   * - the merger's synchronizers of r, discard and the memory reset-active term
+     - they see the stream side while the branch is closed
+   * - the timebase's west stage
+     - it takes ``timebase_start`` in the cycle in which the port gives it. Its epoch register
+       has a gate of its own, opened by ``timebase_start``
+   * - the branch enable's register
+     - it wakes the branch
+
+The enable is a register on the free clock that takes the OR of the wake terms, so that a term
+seen in cycle n opens the branch for the edge that ends cycle n + 1. The gates' enable is that
+register ORed with the core reset-active term, which asserts without a clock edge. The wake terms
+are these. The register holds the enable one cycle after the last term falls, because a lane that is
+armed again while it drains passes one idle cycle between its drain and its clear, in which it shows
+no term.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Term
+     - Covers
+   * - core reset-active term
+     - synchronous resets behind the branch, at once and for eight cycles after release
+   * - synchronized ``reg_req``, or the port's state not idle
+     - a register access from request to the port's return to idle, lane and global
+   * - ``timebase_start``, the west stage's start, the centre stage's start
+     - a new epoch on its way to the lanes
+   * - any lane's ``mark_valid`` or ``mark_active``
+     - a lane clearing, armed or draining, and any mark held in a lane's queue
+   * - grants in flight, a beat on its way to a list, a non-empty active list
+     - marks between the lanes and a mark list, and the hand-over timeout
+   * - lists with the stream side (h - r above 0), r ahead of the core's return count, the wait
+       after a core reset
+     - a stream transfer in progress, its return, and every reset of one domain alone, whose
+       effects reach the core through r, discard or the reset-active terms
+   * - any lane's pattern-table or edge-ring gate enable
+     - the lane's memory clocks, including table reads that finish after a disarm
+
+Every register behind the branch changes only in a cycle whose wake terms were high in the cycle
+before, except on two inputs that arrive from outside the branch without warning: a new
+synchronized ``reg_req`` and a new value of r. Both are taken only while the enable's register is
+1. With the branch closed, the first cycle of a request or a return wakes it and the port or merger
+acts one cycle later than with the branch open. A start of ``timebase_start`` reaches the centre
+stage in the same cycle either way, because the west stage and the enable's register take it on the
+same edge. Arming a lane needs a register write, which keeps the branch open until the lane's
+``mark_active`` has risen, so the lane's terms take over without a gap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Event while the branch is closed
+     - First branch edge
+     - Extra latency
+   * - ``reg_req`` synchronized (cycle n)
+     - end of cycle n + 1
+     - 1 cycle
+   * - r moves, synchronized (cycle n)
+     - end of cycle n + 1
+     - 1 cycle
+   * - ``timebase_start`` (cycle n)
+     - end of cycle n + 1
+     - none
+   * - ``core_rst_n`` asserted
+     - next edge
+     - none
+
+The branch closes two cycles after the last wake term falls, so its last edge ends the cycle after
+that. A register access keeps it open from its synchronized request until three cycles after the
+port has returned to idle. With a hand-over timeout of 0 a partly filled list keeps the branch
+open, as it keeps the merger's gate open, so a disarmed block should run with a timeout above 0. With the branch
+closed, every register behind it holds its value. The RTL asserts in every simulation that in each
+cycle with the gates' enable and ``scan_en`` low, the next state of every register behind the branch
+equals its present state and no memory or merger gate enable is high.
+
+In ``shift`` the copies are transparent through ``scan_en`` like every clock gate. In capture
+(``test_mode`` 1, ``scan_en`` 0) the enable's two registers are ordinary scan flip-flops: the first
+capture edge passes the branch if the shifted-in enable is 1, and later edges follow the captured
+wake terms. ``test_mode`` holds the core reset synchronizer released, so the reset-active term
+falls within eight cycles of the hold count.
+
+Branch insertion delay
+----------------------
+
+The branch must not move the top's sinks away from the lanes' registers. The limits through both
+levels are the specification's 100 ps of ``core_clk`` skew and 600 ps of insertion, where a sink's
+latency is the late arrival of its active edge, the skew is the latest less the earliest latency
+over every register and macro clock pin of both levels, and the insertion is the latest, each at SS
+and at FF. The lanes' registers lie about 220 ps behind their pins at SS with about 35 ps of spread
+inside a lane, and the pins are clocked within about 20 ps of one another, so the lanes alone
+take about 55 ps. Each group of the top's sinks (the sinks below a copy, and a memory on a gate of
+the free tree) must therefore keep its earliest and latest sink within about 20 ps of the lanes'
+mean, at both corners, with the rest of the 100 ps left for the difference between the flow's
+estimate and extraction.
+
+Each copy adds its own delay, about 20 to 30 ps at SS for an LVT ICG with two gate loads, on top of
+the memory gate and the macro's clock pin, so a copy's clock input taps the trunk about one buffer
+level above the point at which the memory gate tapped it without the branch. A first layout with a
+single gate next to the root reached lane 7's memory gates 120 to 135 ps late, because the tree
+builder hung them on small buffers 300 um out from the gate.
+
+The copies keep each memory gate's path short. Each lane's copy stands between that lane's two
+memory gates. The tree builder sees a copy's clock input as a leaf and knows nothing below it, so
+once the tree is built each copy in turn takes the tap of the free tree within 150 um, its drive
+strength (LVT ICGx2 or ICGx4) and at most one LVT delay buffer that minimize the sum, over the
+lanes' registers and every group of the top's sinks, of the squared distance of the group's mean
+arrival from the lanes' registers' mean, at SS and at FF. A lane's registers are taken as its
+clock pin plus the internal latency of the lane's timing view at that corner. The cost counts the
+lanes themselves, so a copy that slows a lane's pin by loading its tap is charged for it.
