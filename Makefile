@@ -297,7 +297,7 @@ release-top:
 CHECK_FINAL = $(and $(wildcard $(BUILD)/sig_full_lane/layout/final.v),$(wildcard $(BUILD)/sig_full_top/layout/final.v))
 CHECK_DEFS = $(foreach level,lane top,--tie_$(level)-def $(if $(CHECK_FINAL),$(BUILD)/sig_full_$(level)/layout/final.def,$(BUILD)/tie_$(level)/3_place.def))
 CHECK_LAYOUTS = $(CHECK_DEFS) $(if $(CHECK_FINAL),$(foreach level,lane top,--tie_$(level)-netlist $(BUILD)/sig_full_$(level)/layout/final.v --tie_$(level)-spef '$(BUILD)/sig_full_$(level)/parasitics/{corner}.spef'))
-CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew check-lane-idle-reset
+CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew check-lane-idle-reset check-branch-wake
 .PHONY: signoff-checks $(CHECKS)
 
 signoff-checks: $(CHECKS)
@@ -336,6 +336,22 @@ check-lane-idle-reset:
 	grep "BENCH" $(LANE_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
 	! grep -q "BENCH FAIL" $(LANE_BENCH_DIR)/run.log
 
+# the top's branch clock gate: each wake-up started in the first closed cycles
+BRANCH_BENCH_DIR := $(BUILD)/branch_wake
+BRANCH_BENCH := tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv \
+  tests/branch/tie_branch_tb.sv
+check-branch-wake:
+	rm -rf $(BRANCH_BENCH_DIR)
+	mkdir -p $(BUILD)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module tie_branch_tb --Mdir $(BRANCH_BENCH_DIR) -o bench -Itb \
+	  $(sort $(wildcard tb/cells/*.sv)) $(TOP_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv $(BRANCH_BENCH) \
+	  > $(BRANCH_BENCH_DIR).log 2>&1 || { tail -20 $(BRANCH_BENCH_DIR).log; exit 1; }
+	$(BRANCH_BENCH_DIR)/bench +period_ns=1.111 > $(BRANCH_BENCH_DIR)/run.log 2>&1 || { tail -20 $(BRANCH_BENCH_DIR)/run.log; exit 1; }
+	grep "BENCH" $(BRANCH_BENCH_DIR)/run.log
+	grep "BENCH" $(BRANCH_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
+	! grep -q "BENCH FAIL" $(BRANCH_BENCH_DIR)/run.log
+
 # Checks for continuous integration, in three streams side by side: the benches with the
 # lane's mutants, the top's mutants, and the layout checks, which take the lane's views
 # from its placement.
@@ -343,7 +359,7 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-mutants-top ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j 1 ci-model ci-bench reset-x check-lane-idle-reset ci-mutants-lane
+	$(MAKE) --no-print-directory -j 1 ci-model ci-bench reset-x check-lane-idle-reset check-branch-wake ci-mutants-lane
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 LANE_VIEWS=place ci-lane-place ci-equivalence ci-early check-floorplan

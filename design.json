@@ -32,6 +32,7 @@
     "rtl/lane/tie_timestamp.sv",
     "rtl/lane/tie_timestamp_word.sv",
     "rtl/lane/tie_unit_multiples.sv",
+    "rtl/top/tie_top_branch_enable.sv",
     "rtl/top/tie_top.sv",
     "rtl/top/tie_top_mark_merger.sv",
     "rtl/top/tie_top_mark_stream.sv",

@@ -56,6 +56,14 @@ module tie_top (
   logic             core_reset_flag;
   logic             mem_reset_flag;
   logic             merger_gclk;
+  logic             branch_wake;
+  logic             branch_awake;
+  logic             branch_enable;
+  logic             branch_centre_gclk;
+  logic [7:0]       branch_lane_gclk;
+  logic             port_active;
+  logic             timebase_active;
+  logic             merger_wake;
   logic             stream_gclk;
   logic             merger_enable;
   logic             stream_enable;
@@ -220,9 +228,89 @@ module tie_top (
     .reset_flag   (mem_reset_flag)
   );
 
+  // Branch gate of the top's own core_clk sinks: the memory gates, the merger, the timebase's
+  // centre stage and the register port. The lanes' core_clk pins, the reset and request
+  // synchronizers, the timebase's west stage and the enable's register stay on the free clock.
+  // The wake terms look one cycle ahead of every change behind the gate; the register makes
+  // them the enable of the next edge, and the reset-active term opens the gate at once.
+  assign branch_wake = core_reset | port_active | timebase_active | merger_wake
+                     | (|pt_clk_en) | (|ring_clk_en);
+
+  tie_top_branch_enable u_branch_enable (
+    .clk    (core_root),
+    .reset  (core_reset),
+    .wake   (branch_wake),
+    .awake  (branch_awake),
+    .enable (branch_enable)
+  );
+
+  // one copy of the gate for the centre, one at each lane's memories, on the one enable
+  tie_clock_gate u_branch_gate_centre (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_centre_gclk)
+  );
+
+  tie_clock_gate u_branch_gate_lane0 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[0])
+  );
+
+  tie_clock_gate u_branch_gate_lane1 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[1])
+  );
+
+  tie_clock_gate u_branch_gate_lane2 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[2])
+  );
+
+  tie_clock_gate u_branch_gate_lane3 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[3])
+  );
+
+  tie_clock_gate u_branch_gate_lane4 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[4])
+  );
+
+  tie_clock_gate u_branch_gate_lane5 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[5])
+  );
+
+  tie_clock_gate u_branch_gate_lane6 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[6])
+  );
+
+  tie_clock_gate u_branch_gate_lane7 (
+    .clk         (core_root),
+    .enable      (branch_enable),
+    .test_enable (scan_en),
+    .gclk        (branch_lane_gclk[7])
+  );
+
   // branch gates of the mark path
   tie_clock_gate u_merger_clock_gate (
-    .clk         (core_root),
+    .clk         (branch_centre_gclk),
     .enable      (merger_enable),
     .test_enable (scan_en),
     .gclk        (merger_gclk)
@@ -237,15 +325,20 @@ module tie_top (
 
   tie_top_timebase u_timebase (
     .clk            (core_root),
+    .gclk           (branch_centre_gclk),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .timebase_start (timebase_start),
     .timebase_epoch (timebase_epoch),
     .lane_start     (lane_start),
-    .lane_epoch     (lane_epoch)
+    .lane_epoch     (lane_epoch),
+    .branch_enable  (branch_enable | scan_en),
+    .active         (timebase_active)
   );
 
   tie_top_register_port u_register_port (
     .clk               (core_root),
+    .gclk              (branch_centre_gclk),
     .reset             (core_reset),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
@@ -265,7 +358,10 @@ module tie_top (
     .active_fill       (active_fill),
     .lists_sent        (lists_sent),
     .lists_dropped     (lists_dropped),
-    .marks_dropped     (marks_dropped)
+    .marks_dropped     (marks_dropped),
+    .awake             (branch_awake),
+    .branch_enable     (branch_enable | scan_en),
+    .active            (port_active)
   );
 
   // lanes, scan chains in channel order
@@ -579,7 +675,7 @@ module tie_top (
 
   // pattern tables and edge rings, both ports on the lane's gated clock
   tie_clock_gate u_pattern_table_gate0 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[0]),
     .enable      (pt_clk_en[0]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[0])
@@ -597,7 +693,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate0 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[0]),
     .enable      (ring_clk_en[0]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[0])
@@ -615,7 +711,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate1 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[1]),
     .enable      (pt_clk_en[1]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[1])
@@ -633,7 +729,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate1 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[1]),
     .enable      (ring_clk_en[1]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[1])
@@ -651,7 +747,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate2 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[2]),
     .enable      (pt_clk_en[2]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[2])
@@ -669,7 +765,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate2 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[2]),
     .enable      (ring_clk_en[2]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[2])
@@ -687,7 +783,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate3 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[3]),
     .enable      (pt_clk_en[3]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[3])
@@ -705,7 +801,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate3 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[3]),
     .enable      (ring_clk_en[3]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[3])
@@ -723,7 +819,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate4 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[4]),
     .enable      (pt_clk_en[4]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[4])
@@ -741,7 +837,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate4 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[4]),
     .enable      (ring_clk_en[4]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[4])
@@ -759,7 +855,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate5 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[5]),
     .enable      (pt_clk_en[5]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[5])
@@ -777,7 +873,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate5 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[5]),
     .enable      (ring_clk_en[5]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[5])
@@ -795,7 +891,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate6 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[6]),
     .enable      (pt_clk_en[6]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[6])
@@ -813,7 +909,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate6 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[6]),
     .enable      (ring_clk_en[6]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[6])
@@ -831,7 +927,7 @@ module tie_top (
   );
 
   tie_clock_gate u_pattern_table_gate7 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[7]),
     .enable      (pt_clk_en[7]),
     .test_enable (scan_en),
     .gclk        (pt_gclk[7])
@@ -849,7 +945,7 @@ module tie_top (
   );
 
   tie_clock_gate u_edge_ring_gate7 (
-    .clk         (core_root),
+    .clk         (branch_lane_gclk[7]),
     .enable      (ring_clk_en[7]),
     .test_enable (scan_en),
     .gclk        (ring_gclk[7])
@@ -896,18 +992,21 @@ module tie_top (
     .active_fill         (active_fill),
     .lists_sent          (lists_sent),
     .lists_dropped       (lists_dropped),
-    .marks_dropped       (marks_dropped)
+    .marks_dropped       (marks_dropped),
+    .awake               (branch_awake),
+    .branch_enable       (branch_enable | scan_en),
+    .wake                (merger_wake)
   );
 
   tie_clock_gate u_mark_list_a_write_gate (
-    .clk         (core_root),
+    .clk         (branch_centre_gclk),
     .enable      (list_a_write_enable),
     .test_enable (scan_en),
     .gclk        (list_a_write_gclk)
   );
 
   tie_clock_gate u_mark_list_b_write_gate (
-    .clk         (core_root),
+    .clk         (branch_centre_gclk),
     .enable      (list_b_write_enable),
     .test_enable (scan_en),
     .gclk        (list_b_write_gclk)
@@ -975,5 +1074,17 @@ module tie_top (
     .mark_tlast         (mark_tlast),
     .mark_tready        (mark_tready)
   );
+
+  // no gate behind a closed branch may be enabled, or its edge is lost; in shift every
+  // gate is transparent
+  always @(posedge core_root) begin
+    if ((branch_enable | scan_en) === 1'b0) begin
+      table_clocks_closed: assert (pt_clk_en === 8'h00);
+      ring_clocks_closed: assert (ring_clk_en === 8'h00);
+      list_a_write_closed: assert (list_a_write_enable === 1'b0);
+      list_b_write_closed: assert (list_b_write_enable === 1'b0);
+      merger_clock_closed: assert (merger_enable === 1'b0);
+    end
+  end
 
 endmodule

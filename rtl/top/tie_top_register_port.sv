@@ -1,5 +1,6 @@
 module tie_top_register_port (
   input  logic             clk,
+  input  logic             gclk,
   input  logic             reset,
   input  logic             reg_req,
   input  logic             reg_write,
@@ -19,7 +20,10 @@ module tie_top_register_port (
   input  logic [7:0]       active_fill,
   input  logic [31:0]      lists_sent,
   input  logic [31:0]      lists_dropped,
-  input  logic [31:0]      marks_dropped
+  input  logic [31:0]      marks_dropped,
+  input  logic             awake,
+  input  logic             branch_enable,
+  output logic             active
 );
 
   typedef enum logic [2:0] {
@@ -35,6 +39,15 @@ module tie_top_register_port (
   logic [2:0]  lane;
   logic        ack;
   logic [31:0] global_rdata;
+  port_state_t state_next;
+  logic [7:0]  cfg_req_next;
+  logic        ack_next;
+  logic [19:0] flush_timeout_next;
+  logic [2:0]  lane_next;
+  logic        cfg_write_next;
+  logic [11:0] cfg_addr_next;
+  logic [31:0] cfg_wdata_next;
+  logic [31:0] reg_rdata_next;
 
   tie_sync2 u_request_sync (
     .clk (clk),
@@ -56,73 +69,120 @@ module tie_top_register_port (
   end
 
   // access sequence
-  always_ff @(posedge clk) begin
+  always_comb begin
+    state_next = state;
+    cfg_req_next = cfg_req;
+    ack_next = ack;
+    flush_timeout_next = flush_timeout;
     if (reset) begin
-      state <= IDLE;
-      cfg_req <= 8'h00;
-      ack <= 1'b0;
-      flush_timeout <= 20'd1024;
+      state_next = IDLE;
+      cfg_req_next = 8'h00;
+      ack_next = 1'b0;
+      flush_timeout_next = 20'd1024;
     end else begin
-      cfg_req <= 8'h00;
+      cfg_req_next = 8'h00;
       case (state)
         IDLE: begin
-          if (request) begin
+          if (request && awake) begin
             if (reg_addr[15]) begin
-              state <= GLOBAL;
+              state_next = GLOBAL;
             end else begin
-              state <= LANE;
-              cfg_req <= 8'h01 << reg_addr[14:12];
+              state_next = LANE;
+              cfg_req_next = 8'h01 << reg_addr[14:12];
             end
           end
         end
         LANE: begin
           if (cfg_ack[lane]) begin
-            state <= DATA;
+            state_next = DATA;
           end
         end
         GLOBAL: begin
-          state <= DATA;
+          state_next = DATA;
           if (cfg_write && cfg_addr[11:2] == 10'h001) begin
-            flush_timeout <= cfg_wdata[19:0];
+            flush_timeout_next = cfg_wdata[19:0];
           end
         end
         DATA: begin
-          state <= ACK;
-          ack <= 1'b1;
+          state_next = ACK;
+          ack_next = 1'b1;
         end
         ACK: begin
           if (!request) begin
-            state <= IDLE;
-            ack <= 1'b0;
+            state_next = IDLE;
+            ack_next = 1'b0;
           end
         end
         default: begin
-          state <= IDLE;
+          state_next = IDLE;
         end
       endcase
     end
   end
 
+  always_ff @(posedge gclk) begin
+    state <= state_next;
+    cfg_req <= cfg_req_next;
+    ack <= ack_next;
+    flush_timeout <= flush_timeout_next;
+  end
+
   // address and data are stable from request to acknowledge
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request) begin
-      lane <= reg_addr[14:12];
-      cfg_write <= reg_write;
-      cfg_addr <= reg_addr[11:0];
-      cfg_wdata <= reg_wdata;
+  always_comb begin
+    lane_next = lane;
+    cfg_write_next = cfg_write;
+    cfg_addr_next = cfg_addr;
+    cfg_wdata_next = cfg_wdata;
+    if (state == IDLE && request && awake) begin
+      lane_next = reg_addr[14:12];
+      cfg_write_next = reg_write;
+      cfg_addr_next = reg_addr[11:0];
+      cfg_wdata_next = reg_wdata;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
+    lane <= lane_next;
+    cfg_write <= cfg_write_next;
+    cfg_addr <= cfg_addr_next;
+    cfg_wdata <= cfg_wdata_next;
+  end
+
+  always_comb begin
+    reg_rdata_next = reg_rdata;
     if (state == LANE && cfg_ack[lane]) begin
-      reg_rdata <= cfg_rdata[lane];
+      reg_rdata_next = cfg_rdata[lane];
     end else if (state == GLOBAL && cfg_write) begin
-      reg_rdata <= 32'h0000_0000;
+      reg_rdata_next = 32'h0000_0000;
     end else if (state == GLOBAL) begin
-      reg_rdata <= global_rdata;
+      reg_rdata_next = global_rdata;
     end
+  end
+
+  always_ff @(posedge gclk) begin
+    reg_rdata <= reg_rdata_next;
   end
 
   assign reg_ack = ack & !reset;
+
+  // An access from request to acknowledge. A new request waits for awake, one cycle after
+  // this term has woken the branch.
+  assign active = request | (state != IDLE);
+
+  // A closed branch must find every register holding. Case equality passes the unknown
+  // enable before reset and an unknown value that is held.
+  always @(posedge clk) begin
+    if (branch_enable === 1'b0) begin
+      state_held: assert (state_next === state);
+      cfg_req_held: assert (cfg_req_next === cfg_req);
+      ack_held: assert (ack_next === ack);
+      flush_timeout_held: assert (flush_timeout_next === flush_timeout);
+      lane_held: assert (lane_next === lane);
+      cfg_write_held: assert (cfg_write_next === cfg_write);
+      cfg_addr_held: assert (cfg_addr_next === cfg_addr);
+      cfg_wdata_held: assert (cfg_wdata_next === cfg_wdata);
+      reg_rdata_held: assert (reg_rdata_next === reg_rdata);
+    end
+  end
 
 endmodule
