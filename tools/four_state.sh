@@ -50,7 +50,11 @@ for order in "${orders[@]}"; do
   if [[ $status -ne 0 || $result != PASS* ]]; then
     failed=1
     grep -E "^(ERROR|unknown:)" "$log" | head -40 || true
-    echo "${result:-FAIL reset unknown check ($order release): no result, exit $status, see $log}"
+    if [[ $status -ne 0 ]]; then
+      echo "FAIL reset unknown check ($order release): simulator exit $status, see $log"
+    else
+      echo "${result:-FAIL reset unknown check ($order release): no result, see $log}"
+    fi
   else
     echo "$result"
   fi
