@@ -125,7 +125,7 @@ $(TOP)/place.done: $(TOP)/place.inputs
 # cells, and the final database, DEF and GDS. A stage reruns when the digest of the stage
 # before it or of its hooks changes.
 CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/port_buffers.tcl
-TOP_CTS_SCRIPTS := flow/tie_top/pre_cts.tcl flow/tie_top/post_cts.tcl flow/tie_top/memory_clocks.tcl flow/tie_top/scan_clock.tcl
+TOP_CTS_SCRIPTS := flow/tie_top/pre_cts.tcl flow/tie_top/post_cts.tcl flow/tie_top/memory_clocks.tcl flow/tie_top/branch_clocks.tcl flow/tie_top/scan_clock.tcl
 CTS_STEPS := do-cts
 GRT_STEPS := do-5_1_grt
 ROUTE_STEPS := do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

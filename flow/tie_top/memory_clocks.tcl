@@ -63,7 +63,8 @@ foreach gate $gates {
   }
   set target [dict get $targets $clock]
 
-  # climb while the memory's clock stays later than the target
+  # climb while the memory's clock stays later than the target, never onto the output of a
+  # clock gate or multiplexer, whose delay the climb would add to every sink below it
   set best_net [$clock_input getNet]
   set best_gap [expr { abs([slow_arrival $memory_pin] - $target) }]
   while { 1 } {
@@ -72,6 +73,10 @@ foreach gate $gates {
       break
     }
     set upper [[[$buffer getInst] findITerm A] getNet]
+    set upper_driver [net_driver $upper]
+    if { $upper_driver eq "" || ![string match clkbuf* [[$upper_driver getInst] getName]] } {
+      break
+    }
     set lower [$clock_input getNet]
     $clock_input disconnect
     $clock_input connect $upper

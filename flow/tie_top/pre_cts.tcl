@@ -19,3 +19,42 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "clock tree: [llength $::memory_clock_pins] memory clock pins set aside"
+
+# Each lane's memory gates stand at their memories' clock pins, in the channel between the
+# two macros, and the lane's copy of the branch gate between them.
+set block [ord::get_db_block]
+foreach copy [$block getInsts] {
+  if { ![regexp {^u_branch_gate_lane(\d+)\.u_icg$} [$copy getName] -> lane] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach memory [list u_pattern_table$lane.u_macro u_edge_ring$lane.u_macro] gate [list u_pattern_table_gate$lane.u_icg u_edge_ring_gate$lane.u_icg] {
+    set pin [[[$block findInst $memory] findITerm wclk] getBBox]
+    set x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+    set y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+    [$block findInst $gate] setLocation $x $y
+    [$block findInst $gate] setPlacementStatus PLACED
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr { $sum_x / 2 }] [expr { $sum_y / 2 }]
+  $copy setPlacementStatus PLACED
+}
+
+# The two memory gates on a lane's copy need no tree: they leave the copy's output while the
+# tree is built and return straight onto it.
+set ::branch_gate_pins {}
+foreach copy [$block getInsts] {
+  if { ![string match u_branch_gate_lane*.u_icg [$copy getName]] } {
+    continue
+  }
+  set net [[$copy findITerm GCLK] getNet]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend ::branch_gate_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+utl::report "clock tree: [llength $::branch_gate_pins] memory gates set aside from the branch's copies"

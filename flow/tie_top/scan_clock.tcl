@@ -7,7 +7,10 @@
 # Timed through both levels at FF, those paths keep hold while the adc_clk pin comes from
 # about 8 ps before to 34 ps after the core_clk pin. Hung on the root, the adc_clk pins came
 # 24 to 41 ps after (one path 7 ps short); behind one more buffer, 18 to 38 ps before (30 ps
-# short); on the channel's head, 15 to 26 ps after.
+# short); on the channel's head, 15 to 26 ps after. Behind the top's branch gate the core
+# tree reached two lanes' core_clk pins 65 ps before their adc_clk pins at SS, outside the
+# lanes' window of 60 ps, so the core and memory multiplexers now hang one buffer below the
+# channel's head.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -99,8 +102,9 @@ set port_box [$port getBBox]
 
 set root [scan_clock_buffer root [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }] [expr { [$die yMax] - 3 * $dbu }] $port_net]
 set channel [scan_clock_buffer channel $channel_x [expr { $lane_top + 2 * $dbu }] $root]
+set north_net [scan_clock_buffer north $channel_x [expr { $lane_top + 4 * $dbu }] $channel]
 foreach iterm $north {
-  $iterm connect $channel
+  $iterm connect $north_net
 }
 set trunk [scan_clock_buffer trunk $channel_x [expr { $lane_top / 2 }] $channel]
 set stem [scan_clock_buffer stem $channel_x $strip_y $trunk]
