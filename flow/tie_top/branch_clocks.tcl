@@ -1,9 +1,10 @@
 # The copies of the branch gate are balanced once the tree stands. The builder sees a copy's
-# clock input as a leaf and knows nothing of the gates and registers below it, so each copy in
-# turn takes the tap of the free tree within reach, its drive strength and at most one delay
-# buffer that bring its sinks, the lanes' registers and the other memories closest to the
-# lanes' registers at the slow and fast corners. A lane's registers are its clock pin plus the
-# internal latency of the lane's timing view.
+# clock input as a leaf and knows nothing of the gates and registers below it, and it delays
+# each leaf to the lanes' registers with buffers on the free clock, which run while the branch
+# is closed. Each copy in turn takes instead the tap of the free tree within reach and the
+# chain of delay buffers below it that bring its sinks, the lanes' registers and the other
+# memories closest to the lanes' registers at the slow and fast corners. A lane's registers
+# are its clock pin plus the internal latency of the lane's timing view.
 
 # internal latency of the lane's core_clk at a given input slew, from its view of a corner
 proc view_latency { corner slew } {
@@ -70,6 +71,23 @@ proc tree_cost { } {
   return [list $cost $worst]
 }
 
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [corner_arrival slow $pin] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+proc lane_target { } {
+  set sum 0.0
+  foreach entry $::lane_pins {
+    lassign $entry pin latency
+    set sum [expr { $sum + [corner_arrival slow $pin] + [dict get $latency slow] }]
+  }
+  return [expr { $sum / [llength $::lane_pins] }]
+}
+
 proc sample { pins count } {
   if { [llength $pins] <= $count } {
     return $pins
@@ -123,8 +141,6 @@ foreach lane [get_cells -filter "ref_name == tie_lane" *] {
   lappend ::lane_pins [list $pin $latency]
 }
 
-# taps: the free tree's nets from the root buffer down, except those of the lanes' pins,
-# whose balance a copy's load would upset
 set copies {}
 foreach inst [$block getInsts] {
   if { [string match u_branch_gate_*.u_icg [$inst getName]] } {
@@ -139,27 +155,35 @@ while { 1 } {
   }
   set root [[[$driver getInst] findITerm A] getNet]
 }
-set taps {}
-set nets [list $root]
-while { [llength $nets] > 0 } {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  set driver [net_driver $net]
-  set lane_pin 0
-  foreach iterm [$net getITerms] {
-    if { [[$iterm getInst] getMaster] eq [$db findMaster tie_lane] } {
-      set lane_pin 1
+
+# taps: the free tree's nets three levels below the root buffer and lower, except those of
+# the lanes' pins. A copy's wire on the trunk's upper levels, or on a lane's pin, upsets the
+# balance of the lanes.
+proc free_taps { root } {
+  set lane_master [[ord::get_db] findMaster tie_lane]
+  set taps {}
+  set nets [list [list $root 0]]
+  while { [llength $nets] > 0 } {
+    lassign [lindex $nets 0] net depth
+    set nets [lrange $nets 1 end]
+    set driver [net_driver $net]
+    set lane_pin 0
+    foreach iterm [$net getITerms] {
+      if { [[$iterm getInst] getMaster] eq $lane_master } {
+        set lane_pin 1
+      }
+    }
+    if { $driver ne "" && [string match clkbuf* [[$driver getInst] getName]] && !$lane_pin && $depth >= 3 } {
+      lappend taps $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isOutputSignal] && [string match clkbuf* [$inst getName]] } {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr { $depth + 1 }]]
+      }
     }
   }
-  if { $driver ne "" && [string match clkbuf* [[$driver getInst] getName]] && !$lane_pin } {
-    lappend taps $net
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ![$iterm isOutputSignal] && [string match clkbuf* [$inst getName]] } {
-      lappend nets [[$inst findITerm Y] getNet]
-    }
-  }
+  return $taps
 }
 
 # groups: the sinks below each copy, and each memory on a gate of the free tree
@@ -183,71 +207,240 @@ proc tap_distance { net inst } {
   return [expr { abs($x - $u) + abs($y - $v) }]
 }
 
+# a chain of delay buffers between a copy and the loads it had after the tree
+proc set_chain { copy loads count trim } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set name [$copy getName]
+  set output [[$copy findITerm GCLK] getNet]
+  foreach inst [$block getInsts] {
+    if { [string match "${name}_delay*" [$inst getName]] } {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  foreach iterm $loads {
+    if { [$iterm getNet] ne "NULL" } {
+      $iterm disconnect
+    }
+  }
+  set masters [lrepeat $count BUFx4f_ASAP7_75t_L]
+  if { $trim } {
+    lappend masters BUFx2_ASAP7_75t_L
+  }
+  lassign [$copy getLocation] x y
+  set net $output
+  set index 0
+  foreach master $masters {
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_delay$index"]
+    set below [odb::dbNet_create $block "${name}_delay${index}_net"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $below
+    set net $below
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+
+# buffers of the free tree left without a load once a copy has moved
+proc remove_unloaded { net } {
+  while { $net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { ![string match clkbuf* [$driver getName]] } {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# Each copy in turn moves to an earlier tap of the free tree, and the delay that the builder
+# had put above it, on the free clock, goes below it as a chain of buffers that stops with
+# the branch. The buffers left without a load above are removed.
 set tap_reach [expr { 150 * $dbu }]
-set delay_masters {none BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set copy_masters {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set step_ps 14.0
+foreach copy $copies {
+  set master [expr { [$copy getName] eq "u_branch_gate_centre.u_icg" ? "ICGx4_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L" }]
+  $copy swapMaster [$db findMaster $master]
+}
 lassign [tree_cost] cost worst
 utl::report [format "branch clocks: cost %.0f ps2, spread of the groups %.1f ps after the tree" $cost $worst]
 foreach copy $copies {
   set clock_input [$copy findITerm CLK]
   set first_tap [$clock_input getNet]
-
-  # a delay buffer beside the copy, kept only where it is chosen
-  set delay [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "[$copy getName]_delay"]
-  set delay_net [odb::dbNet_create $block "[$copy getName]_delay_net"]
-  lassign [$copy getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  [$delay findITerm Y] connect $delay_net
+  set loads {}
+  foreach iterm [[[$copy findITerm GCLK] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set pins [sample [sinks_below [[$copy findITerm GCLK] getNet]] 16]
 
   set best ""
   set best_cost 1e12
-  foreach tap $taps {
+  foreach tap [free_taps $root] {
     if { [tap_distance $tap $copy] > $tap_reach && $tap ne $first_tap } {
       continue
     }
-    foreach delay_master $delay_masters {
-      foreach copy_master $copy_masters {
-        $copy swapMaster [$db findMaster $copy_master]
-        $clock_input disconnect
-        [$delay findITerm A] disconnect
-        if { $delay_master eq "none" } {
-          $clock_input connect $tap
-        } else {
-          $delay swapMaster [$db findMaster $delay_master]
-          [$delay findITerm A] connect $tap
-          $clock_input connect $delay_net
-        }
+    $clock_input disconnect
+    $clock_input connect $tap
+    set_chain $copy $loads 0 0
+    set gap [expr { [mean_arrival $pins] - [lane_target] }]
+    set center [expr { max(0, int(round(-$gap / $step_ps))) }]
+    foreach count [list [expr { $center - 2 }] [expr { $center - 1 }] $center [expr { $center + 1 }] [expr { $center + 2 }]] {
+      if { $count < 0 } {
+        continue
+      }
+      foreach trim {0 1} {
+        set_chain $copy $loads $count $trim
         lassign [tree_cost] cost worst
         if { $cost < $best_cost } {
           set best_cost $cost
           set best_worst $worst
-          set best [list $tap $delay_master $copy_master]
+          set best [list $tap $count $trim]
         }
       }
     }
   }
-  lassign $best tap delay_master copy_master
-  $copy swapMaster [$db findMaster $copy_master]
+  lassign $best tap count trim
   $clock_input disconnect
-  [$delay findITerm A] disconnect
-  if { $delay_master eq "none" } {
-    $clock_input connect $tap
-  } else {
-    $delay swapMaster [$db findMaster $delay_master]
-    [$delay findITerm A] connect $tap
-    $clock_input connect $delay_net
+  $clock_input connect $tap
+  set_chain $copy $loads $count $trim
+  if { $tap ne $first_tap } {
+    remove_unloaded $first_tap
   }
-  utl::report [format "branch clocks: %s (%s) on %s through %s, cost %.0f ps2, spread %.1f ps" \
-    [$copy getName] $copy_master [$tap getName] $delay_master $best_cost $best_worst]
+  utl::report [format "branch clocks: %s on %s, %d delay buffers%s below it, cost %.0f ps2, spread %.1f ps" \
+    [$copy getName] [$tap getName] $count [expr { $trim ? " and a trim buffer" : "" }] $best_cost $best_worst]
 }
 
-# unused delay buffers
-foreach copy $copies {
-  set delay [$block findInst "[$copy getName]_delay"]
-  if { $delay ne "NULL" && [[$delay findITerm A] getNet] eq "NULL" } {
-    set delay_net [[$delay findITerm Y] getNet]
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
+# The registers that stay on the free clock (synchronizers, reset hold, the enable's
+# registers, the timebase's west stage) were delayed to the lanes' registers by long chains
+# of the builder's large buffers, which run while the branch is closed. Each cluster of them
+# takes one chain of small buffers from a tap near it instead.
+set free_sinks {}
+foreach tap [free_taps $root] {
+  foreach iterm [$tap getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [string match clkbuf* [$inst getName]] || [lsearch -exact $copies $inst] >= 0 } {
+      continue
+    }
+    lappend free_sinks [list [lindex [$inst getLocation] 0] $iterm]
   }
+}
+set clusters {}
+set cluster {}
+set last_x ""
+foreach entry [lsort -integer -index 0 $free_sinks] {
+  lassign $entry x iterm
+  if { $last_x ne "" && $x - $last_x > 100 * $dbu } {
+    lappend clusters $cluster
+    set cluster {}
+  }
+  lappend cluster $iterm
+  set last_x $x
+}
+if { [llength $cluster] > 0 } {
+  lappend clusters $cluster
+}
+
+# a chain of small buffers from a tap to a cluster's clock pins, the last one stronger
+proc set_feed { name tap count x y loads } {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  foreach inst [$block getInsts] {
+    if { [string match "${name}_*" [$inst getName]] } {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if { $net ne "NULL" } {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  foreach iterm $loads {
+    if { [$iterm getNet] ne "NULL" } {
+      $iterm disconnect
+    }
+  }
+  set net $tap
+  for { set index 0 } { $index < $count } { incr index } {
+    set master [expr { $index == $count - 1 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L" }]
+    set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_$index"]
+    set below [odb::dbNet_create $block "${name}_${index}_net"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $below
+    set net $below
+  }
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+}
+
+set index 0
+foreach cluster $clusters {
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach iterm $cluster {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    if { [string match ICG* [[$inst getMaster] getName]] } {
+      set pins [concat $pins [sinks_below [[$inst findITerm GCLK] getNet]]]
+    } else {
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set x [expr { $sum_x / [llength $cluster] }]
+  set y [expr { $sum_y / [llength $cluster] }]
+  set old_nets {}
+  foreach iterm $cluster {
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+  }
+  foreach net [lsort -unique $old_nets] {
+    remove_unloaded $net
+  }
+  set name "free_clock$index"
+  lappend ::groups [sample $pins 16]
+
+  set best ""
+  set best_cost 1e12
+  foreach tap [free_taps $root] {
+    lassign [[[net_driver $tap] getInst] getLocation] u v
+    if { abs($u - $x) + abs($v - $y) > $tap_reach } {
+      continue
+    }
+    set_feed $name $tap 1 $x $y $cluster
+    set gap [expr { [mean_arrival $pins] - [lane_target] }]
+    set center [expr { max(1, 1 + int(round(-$gap / $step_ps))) }]
+    foreach count [list [expr { $center - 1 }] $center [expr { $center + 1 }]] {
+      if { $count < 1 } {
+        continue
+      }
+      set_feed $name $tap $count $x $y $cluster
+      lassign [tree_cost] cost worst
+      if { $cost < $best_cost } {
+        set best_cost $cost
+        set best_worst $worst
+        set best [list $tap $count]
+      }
+    }
+  }
+  lassign $best tap count
+  set_feed $name $tap $count $x $y $cluster
+  utl::report [format "branch clocks: %d registers on the free clock fed from %s through %d buffers, cost %.0f ps2, spread %.1f ps" \
+    [llength $cluster] [$tap getName] $count $best_cost $best_worst]
+  incr index
 }
