@@ -11,7 +11,10 @@ faults. The plan was corrected, and six more faults of the corrected plan were f
 clock and power plans, given only the requirements and the specification, reported five faults
 (findings 19 to 23). Each was checked against the constraints, the sign-off configurations and the
 sign-off runs of both levels. Each held at least in part, mostly as a fault of the documents, which
-were corrected. The fix column gives what did not hold and why.
+were corrected. The fix column gives what did not hold and why. A review of the plan for the top's branch clock gate, given
+only the requirements and the specification before the RTL was written, reported three serious
+and two medium faults (findings 24 to 28). Each was checked against the RTL, its own testbench
+and the trial layouts of the branch.
 
 Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs
 (``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
@@ -256,3 +259,56 @@ lane's sign-off timing in shift mode at FF have run and pass.
        specification and interface now give these figures.
      - the clock skew check (``adc_clk`` 233.8 ps of insertion and 9.9 ps of skew at SS), the top's
        sign-off setup and hold at the lane pins, and the lane's sign-off port check against the pin
+   * - 24
+     - The rule for placing the branch's copies (top sinks within 30 ps of the lanes' registers)
+       allows 130 ps between two top sinks, the 30 ps is also spent on the view and corner
+       differences, and the as-built clock figures read as two different definitions of skew.
+     - high
+     - Held for the documents. The skew limit is the spread of latency over every register and
+       macro clock pin of both levels at SS and at FF, as the clock skew check measures it. The
+       specification now says so, and the copies are balanced after the tree on the squared
+       distance of every group of sinks from the lanes' registers at SS and FF, which also
+       charges a copy that slows a lane's pin. The tree built so reads 48.8 ps at SS and 36.9 ps
+       at FF on the trial layout, against 81.2 and 57.1 ps before the branch.
+     - the clock skew check through both levels on the routed top (runs/top_idle_power.rst)
+   * - 25
+     - The register port starts an access when the synchronized request was 0 in the cycle
+       before. With that record on the free clock and a new request waiting one cycle for the
+       branch, the record has risen when the branch opens and the access never starts.
+     - high
+     - Held for the text, not for the RTL, which keeps no such record: the port's state waits in
+       its acknowledge state until the synchronized request falls, and a request in idle is taken
+       once the enable's register is 1. The specification and interface now describe the port so,
+       with the extra cycle when the branch is closed.
+     - ``make check-branch-wake``, register write, table read and global read started in the
+       first three closed cycles, and the top-level testbench
+   * - 26
+     - The west stage's epoch gate is enabled straight from ``timebase_start``, whose setup kept
+       61 ps at SS, and ``timebase_start`` also feeds the enable's register near the centre.
+       Moving the top's registers behind the branch shifts the mean arrival that the input budget
+       counts from.
+     - high
+     - To be shown by the sign-off timing: the paths from ``timebase_start`` to the epoch gate,
+       the west stage and the enable's register are timed at SS and FF in every sign-off run of
+       the top. The Timebase section now gives the west stage's gate.
+     - top sign-off setup and hold, and timing through both levels
+   * - 27
+     - A lane armed again while it drains passes one idle cycle between its drain and its clear.
+       No wake term is high in that cycle, so the branch closes for the clear's first edge while
+       the lane's memory gates are enabled.
+     - medium
+     - Held. The branch's own testbench reproduced it (gate enabled behind the closed branch at
+       8,435.7 ns, and the RTL assertion on the table gates fired). The enable's register now
+       holds the enable one cycle after the last term falls.
+     - ``make check-branch-wake``, arming while draining, with all 128 table entries read back
+       after the clear
+   * - 28
+     - The idle figure is not given, the list of what still runs omits the ADC clock roots, the
+       memory clock's root and the west stage, and a hand-over timeout of 0 keeps the branch open
+       whenever a list holds marks.
+     - medium
+     - Held for the text. The Idle power section now names what still runs, and states that a
+       timeout of 0 keeps the branch open as it keeps the merger's gate open. The idle check runs
+       the workload's idle window, in which the testbench's timeout hands every list over.
+     - the idle power check per level and for the top's own cells
+

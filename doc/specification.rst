@@ -1339,8 +1339,9 @@ Clock gates
 -----------
 
 Clock gates (ICG) stand next to each root. Each lane gates its core and ADC branches inside the lane
-at its clock pins. The top gates each macro's clock (both ports) next to the trunk's tap for that
-lane, the merger, and the stream side. The enables are given in `Arm, clear and disarm`_ and
+at its clock pins. The top gates its own ``core_clk`` sinks behind the branch gate's nine copies
+(see `Branch gate`_), and below them each macro's clock (both ports) at the macro's clock pins and
+the merger. The stream side has its own gate on ``mem_clk``. The enables are given in `Arm, clear and disarm`_ and
 `Mark list hand-over`_. The ADC gate's enable is the run request synchronized into
 ``adc_clk``, the ADC reset-active term or the core reset-active term synchronized into ``adc_clk``. The register path and the synchronizers that drive the
 gates stay ungated.
@@ -1519,8 +1520,9 @@ Idle power
 A disarmed lane stops its core and ADC branches and its macros' clocks. The top stops its own
 branch of ``core_clk`` once no lane is armed, clearing or draining, every mark queue and both lists
 are empty and no register access is under way, and it stops the stream side once no list is pending.
-What still toggles is the ``core_clk`` tree up to the lanes' pins and the branch gates, the
-synchronizers, the branch enable's register and leakage. With the channels disarmed and the clocks
+What still toggles is the ``core_clk`` tree up to the lanes' pins and the branch gates, the eight
+ADC clocks' port buffers and multiplexers, the ``mem_clk`` tree up to the stream side's gate, the
+synchronizers, the timebase's west start register, the branch enable's registers and leakage. With the channels disarmed and the clocks
 running at their sources, standard-cell power must be at most 15% of full-load power at each level,
 and for the top's own cells. RVT is the default threshold voltage, with LVT and SLVT only where
 timing needs them, and SLVT at most 28% of the cells at each level.

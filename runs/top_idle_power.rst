@@ -114,3 +114,77 @@ memory gates at the die's ends, which needs a tree built for them (a repeater fr
 branch's root to each far gate, or the gates placed on a trunk of their own) and a new
 sign-off of the top.
 
+
+Release 1.1: copies of the branch gate
+--------------------------------------
+
+The branch gate came back as nine copies of one gate on one registered enable: one for the
+centre's sinks, and one for each lane's two memory gates, so that each memory keeps a short
+path from the free trunk (RTL bb2639e, flow b5ea7bd). Each tree was judged with the project's
+clock skew check through both levels, on the lane of the release run and the top's layout
+with the flow's wire model for clocks (M5), at the clock tree and then routed. On release
+1.0's own tree that estimate read 84.8 ps of skew at SS, 48.4 ps at FF and 510.5 ps of
+insertion at the clock tree, against 81.2, 57.1 and 485.4 ps on its sign-off extraction, so
+it ranks trees well.
+
+=====  ==================================================================  ===========  ===========  =========
+trial  tree                                                                skew SS      skew FF      insertion
+=====  ==================================================================  ===========  ===========  =========
+1      copies where the placer put them, climbed like the memory gates      150.1 ps     80.7 ps      528.5 ps
+2      each lane's copy between its memory gates; tap, size and one delay   60.8 ps      74.2 ps      497.0 ps
+       buffer chosen for the copy's own sinks at SS
+3      2, with the choice on every group's distance from the lanes'        92.9 ps      80.3 ps      513.2 ps
+       registers at SS and FF
+4      3, never on a net of a lane's pin                                   95.7 ps      78.9 ps      527.0 ps
+5      4, with the memory gates off the copies' output during the tree      95.7 ps      78.9 ps      527.0 ps
+6      5, with the memory gates at their macros' clock pins                 43.6 ps      38.6 ps      488.3 ps
+6      routed, flow extraction                                              48.8 ps      36.9 ps      472.6 ps
+=====  ==================================================================  ===========  ===========  =========
+
+In trial 1 the placer left lane 0's and lane 7's copies 75 to 80 um from their memory gates,
+and the climb, aimed at the mean of the top's registers, hung lane 7's copy on the root's net:
+its memories came 100 ps before the lanes' registers. In trial 2 the copies met their own
+target, but a copy and its delay buffer on a leaf net of a lane's pin slowed that pin: the
+lanes' registers spread from 443 to 481 ps at SS, against 446 to 458 ps in release 1.0.
+Trials 3 and 4 kept the lanes together (440 to 467 ps) but left every memory late, up to
+527 ps. The path from a copy's tap to a memory showed why:
+
+=============================  ==========  ==========  ==========
+lane 4, trial 5, SS            copy        gate        gate to pin
+=============================  ==========  ==========  ==========
+delay                          41.2 ps     50.8 ps     94.1 ps
+=============================  ==========  ==========  ==========
+
+The memory gates stood where the placer had put them, 29 to 53 um from the macros' clock
+pins, which face each other across a 14 um channel over each lane. Trial 5 showed that no
+tree had been built below the copies. Trial 6 puts each memory gate at its macro's pin and
+the copy between them; the memories then land 440 to 473 ps at SS among the lanes'
+registers at 431 to 456 ps. On the routed top the shift window is +8.7 to +24.5 ps at every
+lane and corner, and the flow's final report gives +59.8 ps of setup.
+
+Trial 6 met the skew limit with room, but the idle power check on its routed top read 18.6%
+for the top's own cells (0.558 against 2.997 mW). The free tree still held 61 buffers drawing
+0.369 mW while the branch was closed: the tree builder delays every leaf, the copies and the
+registers on the free clock among them, by some 220 ps to meet the lanes' registers, and it
+does so with chains of its large buffers on the free clock. The next trials move that delay.
+
+=====  ==================================================================  ==========  ===========  ===========  =========
+trial  tree (routed top, flow extraction)                                  idle, top   skew SS      skew FF      insertion
+=====  ==================================================================  ==========  ===========  ===========  =========
+6      as above                                                            18.6%       48.8 ps      36.9 ps      472.6 ps
+7      each copy on an earlier tap, its delay as a chain below it; the     16.1%       80.8 ps      82.9 ps      522.1 ps
+       buffers left without a load above removed
+8      7, with taps three levels below the root or lower                   17.0%       59.6 ps      35.7 ps      491.1 ps
+9      8, with one chain of small buffers for each cluster of the          14.9%       87.1 ps      52.1 ps      542.5 ps
+       registers on the free clock
+10     9, with the west stage's gate judged by the registers below it      14.6%       66.3 ps      52.9 ps      521.3 ps
+=====  ==================================================================  ==========  ===========  ===========  =========
+
+In trial 7 the copies' wires on the root's and second level's nets slowed lanes 0 to 3 by
+some 45 ps against lanes 4 and 5. In trial 9 the free tree was down to 21 buffers (0.220 mW),
+the free registers' chains drew 0.028 mW and the ``mem_clk`` tree up to the stream side's gate
+0.060 mW; the latest sinks were the 48 registers behind the west stage's own gate, which the
+chain had aimed at the gate's clock pin, 70 ps before them. Trial 10 passes the idle limit
+with 0.4 points to spare (0.431 against 2.956 mW) and the skew limit with 34 ps at SS; its
+flow, with the stream outputs' hold repaired for shift as well (bc8f050), is that of the
+closing run.
