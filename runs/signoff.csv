@@ -1,9 +1,9 @@
 name,figure,value
 tie_lane,bench_edge_load_pct,87.01
-tie_lane,bench_idle_end_ns,26159.3
-tie_lane,bench_idle_start_ns,24159.3
-tie_lane,bench_load_end_ns,22216.6
-tie_lane,bench_load_start_ns,1143.1
+tie_lane,bench_idle_end_ns,26218.2
+tie_lane,bench_idle_start_ns,24218.2
+tie_lane,bench_load_end_ns,22267.8
+tie_lane,bench_load_start_ns,1194.3
 tie_lane,bench_lost_edges,0
 tie_lane,cell_area_um2,5499.85
 tie_lane,core_area_um2,8679.77
@@ -19,21 +19,21 @@ tie_lane,synth_cells,32893
 tie_lane,timed_endpoints,24388
 tie_lane,wire_length_um,177523
 tie_top,bench_edge_load_pct,87.01
-tie_top,bench_idle_end_ns,26159.3
-tie_top,bench_idle_start_ns,24159.3
-tie_top,bench_load_end_ns,22216.6
-tie_top,bench_load_start_ns,1143.1
+tie_top,bench_idle_end_ns,26218.2
+tie_top,bench_idle_start_ns,24218.2
+tie_top,bench_load_end_ns,22267.8
+tie_top,bench_load_start_ns,1194.3
 tie_top,bench_lost_edges,0
-tie_top,cell_area_um2,1503.24
+tie_top,cell_area_um2,1539.34
 tie_top,core_area_um2,120280
 tie_top,die_area_um2,122040
 tie_top,excepted_endpoints,735
 tie_top,exceptions,26
-tie_top,hold_slack_ns,0.007298
+tie_top,hold_slack_ns,0.001753
 tie_top,max_delays_ns,21.671
 tie_top,period_ns,1.111
-tie_top,power_mw,230.347
-tie_top,setup_slack_ns,0.043638
-tie_top,synth_cells,3552
-tie_top,timed_endpoints,11120
-tie_top,wire_length_um,381202
+tie_top,power_mw,128.835
+tie_top,setup_slack_ns,0.059246
+tie_top,synth_cells,3468
+tie_top,timed_endpoints,11148
+tie_top,wire_length_um,386086
