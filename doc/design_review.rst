@@ -268,8 +268,8 @@ lane's sign-off timing in shift mode at FF have run and pass.
        macro clock pin of both levels at SS and at FF, as the clock skew check measures it. The
        specification now says so, and the copies are balanced after the tree on the squared
        distance of every group of sinks from the lanes' registers at SS and FF, which also
-       charges a copy that slows a lane's pin. The tree built so reads 48.8 ps at SS and 36.9 ps
-       at FF on the trial layout, against 81.2 and 57.1 ps before the branch.
+       charges a copy that slows a lane's pin. The closing run's layouts read 71.4 ps at SS and
+       56.4 ps at FF through both levels, against 81.2 and 57.1 ps before the branch.
      - the clock skew check through both levels on the routed top (runs/top_idle_power.rst)
    * - 25
      - The register port starts an access when the synchronized request was 0 in the cycle
@@ -288,9 +288,10 @@ lane's sign-off timing in shift mode at FF have run and pass.
        Moving the top's registers behind the branch shifts the mean arrival that the input budget
        counts from.
      - high
-     - To be shown by the sign-off timing: the paths from ``timebase_start`` to the epoch gate,
-       the west stage and the enable's register are timed at SS and FF in every sign-off run of
-       the top. The Timebase section now gives the west stage's gate.
+     - Did not hold in the closing run: the top's sign-off met setup at SS with +59.2 ps over
+       every path, those from ``timebase_start`` included. Hold there is the top's tightest,
+       +1.8 ps at FF in shift on ``timebase_epoch`` to the west stage's registers behind their
+       gate. The Timebase section now gives the west stage's gate.
      - top sign-off setup and hold, and timing through both levels
    * - 27
      - A lane armed again while it drains passes one idle cycle between its drain and its clear.

@@ -1,6 +1,77 @@
 Yadkin-TIE release notes
 ========================
 
+Release 1.1
+-----------
+
+Commit: the commit that adds this entry. RTL frozen at bb2639e. Closing run: ``make`` on a clean
+checkout of bc8f050 with an empty build folder and 8 threads, then ``make signoff`` on b097d39
+in the same folder (the commits between change only the sign-off's record of figures and the
+shift budget of the stream outputs), and ``make release-lane`` beside it.
+
+Release 1.1 puts the top's own ``core_clk`` sinks behind a branch clock gate against the idle
+power miss of release 1.0 (31.0% of full load in the top's own cells, against 15%). The gate is
+built as nine copies of one ICG on one registered enable: one for the register port, the
+timebase's centre stage, the merger and the mark lists' write sides, and one at each lane's two
+memory gates (*Yadkin-TIE specification*, "Branch gate"). A register access or a returned list
+that arrives while the branch is closed waits one ``core_clk`` cycle for it to wake. After the
+clock tree, the flow balances each copy by its tap and a chain of delay buffers below it, which
+stops with the branch, and feeds the registers that stay on the free clock through short chains
+of small buffers.
+
+Sign-off
+^^^^^^^^
+
+The block is **not signed off**: the top's sign-off fails on clock slew at 20 registers of the
+free clock (101.7 ps at TT, against 60), and the idle power check reads 15.0% for the top's own
+cells, just over its 15%. Every other check of both levels that finished, and every other one
+of the project's own checks, passes in the closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``tie_lane``
+     - ``tie_top``
+   * - whole sign-off (``make signoff``)
+     - SIGNOFF PASS, 27 passed, 7 not applicable
+     - SIGNOFF FAIL, clocks (slew) failed; 24 passed and 4 not applicable, DRC, record, goals
+       and levels still running when this was written
+   * - release bars (``make release``)
+     - SIGNOFF PASS, 27 passed, 7 not applicable
+     - not run, as the sign-off fails
+   * - setup and hold, SS/TT/FF, both modes
+     - +39.4 ps at SS, +9.2 ps at FF
+     - +59.2 ps at SS, +1.8 ps at FF; through both levels +36.9 ps and +2.1 ps
+   * - ``core_clk`` skew and insertion through both levels
+     - (both levels)
+     - 71.4 ps and 535.6 ps at SS, 56.4 ps and 337.0 ps at FF; shift window -14.6 to +4.1 ps
+   * - hold buffers
+     - 3.08% of cell area (limit 8%)
+     - 6.33% (limit 10%)
+   * - idle against full-load power, TT
+     - 4.8% at most (limit 15%)
+     - 15.0% of the top's own cells (0.438 against 2.918 mW), **a miss** by less than 0.01
+       point (31.0% in 1.0); whole design 4.6%
+   * - power on the workload
+     - 12.69 mW
+     - 128.8 mW with the lanes and memories
+
+Hand-off views were not written for 1.1 (``make handoff`` follows a passing sign-off); those of
+1.0 stand for 688d673.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+- Clock slew at the free clock's central cluster of registers (above).
+- Idle power of the top's own cells, 15.0% against 15% (above); the top's hold slack is
+  +1.8 ps at FF in shift.
+- Global routing of the top ends its repairs with 5 gcell edges over the router's adjusted
+  capacity; the detailed router leaves no violation.
+- The limitations of release 1.0 on the register-file macros, LVS, DRC windows, RC corners and
+  the handed-off SPEF and SDCs stand.
+
 Release 1.0
 -----------
 

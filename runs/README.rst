@@ -43,6 +43,9 @@ top idle trials 2b and 3d      GDS           +59.7     0.0        +7.4   n/a    
                                              +53.2     0.0        +7.1
 top idle trials 3 to 3c        GDS           -384.7    n/a        n/a    n/a       n/a   n/a
                                              to +1.5
+top branch trial 6             GDS           +59.8     0.0        n/a    10        0     n/a
+top branch trial 10            GDS           +52.2     0.0        n/a    10        0     n/a
+top closing run of 1.1         GDS           +50.9     0.0        n/a    5         0     n/a
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -72,6 +75,10 @@ router's overflow and the VSS drop at the edge rings, on the lane of route 10
 (``top_overflow_and_vss.rst``). Top route 17 has the new lane and the wider M8 and denser M9
 supply mesh. Lane route 3 and top route 17 are the layouts of the closing run and of the release run; their slack
 is the sign-off's.
+
+The top branch trials built the tree for the branch gate's copies of release 1.1, and the
+closing run of 1.1 is the top of ``make`` on a clean checkout of bc8f050; their slack is the
+flow's final report (setup, the worst corner), and the record is ``top_idle_power.rst``.
 
 The top idle trials added clock gates to the top against its idle power miss, on the lane of
 the closing run (``top_idle_power.rst``); their slack is the flow's. Trial 3d passed the

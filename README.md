@@ -10,59 +10,70 @@ marked and streamed out on a 64-bit AXI4-Stream. The block is implemented in ASA
 `tie_top`, which holds the 18 register-file macros, the mark merger and stream, the register
 port and the clock and reset control.
 
-![The routed top level: eight lanes on the south edge, each lane's pattern table and edge ring above it, the mark lists at the centre](runs/tie_top_route.png)
+![The placed top level of the closing run of 1.1: eight lanes on the south edge, each lane's pattern table and edge ring above it, the mark lists at the centre](runs/tie_top_place.png)
 
-Release 1.0 is commit 688d673 (`doc/release_notes.rst`). The design is **not signed off**:
-the release run, `make signoff`, `make handoff` and `make release` on a clean checkout of
-688d673 with an empty build folder, gives `SIGNOFF PASS` at both levels, and every own check
-passes in that run but one, idle power per level, where the top's own cells draw 31.0% of
-their full-load power when disarmed, against 15%. That miss stands in `signoff/pending`
-(`idle_power_top`) after three kinds of clock gating were tried against it
-(`runs/top_idle_power.rst`). Both levels are routed to GDS with no router violation, meet
-setup and hold at SS, TT and FF in the functional and shift modes, and hold the static drop
-under the specification's shares. The RTL is frozen at 8f5b924 (see below).
+Release 1.1 puts the top's own `core_clk` sinks behind a branch clock gate, built as nine
+copies of one gate on one registered enable, against the idle power miss of release 1.0
+(`doc/specification.rst`, "Branch gate"). Its closing run, `make` on a clean checkout of
+bc8f050 with an empty build folder and 8 threads, then `make signoff` on b097d39 in the same
+folder (the commits between change only the sign-off's record of figures and the shift
+budget of the stream outputs, which no layout reads), gives `SIGNOFF PASS` for the lane
+and `SIGNOFF FAIL` for the top, whose only failing check is clock slew: 20 registers that
+stay on the free clock sit on one chain whose last buffer drives them over 185 um, and
+their clock slew reads 101.7 ps at TT against 60 (the top's DRC, record, goals and levels
+checks had not finished when this was written; every other check of the top passed). Of
+the project's own checks, those run on it so far (clock skew and insertion with the shift
+window, timing through both levels, hold-buffer area, floorplan figures, idle power) pass
+but one: idle power, where the top's own cells draw
+15.0% of their full-load power when disarmed (0.438 against 2.918 mW), over the 15% limit by
+less than 0.01 point, against 31.0% in release 1.0. The design is therefore **not signed
+off**; both misses stand in `signoff/pending`. The scan shift simulation, the clock slew
+script and the lane's idle ADC reset test have not yet run on its layouts.
+
+Release 1.0 (688d673) stays buildable as it was. The RTL is frozen at bb2639e (see below).
 
 ## Targets and results
 
-Figures are from the release run: `make signoff` on a clean checkout of 688d673 with an empty
-build folder, 8 threads, which rebuilt both levels and ran the whole sign-off of
-`signoff/tie_lane.toml` ("lane sign-off"), then of `signoff/tie_top.toml` ("top sign-off"),
-then the project's own checks (`make signoff-checks`, `checks/README.rst`) and the four-state
-reset check on those runs' final netlists and extracted parasitics; then `make handoff` and
-`make release` in the same folder. The design at 688d673 is that of the closing run of
-e8a79a9: the commits between added the release target, documents and run records, and an RTL
-change that was taken back whole (d49bd40). Every figure of `runs/signoff.csv` repeated
-exactly in the release run. `runs/README.rst` has the
-table of layout runs and a record of each run that decided something; `runs/signoff_tie_lane.txt`
-and `runs/signoff_tie_top.txt` hold the verdict lines.
+Figures are from the closing run of release 1.1 (above): `make signoff` ran the whole
+sign-off of `signoff/tie_lane.toml` ("lane sign-off") and of `signoff/tie_top.toml` ("top
+sign-off"); the project's own checks (`checks/README.rst`) ran on those runs' final netlists
+and extracted parasitics, beside the top's sign-off. `make release` ran for the lane only
+(`make release-lane`), beside the sign-off; the top's release bars and `make handoff` did not
+run, since the top's sign-off fails. Rows marked 1.0 are from the release run of 688d673.
+`runs/README.rst` has the table of layout runs and the record of each run that decided
+something; `runs/top_idle_power.rst` has the trials of the branch's clock tree. For 1.1,
+the testbench, its coverage and mutants, the four-state reset check and the wake-up bench
+passed in the clean CI run at b097d39; the rows whose run names release 1.0 were not yet
+read from the closing run. `runs/signoff_tie_lane.txt` holds the lane's verdict lines of the
+closing run; `runs/signoff_tie_top.txt` still holds release 1.0's top run.
 
 | target | specification | result | run |
 |---|---|---|---|
 | lane whole sign-off | SIGNOFF PASS | PASS, 27 checks passed, 7 not applicable (lock among them: the clean checkout's folder has no lock to compare, and `signoff lock` passes in the work tree) | lane sign-off |
-| top whole sign-off | SIGNOFF PASS | PASS, 29 checks passed, 5 not applicable (lock as for the lane) | top sign-off |
+| top whole sign-off | SIGNOFF PASS | FAIL: clock slew 101.7 ps at TT on 20 of 784 clock pins, against 60 ps; 24 checks passed and 4 not applicable, DRC, record, goals and levels still running when this was written | top sign-off |
 | edges taken by the slowest lane's loop | at least 86.8% of core cycles | 87.01% | bench `+test=workload` in both sign-offs |
 | edges lost at two edges per ADC word, all lanes | 0 | 0 | bench `+test=workload` in both sign-offs |
-| testbench runs | every run passes | 12 of 12 at the top, 17 of 17 at the lane (its 5 own runs included), on the RTL and on both final netlists | bench and gatesim of both sign-offs |
-| idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench and 24 of 24 lane rounds of the top bench | `make check-lane-idle-reset`, `+test=reset_adc` in both sign-offs |
-| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 17 of 20 (85%) with its own bench and the lane bench, and 27 of 30 (90%) and 15 of 20 (75%) by its own bench alone | both sign-offs; the release bars for the lane's own bench |
-| release bars | SIGNOFF PASS with `--release` | PASS at both levels: lane 27 passed, top 29 passed | `make release` in the release run |
-| line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% (the lane by its own bench alone) | both sign-offs |
-| no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x` in the release run |
+| testbench runs | every run passes | 12 of 12 at the top, 17 of 17 at the lane (its 5 own runs included), on the RTL and on both final netlists | bench and gatesim of both sign-offs; release 1.0's run, not yet repeated for 1.1 |
+| idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench and 24 of 24 lane rounds of the top bench | `make check-lane-idle-reset`, `+test=reset_adc` in both sign-offs; release 1.0's run, not yet repeated for 1.1 |
+| mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 17 of 20 (85%) with its own bench and the lane bench, and 27 of 30 (90%) and 15 of 20 (75%) by its own bench alone | both sign-offs; the release bars for the lane's own bench; release 1.0's run, not yet repeated for 1.1 |
+| release bars | SIGNOFF PASS with `--release` | lane PASS, 27 passed; top not run | `make release-lane` in the closing run |
+| line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% (the lane by its own bench alone) | both sign-offs; release 1.0's run, not yet repeated for 1.1 |
+| no unknown control output after a 64 ns reset | none | none, in three release orders | `make reset-x` in the release run; release 1.0's run, not yet repeated for 1.1 |
 | lane setup and hold, SS/TT/FF, both modes | met | setup +39.4 ps at SS, hold +9.2 ps at FF | lane sign-off |
-| top setup and hold, SS/TT/FF, both modes | met | setup +43.6 ps at SS, hold +7.3 ps at FF | top sign-off |
-| timing through both levels, SS/TT/FF, both modes, every path | met | met, ports included: setup +36.9 ps at SS, hold +7.3 ps at FF; port paths +43.9 ps setup, +22.5 ps hold | `make check-flat-timing` |
+| top setup and hold, SS/TT/FF, both modes | met | setup +59.2 ps at SS, hold +1.8 ps at FF (shift, `timebase_epoch` to the west stage) | top sign-off |
+| timing through both levels, SS/TT/FF, both modes, every path | met | met, ports included: setup +36.9 ps at SS, hold +2.1 ps at FF; port paths +110.5 ps setup, +2.1 ps hold | `make check-flat-timing` |
 | lane clock skew, latency, clock slew | 80 ps / 350 ps, slew 60 ps | 12.5 ps / 217.5 ps, 26.9 ps | lane sign-off |
-| skew and insertion through both levels at SS | 80 ps / 350 ps ADC, 100 ps / 600 ps core | ADC 5.5 ps / 255.4 ps; core 81.2 ps / 485.4 ps over 40,579 sinks with the memories' clock pins (57.1 ps / 292.9 ps at FF) | `make check-clock-skew` |
-| shift window between each lane's clock pins | `adc_clk` within 60 ps of `core_clk` | +13.9 to +52.4 ps at SS, TT and FF, every lane, edge and side | `make check-clock-skew`; the top's flow (`build/tie_top/shift_window.rpt`) |
-| static IR drop | 1% lane, 2% top | lane 0.23% VDD, 0.26% VSS; top 1.27% VDD, 1.65% VSS | both sign-offs |
-| DRC, LVS, router | clean | clean at both levels; the deck ran on 36 of the lane's 98 windows and 252 of the top's 1,260 | both sign-offs |
-| power on the workload | recorded | lane 12.69 mW; top 230.3 mW with the lanes and memories | both sign-offs |
-| idle power per level | at most 15% of full load | lane 4.8% (u_lane2, the highest of eight: 0.589 against 12.263 mW); top's own cells 31.0% (0.904 against 2.915 mW), a miss; whole design 5.0% (5.619 against 112.771 mW); standard-cell power at TT | `make check-idle-power` |
-| hold buffers per level | under 8% lane, 10% top | lane 3.08% of cell area with the ADC delay cells, top 4.74% | `make check-hold-area` |
+| skew and insertion through both levels at SS | 80 ps / 350 ps ADC, 100 ps / 600 ps core | core 71.4 ps / 535.6 ps over 40,581 sinks with the memories' clock pins (56.4 ps / 337.0 ps at FF); ADC 5.5 ps / 255.0 ps | `make check-clock-skew` |
+| shift window between each lane's clock pins | `adc_clk` within 60 ps of `core_clk` | -14.6 to +4.1 ps at SS, TT and FF, every lane, edge and side | `make check-clock-skew`; the top's flow (`build/tie_top/shift_window.rpt`) |
+| static IR drop | 1% lane, 2% top | lane 0.23% VDD, 0.26% VSS; top 1.27% VDD, 1.65% VSS | both sign-offs; release 1.0's run, not yet repeated for 1.1 |
+| DRC, LVS, router | clean | clean at both levels; the deck ran on 36 of the lane's 98 windows and 252 of the top's 1,260 | both sign-offs; release 1.0's run, not yet repeated for 1.1 |
+| power on the workload | recorded | lane 12.69 mW; top 128.8 mW with the lanes and memories (230.3 mW in 1.0: the memories' share fell from 125.9 to 24.4 mW with their clocks behind the branch) | both sign-offs |
+| idle power per level | at most 15% of full load | lane 4.8% (u_lane2, the highest of eight: 0.589 against 12.265 mW); top's own cells 15.0% (0.438 against 2.918 mW), a miss by less than 0.01 point (31.0% in 1.0); whole design 4.6% (5.153 against 112.772 mW); standard-cell power at TT | `make check-idle-power` |
+| hold buffers per level | under 8% lane, 10% top | lane 3.08% of cell area with the ADC delay cells, top 6.33% | `make check-hold-area` |
 | SLVT share | at most 28% per level | 0% (RVT and LVT only) | `make check-floorplan-figures` |
-| scan shift through every chain | every chain shifts | 4 chains of 12,082 to 12,131 flip-flops (12,073 to 12,122 shift cycles) through all lanes, no wrong or unknown bit | `make check-scan-shift` |
+| scan shift through every chain | every chain shifts | 4 chains of 12,082 to 12,131 flip-flops (12,073 to 12,122 shift cycles) through all lanes, no wrong or unknown bit | `make check-scan-shift`; release 1.0's run, not yet repeated for 1.1 |
 | lane cells | about 26,000 (plan) | 32,893 logic cells | lane sign-off |
-| top logic cells | about 16,000 (plan) | 3,552; 265,463 with the lanes | top sign-off |
+| top logic cells | about 16,000 (plan) | 3,468 | top sign-off |
 | lane outline | 1:2, 58% starting utilization | 67.5 x 135.0 um (9,112.5 um2), frozen with the RTL; 58.3% at start, 63.4% routed | lane sign-off, floorplan log |
 | top die, channels | channels at most 12 um | 620.0 x 196.8 um, channels 10 um | top sign-off |
 
@@ -73,33 +84,44 @@ the fix below moved the starting utilization from 58.0% to 58.3%.
 
 ## RTL freeze
 
-The RTL (`rtl/` and the macro models in `models/`) is frozen at commit 8f5b924, which blocks
-the input FIFO's read on the arming flush edge. The reason for that change was a failing
-test, the lane's `+test=idle_adc_reset`: an ADC reset alone on an idle lane, then arming on a
-flat input, gave a false edge and a ring write during CLEAR in 3 of 6 rounds on the RTL of the
-earlier freeze, f51e8fd (`runs/idle_adc_reset.rst`). Every layout and figure above comes from
-the RTL of 8f5b924. A later RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+The RTL (`rtl/` and the macro models in `models/`) is frozen at commit bb2639e, which puts the
+top's own `core_clk` sinks behind the branch clock gate. The reason for that change was the
+idle power report of release 1.0: the top's own cells drew 31.0% of their full-load power
+when disarmed, against the specification's 15% (`runs/top_idle_power.rst`). The function is
+unchanged at the ports but for one `core_clk` cycle that a register access or a returned
+list waits while the branch wakes (`doc/interface.rst`, "Register port"); the locked
+top-level testbench passes unchanged on the RTL and on both final netlists. The earlier
+freeze, 8f5b924, blocked the input FIFO's read on the arming flush edge after a failing
+`+test=idle_adc_reset` (`runs/idle_adc_reset.rst`). A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 ## Open items
 
-- Idle power of the top's own cells: 31.0% of full load (0.904 against 2.915 mW at TT),
-  against 15%; the design is not signed off while it stands. The core clock tree to the lanes'
-  pins, the memory gates and the top's registers takes 0.49 mW of it. Three kinds of clock
-  gating were tried (`runs/top_idle_power.rst`): gates on every idle register (25.5%, and the
-  lane-bound registers then missed setup), gates on the registers that do not drive the lanes
-  (28.0%), and one gate on the top's whole branch of `core_clk` (13.5%, on its own layout with
-  the sign-off's extraction). The third meets the limit but broke the core clock skew limit
-  through both levels, 179.7 ps against 100 at SS, because the branch tree reached lane 7's
-  two memory gates 120 to 135 ps late; repeaters from the branch's root brought that to
-  114.1 ps. It was taken back (d49bd40); a tree built for the memory gates at the die's ends
-  is the next step. Each lane (at most 4.8%) and the whole design (5.0%) pass.
-- Global routing of the top ends its repairs with 4 to 8 overflowing gcell edges (7 in the
-  release run's top), all over the router's adjusted capacity with free tracks, at the edge
-  rings' pin edges of lanes 4 and 5; the detailed router leaves no violation. Six layouts were
+- Clock slew of the top's registers on the free clock: 101.7 ps at TT on 20 of 784 clock pins,
+  against 60 ps, in the closing run (`signoff/pending`, `tie_top:clocks`). After the tree, the
+  flow feeds the free clock's registers (synchronizers, reset hold, the branch enable's
+  registers, the timebase's west start) by one chain of small buffers for each cluster, so
+  that they stop drawing the tree builder's large buffers while the branch is closed; the
+  cluster at the centre spans 185 um from a BUFx4f. Two layouts of the flow alone were tried
+  after the run and judged by the sign-off's clock check alone: a BUFx12f as the chain's last
+  stage (66.3 ps on one pin, and idle 15.0% on the flow's extraction) and a BUFx16f at the
+  middle of the cluster's extent (64.4 ps on four pins); neither passes, and neither is
+  committed. Splitting the cluster into chains of at most about 60 um, within the idle limit's
+  0.4 points of room, or letting the tree builder build the last stage, is the next step;
+  the fix needs a new top sign-off.
+- Idle power of the top's own cells: 15.0% of full load in the closing run (0.438 against
+  2.918 mW), over the limit by less than 0.01 point. The branch gate took it from 31.0%; what
+  still runs is the free `core_clk` tree to the lanes' pins and the copies (21 buffers,
+  0.22 mW on a trial layout), the `mem_clk` tree to the stream's gate (0.06 mW) and the free
+  registers' chains. Layouts of the same flow read 14.6% and 14.9% on the flow's extraction
+  (`runs/top_idle_power.rst`). The fix of the clock slew above must keep or widen this margin.
+- Global routing of the top ends its repairs with 4 to 10 overflowing gcell edges (5 in the
+  closing run's top of 1.1, 7 in release 1.0's), all over the router's adjusted capacity with free
+  tracks; in release 1.0 they lay at the edge rings' pin edges of lanes 4 and 5, and the five of
+  1.1 were not located. The detailed router leaves no violation. Six layouts were
   tried against it (`runs/top_overflow_and_vss.rst`); none reached zero.
-- The shift window at SS comes within 8 ps of its 60 ps bound on lanes 2 to 5; it moved by
-  some 20 ps between layouts of the scan clock tree.
+- The top's hold slack is thin: +1.8 ps at FF in shift (`timebase_epoch` to the west stage's
+  registers behind their own gate), +2.1 ps through both levels.
 - The architecture's finer budgets for the top's core clock (lane pins within 20 ps, macros and
   top flip-flops within 15 ps of the lanes' mean) are not met; the specification's limit
   through both levels is (see the skew row).
@@ -127,19 +149,19 @@ The test command is
 
 It runs, in three streams side by side, the reference model's tests, the testbench on the RTL
 at both levels with its line and branch coverage, the four-state reset check, the lane's idle
-ADC reset test and the lane's mutants; the top's mutants; and the lane's flow through
-placement with checks for unconstrained endpoints, unmatched constraints, illegal macros and
-unconnected supplies, the equivalence of the placed lane with its RTL, the early sign-off of
-both levels (the top on its synthesized netlist, with the lane's views from its placement)
-and the floorplan and scan check. A clean run of `.ci/run` with an empty home folder took
-15.6 minutes (934 s) on this machine and passed at cacebd0, the commit before this
-README's last change (at 688d673, at low priority beside the release run, 1,023 s).
+ADC reset test, the branch gate's wake-up bench (`make check-branch-wake`) and the lane's
+mutants; the top's mutants; and the lane's flow through placement with checks for
+unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the
+equivalence of the placed lane with its RTL, the early sign-off of both levels (the top on its
+synthesized netlist, with the lane's views from its placement) and the floorplan and scan
+check. A clean run of `.ci/run` with an empty home folder passed at b097d39 in 2,883 s, at the
+lowest priority beside the closing run's sign-off and two layout runs; alone, the same
+checks took 1,101 s at b5ea7bd (beside one layout run) and 934 s in release 1.0.
 
-`make` alone builds both levels to GDS with the lane's views and the layout pictures (7
-minutes on 8 threads in the release run). `make signoff` runs the sign-off of both levels,
-the project's own checks (`make signoff-checks`) and the four-state reset check; in the
-release run it took 109 minutes, beside other runs, and ended with the idle power check's
-failure, the only one. `make release` then runs the release bars of both levels side by side
+`make` alone builds both levels to GDS with the lane's views and the layout pictures (12
+minutes on 8 threads in the closing run). `make signoff` runs the sign-off of both levels,
+the project's own checks (`make signoff-checks`) and the four-state reset check.
+`make release` then runs the release bars of both levels side by side
 (`signoff run ... --release`, into `build/sig_release_lane` and `build/sig_release_top`).
 `make handoff` writes the hand-off views of both levels from their routed databases into
 `build/handoff/tie_lane` and `build/handoff/tie_top`: GDS, LEF abstract, Liberty views at SS,
