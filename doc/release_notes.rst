@@ -36,8 +36,8 @@ of the project's own checks, passes in the closing run.
      - ``tie_top``
    * - whole sign-off (``make signoff``)
      - SIGNOFF PASS, 27 passed, 7 not applicable
-     - SIGNOFF FAIL, clocks (slew) failed; 24 passed and 4 not applicable, DRC, record, goals
-       and levels still running when this was written
+     - SIGNOFF FAIL, 27 passed, 5 not applicable; clocks (slew) failed, and record (a power
+       figure recorded from a run that read an older lane report; corrected)
    * - release bars (``make release``)
      - SIGNOFF PASS, 27 passed, 7 not applicable
      - not run, as the sign-off fails
@@ -56,7 +56,7 @@ of the project's own checks, passes in the closing run.
        point (31.0% in 1.0); whole design 4.6%
    * - power on the workload
      - 12.69 mW
-     - 128.8 mW with the lanes and memories
+     - 230.3 mW with the lanes and memories
 
 Hand-off views were not written for 1.1 (``make handoff`` follows a passing sign-off); those of
 1.0 stand for 688d673.

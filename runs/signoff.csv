@@ -32,7 +32,7 @@ tie_top,exceptions,26
 tie_top,hold_slack_ns,0.001753
 tie_top,max_delays_ns,21.671
 tie_top,period_ns,1.111
-tie_top,power_mw,128.835
+tie_top,power_mw,230.347
 tie_top,setup_slack_ns,0.059246
 tie_top,synth_cells,3468
 tie_top,timed_endpoints,11148

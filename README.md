@@ -20,8 +20,12 @@ folder (the commits between change only the sign-off's record of figures and the
 budget of the stream outputs, which no layout reads), gives `SIGNOFF PASS` for the lane
 and `SIGNOFF FAIL` for the top, whose only failing check is clock slew: 20 registers that
 stay on the free clock sit on one chain whose last buffer drives them over 185 um, and
-their clock slew reads 101.7 ps at TT against 60 (the top's DRC, record, goals and levels
-checks had not finished when this was written; every other check of the top passed). Of
+their clock slew reads 101.7 ps at TT against 60. The top's record check failed as well: its
+power figure had been recorded from a run of the figure checks that read an older copy of the
+lane's report (128.84 mW against the sign-off's 230.35 mW, which equals release 1.0's); the
+record is corrected in the landing commit. Every other check of the top passed, DRC and LVS
+included. `make signoff` stopped at the top's failure, so the project's own checks were run
+beside it, by their scripts, on the sign-off's final netlists and parasitics. Of
 the project's own checks, those run on it so far (clock skew and insertion with the shift
 window, timing through both levels, hold-buffer area, floorplan figures, idle power) pass
 but one: idle power, where the top's own cells draw
@@ -45,12 +49,12 @@ something; `runs/top_idle_power.rst` has the trials of the branch's clock tree. 
 the testbench, its coverage and mutants, the four-state reset check and the wake-up bench
 passed in the clean CI run at b097d39; the rows whose run names release 1.0 were not yet
 read from the closing run. `runs/signoff_tie_lane.txt` holds the lane's verdict lines of the
-closing run; `runs/signoff_tie_top.txt` still holds release 1.0's top run.
+closing run; `runs/signoff_tie_top.txt` the top's.
 
 | target | specification | result | run |
 |---|---|---|---|
 | lane whole sign-off | SIGNOFF PASS | PASS, 27 checks passed, 7 not applicable (lock among them: the clean checkout's folder has no lock to compare, and `signoff lock` passes in the work tree) | lane sign-off |
-| top whole sign-off | SIGNOFF PASS | FAIL: clock slew 101.7 ps at TT on 20 of 784 clock pins, against 60 ps; 24 checks passed and 4 not applicable, DRC, record, goals and levels still running when this was written | top sign-off |
+| top whole sign-off | SIGNOFF PASS | FAIL: 27 passed; failed clocks (clock slew 101.7 ps at TT on 20 of 784 clock pins, against 60 ps) and record (power_mw 230.35 against a recorded 128.84, see above); 5 not applicable | top sign-off |
 | edges taken by the slowest lane's loop | at least 86.8% of core cycles | 87.01% | bench `+test=workload` in both sign-offs |
 | edges lost at two edges per ADC word, all lanes | 0 | 0 | bench `+test=workload` in both sign-offs |
 | testbench runs | every run passes | 12 of 12 at the top, 17 of 17 at the lane (its 5 own runs included), on the RTL and on both final netlists | bench and gatesim of both sign-offs; release 1.0's run, not yet repeated for 1.1 |
@@ -67,7 +71,7 @@ closing run; `runs/signoff_tie_top.txt` still holds release 1.0's top run.
 | shift window between each lane's clock pins | `adc_clk` within 60 ps of `core_clk` | -14.6 to +4.1 ps at SS, TT and FF, every lane, edge and side | `make check-clock-skew`; the top's flow (`build/tie_top/shift_window.rpt`) |
 | static IR drop | 1% lane, 2% top | lane 0.23% VDD, 0.26% VSS; top 1.27% VDD, 1.65% VSS | both sign-offs; release 1.0's run, not yet repeated for 1.1 |
 | DRC, LVS, router | clean | clean at both levels; the deck ran on 36 of the lane's 98 windows and 252 of the top's 1,260 | both sign-offs; release 1.0's run, not yet repeated for 1.1 |
-| power on the workload | recorded | lane 12.69 mW; top 128.8 mW with the lanes and memories (230.3 mW in 1.0: the memories' share fell from 125.9 to 24.4 mW with their clocks behind the branch) | both sign-offs |
+| power on the workload | recorded | lane 12.69 mW; top 230.3 mW with the lanes and memories | both sign-offs |
 | idle power per level | at most 15% of full load | lane 4.8% (u_lane2, the highest of eight: 0.589 against 12.265 mW); top's own cells 15.0% (0.438 against 2.918 mW), a miss by less than 0.01 point (31.0% in 1.0); whole design 4.6% (5.153 against 112.772 mW); standard-cell power at TT | `make check-idle-power` |
 | hold buffers per level | under 8% lane, 10% top | lane 3.08% of cell area with the ADC delay cells, top 6.33% | `make check-hold-area` |
 | SLVT share | at most 28% per level | 0% (RVT and LVT only) | `make check-floorplan-figures` |
