@@ -158,9 +158,9 @@ mutants; the top's mutants; and the lane's flow through placement with checks fo
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the
 equivalence of the placed lane with its RTL, the early sign-off of both levels (the top on its
 synthesized netlist, with the lane's views from its placement) and the floorplan and scan
-check. A clean run of `.ci/run` with an empty home folder passed at b097d39 in 2,883 s, at the
-lowest priority beside the closing run's sign-off and two layout runs; alone, the same
-checks took 1,101 s at b5ea7bd (beside one layout run) and 934 s in release 1.0.
+check. A clean run of `.ci/run` with an empty home folder passed at a2b9ba7, the commit
+before this README's last change, in 792 s (13.2 minutes); at b097d39 it passed in 2,883 s at
+the lowest priority beside the closing run's sign-off.
 
 `make` alone builds both levels to GDS with the lane's views and the layout pictures (12
 minutes on 8 threads in the closing run). `make signoff` runs the sign-off of both levels,
