@@ -325,7 +325,12 @@ foreach copy $copies {
 # The registers that stay on the free clock (synchronizers, reset hold, the enable's
 # registers, the timebase's west stage) were delayed to the lanes' registers by long chains
 # of the builder's large buffers, which run while the branch is closed. Each cluster of them
-# takes one chain of small buffers from a tap near it instead.
+# takes one chain of small buffers from a tap near it instead. A cluster's registers lie
+# less than 50 um apart in x. With 100 um, one last stage drove registers 185 um apart and
+# broke the clock slew limit (101.7 ps against 60 at TT in the closing run of release 1.1);
+# a register farther out that shared the chain and had a last stage of its own came 100 ps
+# after the lanes' registers (run record *Top: idle power of the top's own cells*, trials
+# 13 and 14).
 set free_sinks {}
 foreach tap [free_taps $root] {
   foreach iterm [$tap getITerms] {
@@ -336,24 +341,50 @@ foreach tap [free_taps $root] {
     lappend free_sinks [list [lindex [$inst getLocation] 0] $iterm]
   }
 }
-set clusters {}
-set cluster {}
-set last_x ""
-foreach entry [lsort -integer -index 0 $free_sinks] {
-  lassign $entry x iterm
-  if { $last_x ne "" && $x - $last_x > 100 * $dbu } {
-    lappend clusters $cluster
-    set cluster {}
+
+# lists of the clock pins of sinks sorted by x, split where two neighbours lie more than
+# a gap apart
+proc split_by_x { entries gap } {
+  set parts {}
+  set part {}
+  set last_x ""
+  foreach entry [lsort -integer -index 0 $entries] {
+    lassign $entry x iterm
+    if { $last_x ne "" && $x - $last_x > $gap } {
+      lappend parts $part
+      set part {}
+    }
+    lappend part $entry
+    set last_x $x
   }
-  lappend cluster $iterm
-  set last_x $x
-}
-if { [llength $cluster] > 0 } {
-  lappend clusters $cluster
+  if { [llength $part] > 0 } {
+    lappend parts $part
+  }
+  return $parts
 }
 
-# a chain of small buffers from a tap to a cluster's clock pins, the last one stronger
-proc set_feed { name tap count x y loads } {
+proc centre { iterms } {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
+}
+
+proc iterms_of { entries } {
+  set iterms {}
+  foreach entry $entries {
+    lappend iterms [lindex $entry 1]
+  }
+  return $iterms
+}
+
+# a chain of small buffers at (x, y) from a tap to a cluster's clock pins, the last stage
+# of the given master
+proc set_feed { name tap count x y loads last } {
   set block [ord::get_db_block]
   set db [ord::get_db]
   foreach inst [$block getInsts] {
@@ -372,7 +403,7 @@ proc set_feed { name tap count x y loads } {
   }
   set net $tap
   for { set index 0 } { $index < $count } { incr index } {
-    set master [expr { $index == $count - 1 ? "BUFx4f_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L" }]
+    set master [expr { $index == $count - 1 ? $last : "BUFx2_ASAP7_75t_L" }]
     set buffer [odb::dbInst_create $block [$db findMaster $master] "${name}_$index"]
     set below [odb::dbNet_create $block "${name}_${index}_net"]
     $buffer setLocation $x $y
@@ -386,24 +417,28 @@ proc set_feed { name tap count x y loads } {
   }
 }
 
+proc group_slew { group } {
+  set slew 0.0
+  foreach iterm $group {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [expr { max($slew, [get_property $pin slew_max]) }]
+  }
+  return $slew
+}
+
 set index 0
-foreach cluster $clusters {
-  set sum_x 0
-  set sum_y 0
+foreach cluster_entries [split_by_x $free_sinks [expr { 50 * $dbu }]] {
+  set cluster [iterms_of $cluster_entries]
+  lassign [centre $cluster] x y
   set pins {}
   foreach iterm $cluster {
     set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
     if { [string match ICG* [[$inst getMaster] getName]] } {
       set pins [concat $pins [sinks_below [[$inst findITerm GCLK] getNet]]]
     } else {
       lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     }
   }
-  set x [expr { $sum_x / [llength $cluster] }]
-  set y [expr { $sum_y / [llength $cluster] }]
   set old_nets {}
   foreach iterm $cluster {
     lappend old_nets [$iterm getNet]
@@ -415,6 +450,29 @@ foreach cluster $clusters {
   set name "free_clock$index"
   lappend ::groups [sample $pins 16]
 
+  # The last stage is the smallest buffer that keeps the cluster's clock pins under 40 ps of
+  # slew on the estimate at placement (slow corner, the tree's M5 wires), the largest where
+  # none does. That estimate reads high: 71.8 ps for a BUFx12f whose 19 registers read
+  # 38.2 ps at TT in sign-off (trial 13).
+  set near ""
+  set near_distance 1e12
+  foreach tap [free_taps $root] {
+    lassign [[[net_driver $tap] getInst] getLocation] u v
+    if { abs($u - $x) + abs($v - $y) < $near_distance } {
+      set near_distance [expr { abs($u - $x) + abs($v - $y) }]
+      set near $tap
+    }
+  }
+  foreach last {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {
+    set_feed $name $near 2 $x $y $cluster $last
+    set slew [group_slew $cluster]
+    if { $slew < 40.0 } {
+      break
+    }
+  }
+  utl::report [format "branch clocks: last stage %s for %d registers on the free clock, slew %.1f ps" \
+    $last [llength $cluster] $slew]
+
   set best ""
   set best_cost 1e12
   foreach tap [free_taps $root] {
@@ -422,14 +480,14 @@ foreach cluster $clusters {
     if { abs($u - $x) + abs($v - $y) > $tap_reach } {
       continue
     }
-    set_feed $name $tap 1 $x $y $cluster
+    set_feed $name $tap 1 $x $y $cluster $last
     set gap [expr { [mean_arrival $pins] - [lane_target] }]
     set center [expr { max(1, 1 + int(round(-$gap / $step_ps))) }]
     foreach count [list [expr { $center - 1 }] $center [expr { $center + 1 }]] {
       if { $count < 1 } {
         continue
       }
-      set_feed $name $tap $count $x $y $cluster
+      set_feed $name $tap $count $x $y $cluster $last
       lassign [tree_cost] cost worst
       if { $cost < $best_cost } {
         set best_cost $cost
@@ -439,7 +497,7 @@ foreach cluster $clusters {
     }
   }
   lassign $best tap count
-  set_feed $name $tap $count $x $y $cluster
+  set_feed $name $tap $count $x $y $cluster $last
   utl::report [format "branch clocks: %d registers on the free clock fed from %s through %d buffers, cost %.0f ps2, spread %.1f ps" \
     [llength $cluster] [$tap getName] $count $best_cost $best_worst]
   incr index

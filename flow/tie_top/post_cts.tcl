@@ -9,6 +9,7 @@ foreach entry $::branch_gate_pins {
   $iterm connect $net
 }
 source $::env(PROJECT_FLOW_DIR)/tie_top/memory_clocks.tcl
+source $::env(PROJECT_FLOW_DIR)/tie_top/port_buffers.tcl
 source $::env(PROJECT_FLOW_DIR)/tie_top/branch_clocks.tcl
 
 source $::env(PROJECT_FLOW_DIR)/scripts/post_cts.tcl
