@@ -24,16 +24,16 @@ tie_top,bench_idle_start_ns,24218.2
 tie_top,bench_load_end_ns,22267.8
 tie_top,bench_load_start_ns,1194.3
 tie_top,bench_lost_edges,0
-tie_top,cell_area_um2,1539.34
+tie_top,cell_area_um2,1527.01
 tie_top,core_area_um2,120280
 tie_top,die_area_um2,122040
 tie_top,excepted_endpoints,735
 tie_top,exceptions,26
-tie_top,hold_slack_ns,0.001753
+tie_top,hold_slack_ns,0.006067
 tie_top,max_delays_ns,21.671
 tie_top,period_ns,1.111
-tie_top,power_mw,230.347
-tie_top,setup_slack_ns,0.059246
+tie_top,power_mw,230.336
+tie_top,setup_slack_ns,0.060353
 tie_top,synth_cells,3468
 tie_top,timed_endpoints,11148
-tie_top,wire_length_um,386086
+tie_top,wire_length_um,385723
