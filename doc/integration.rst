@@ -9,7 +9,8 @@ own logic. The chip sees only ``tie_top``. This manual gives what the chip team 
 supply, clock, reset, test and time it. The function behind the ports is given in *Yadkin-TIE
 specification* and the ports, registers and handshakes in *Yadkin-TIE interface*.
 
-Every figure names the run that made it. Most come from the release run and its two sign-offs:
+Every figure names the run that made it. Most come from the closing run of release 1.1 and its
+two sign-offs; figures that release 1.1 did not change name release 1.0's release run:
 
 .. list-table::
    :header-rows: 1
@@ -17,23 +18,28 @@ Every figure names the run that made it. Most come from the release run and its 
 
    * - Name used here
      - Run
-   * - release run
+   * - closing run
+     - ``make``, ``make signoff`` and ``make handoff`` on a clean checkout of commit a2d5aec, with
+       an empty build folder and 8 threads, with ``make release-lane`` beside the sign-off and
+       ``make release-top`` after it at c0a3d09 (which changes only the open list and the runs'
+       records). Its layouts are lane route 3, the same lane as in release 1.0, and the top of
+       the closing run of 1.1.
+   * - lane sign-off run
+     - the whole sign-off of ``tie_lane`` in the closing run
+   * - top sign-off run
+     - the whole sign-off of ``tie_top`` in the closing run, with the lane of the lane sign-off
+       run inside it
+   * - release run (1.0)
      - ``make``, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of
        commit 688d673, with an empty build folder and 8 threads. Its layouts are lane route 3 and
        top route 17.
-   * - lane sign-off run
-     - the whole sign-off of ``tie_lane`` in the release run
-   * - top sign-off run
-     - the whole sign-off of ``tie_top`` in the release run, with the lane of the lane sign-off run
-       inside it
 
-Both sign-off runs ended in ``SIGNOFF PASS``. Both layouts carry the RTL frozen at 8f5b924, with
-the input FIFO's read blocked on the arming flush edge, the lane's shift window and the top's wider
-M8 and denser M9. The project's own checks named below ran on the final netlists, layouts and
-parasitics of the two sign-off runs, and the hand-off views are those of the release run. Every one
-of them passed except the idle power check, which fails on the top's own cells (see `Hold buffers
-and idle power`_). The few figures that the release run does not give name the older run that made
-them.
+Both sign-off runs of the closing run ended in ``SIGNOFF PASS``. Both layouts carry the RTL frozen
+at bb2639e, with the top's branch gate (see `Branch of core_clk`_). The project's own checks named
+below ran on the final netlists, layouts and parasitics of the two sign-off runs, and every one of
+them passed, idle power per level among them. The hand-off views are those of the closing run.
+The floorplan, pins and supply mesh are those of release 1.0; figures of those sections that name
+the release run (1.0) hold for both layouts unless a section says otherwise.
 
 
 Outline and placement
@@ -418,12 +424,26 @@ and skew the latest less the earliest, over the sinks listed.
      - Skew FF
      - Run
    * - ``core_clk``
-     - through both levels: 40,579 sinks (every lane's registers, the top's registers and the 34
-       macro clock pins)
-     - 404.2 to 485.4
-     - 81.2
-     - 235.8 to 292.9
-     - 57.1
+     - through both levels: 40,581 sinks (every lane's registers, the top's 531 registers and
+       gates and the 34 macro clock pins)
+     - 466.4 to 534.0
+     - 67.7
+     - 275.8 to 334.4
+     - 58.6
+     - A
+   * - ``core_clk``
+     - of those, the top's 531 registers and gates
+     - 481.9 to 534.0
+     - 52.2
+     - 280.8 to 334.4
+     - 53.7
+     - A
+   * - ``core_clk``
+     - of those, the 34 macro clock pins
+     - 480.7 to 533.6
+     - 52.9
+     - 281.0 to 309.4
+     - 28.4
      - A
    * - ``core_clk``
      - the lane alone, 5,002 sinks from its pin
@@ -433,7 +453,7 @@ and skew the latest less the earliest, over the sinks listed.
      - 10.076
      - B
    * - ``core_clk``
-     - the top's 529 own registers
+     - the top's 529 own registers, release 1.0 (before the branch gate)
      - 408.933 to 443.503
      - 34.570
      - 235.730 to 265.668
@@ -441,9 +461,9 @@ and skew the latest less the earliest, over the sinks listed.
      - C
    * - ``adc_clk<n>``
      - through both levels, 965 sinks each
-     - 248.9 to 255.4
+     - 240.5 to 246.7
      - 5.5
-     - 142.1 to 150.2
+     - 135.7 to 143.5
      - 7.3
      - A
    * - ``adc_clk``
@@ -476,10 +496,63 @@ and skew the latest less the earliest, over the sinks listed.
      - B
 
 Runs: A is the project's clock skew check (``make check-clock-skew``) on the final netlists and
-parasitics of both sign-off runs. Its ADC row spans all eight clocks and gives the largest skew of
-any one. B and C are the clock sink arrivals in the timing reports of the lane and the top sign-off
-runs. The limits through both levels are 600 ps insertion and 100 ps skew on ``core_clk``, 350 ps
+parasitics of both sign-off runs of the closing run. Its ADC row spans all eight clocks and gives
+the largest skew of any one. B is the clock sink arrivals in the timing reports of the lane
+sign-off run (the lane is that of release 1.0, and its figures are unchanged). C is the clock
+sink arrivals in the timing reports of the top sign-off run of the release run (1.0); the top's
+``mem_clk`` and ``scan_clk`` trees were not measured this way for 1.1, but the project's timing
+check through both levels gives their mean latency at SS as 279.1 ps over 253 registers
+(``mem_clk``) and 473.5 ps over 784 (``scan_clk``, shift) in the closing run. The limits through both levels are 600 ps insertion and 100 ps skew on ``core_clk``, 350 ps
 and 80 ps on each ADC clock. Through both levels ``scan_clk`` was not measured as a whole.
+
+Branch of ``core_clk``
+----------------------
+
+The top's own ``core_clk`` sinks sit behind a branch gate, built as nine copies of one ICG on one
+registered enable: ``u_branch_gate_centre`` (LVT ICGx4) clocks the register port's state, address
+and data registers, the timebase's centre stage, the merger's gate and the mark lists' write-side
+gates, and ``u_branch_gate_lane0`` to ``u_branch_gate_lane7`` (LVT ICGx2), each between its lane's
+two macros, clock that lane's pattern-table and edge-ring gates. The enable is
+``u_branch_enable``. The lanes' ``core_clk`` pins, the core reset synchronizer and hold, the
+register port's request synchronizer, the merger's synchronizers, the timebase's west stage and
+the enable's registers stay on the free clock. *Yadkin-TIE specification*, "Branch gate", gives
+every wake term and the reason for each free sink.
+
+The branch closes two cycles after its last wake term falls and wakes as follows; the extra
+latency is against a branch that is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Event while the branch is closed
+     - First branch edge
+     - Extra latency
+   * - ``reg_req`` synchronized (cycle n)
+     - end of cycle n + 1
+     - 1 ``core_clk`` cycle
+   * - a returned list, r moves, synchronized (cycle n)
+     - end of cycle n + 1
+     - 1 ``core_clk`` cycle
+   * - ``timebase_start`` (cycle n)
+     - end of cycle n + 1
+     - none
+   * - ``core_rst_n`` asserted
+     - next edge
+     - none
+
+So a register access on a closed branch acknowledges one ``core_clk`` cycle later than on an open
+one (*Yadkin-TIE interface*, "Register port"), and arming a lane keeps the branch open through
+the write until the lane's own terms take over. In ``shift`` every copy is transparent through
+``scan_en``; in capture the enable's registers are scan flip-flops and follow the captured wake
+terms.
+
+Below the copies, the flow puts each memory gate at its macro's clock pin and the lane's copy
+between them. After the tree each copy takes a tap of the free tree three levels below the root
+or lower and a chain of LVT delay buffers below it, which stops with the branch, chosen to bring
+every group of the top's sinks to the lanes' registers at SS and FF. The free registers take short
+chains of small buffers from taps near them, in clusters under 50 um wide. The buffers on the
+functional clock ports and on each lane's ``adc_clk`` pin are BUFx4f.
 
 Scan clock in shift
 -------------------
@@ -517,7 +590,9 @@ layout flow keeps as built:
 
 Each ADC multiplexer stands in the strip beside its lane's ``adc_clk`` pin. The core multiplexer's
 output feeds the ``core_clk`` tree, which reaches every lane's ``core_clk`` pin, the macros and the
-top's registers. Positions are the cells' origins in the DEF of the top sign-off run.
+top's registers. Positions are the cells' origins in the DEF of the release run's (1.0) top
+sign-off run; in the closing run's they lie within 1.1 um of these (``scan_clock_channel`` at
+309.366, 127.710 um, ``scan_clock_leaf3`` at 543.240, 3.240 um).
 
 Shift window between a lane's clock pins
 ----------------------------------------
@@ -549,25 +624,29 @@ Two checks hold the top to the window, and each fails outside it:
      - Lanes nearest the limit
      - Run
    * - SS
-     - +33.6 to +51.7 ps
-     - 2 and 3 (+51.7, +50.5 ps late)
+     - -25.2 to -2.0 ps
+     - 4 and 5 (-24.7, -25.2 ps late)
      - A
    * - TT
-     - +21.8 to +41.1 ps
-     - 2 and 3
+     - -14.8 to -0.1 ps
+     - 4 and 5
      - A
    * - FF
-     - +15.5 to +35.0 ps
-     - 2 and 3
+     - -10.2 to +2.0 ps
+     - 4 and 5
      - A
    * - all, both edges
-     - +13.9 to +52.4 ps
+     - -25.2 to +4.4 ps
      -
      - A
    * - all, both edges
-     - +19.4 to +54.4 ps
-     - 2 and 4 (+54.4, +53.8 ps at SS)
+     - -23.6 to +7.7 ps
+     - 5 (-23.6 ps at SS)
      - the top flow's own report on the layout of the top sign-off run
+
+Release 1.0's top read +13.9 to +52.4 ps (run A of the release run). In 1.1 the ``core_clk``
+tree behind the core multiplexer, which the scan clock takes in shift, was rebuilt for the branch,
+and the buffer on each lane's ``adc_clk`` pin is a BUFx4f.
 
 The lane of the lane sign-off run carries the window in its shift constraints, so that run timed
 the paths between the trees over it. Its worst slacks over both modes and all three corners are
@@ -906,30 +985,31 @@ highest of the eight lanes.
    * - lane
      - 3.08% (2,056 hold buffers and 760 ADC delay cells, 233.3 of 5,499.9 um2)
      - 8%
-     - 4.8% (``u_lane2``, 0.589 against 12.263 mW), lanes 3.9 to 4.8%
+     - 4.8% (``u_lane2``, 0.589 against 12.264 mW), lanes 3.9 to 4.8%
      - 15%
    * - top
-     - 4.74% (836 hold buffers, 71.2 of 1,503.2 um2)
+     - 6.05% (1,097 hold buffers, 92.5 of 1,527.0 um2)
      - 10%
-     - 31.0% (0.904 against 2.915 mW), a miss
+     - 14.4% of the top's own cells (0.417 against 2.902 mW)
      - 15%
    * - whole design
      -
      -
-     - 5.0% (5.619 against 112.771 mW)
+     - 4.6% (5.132 against 112.754 mW)
      - 15%
 
 Runs: the project's hold-buffer area check (``make check-hold-area``) and idle power check
-(``make check-idle-power``) on the final layouts, netlists and parasitics of both sign-off runs.
-The idle windows are 1,163.1 to 22,195.5 ns at full load and 24,179.3 to 26,139.3 ns disarmed.
+(``make check-idle-power``) on the final layouts, netlists and parasitics of both sign-off runs
+of the closing run. The idle windows are 1,214.3 to 22,247.8 ns at full load and 24,238.2 to
+26,198.2 ns disarmed.
 
-The top's own cells miss the idle limit: with every lane disarmed they draw 31.0% of their
-full-load power against 15%, and the idle power check fails. In the layouts of the closing run
-(``make signoff`` on a clean checkout of e8a79a9, the same design) the ``core_clk`` tree to the
-lanes' pins, the memory gates and the top's registers took 0.49 mW of the 0.904 mW, and the
-ungated timebase and register port registers 0.25 mW. Three kinds of clock gating were tried against the miss, as the run
-record *Top: idle power of the top's own cells* describes, and the design is not signed off while
-it stands. The miss stands on the project's pending list.
+With every lane disarmed, what still draws power in the top's own cells is the free ``core_clk``
+tree to the lanes' pins and the branch gate's copies (21 buffers, 0.234 mW), the ``mem_clk`` tree
+up to the stream side's gate (15 buffers, 0.067 mW), the free registers' chains (12 buffers,
+0.036 mW), the ADC clocks' port buffers and the buffers on the lanes' ``adc_clk`` pins (16,
+0.022 mW), the free registers themselves and leakage (0.011 mW). Release 1.0 read 31.0% (0.904
+against 2.915 mW) without the branch gate; the run record *Top: idle power of the top's own
+cells* has the trials between.
 
 
 Hand-off views
@@ -937,9 +1017,10 @@ Hand-off views
 
 ``make handoff`` writes one folder a level, ``build/handoff/tie_lane/`` and
 ``build/handoff/tie_top/``, from that level's current layout in ``build/``. The views match a
-signed-off layout only when that layout is the one built there. In the release run they were
-written from lane route 3 and top route 17, the layouts of both sign-off runs, and their manifests
-were checked at commit 688d673.
+signed-off layout only when that layout is the one built there. In the closing run they were
+written from lane route 3 and the top of the closing run, the layouts of both sign-off runs, and
+their manifests were checked at commit a2d5aec: 14 files a level, none missing, empty or older
+than its layout. Release 1.0's views were written from lane route 3 and top route 17 at 688d673.
 
 .. list-table::
    :header-rows: 1
@@ -1013,9 +1094,11 @@ Not checked, or estimated
      - signed off as a whole in the top sign-off run, which routed the top with it. Its IR figures
        rest on the assumed bump array and the macros' stated power.
    * - RTL of the signed-off layouts
-     - 8f5b924, with the input FIFO fix. Both layouts of the release run carry it.
+     - bb2639e, with the top's branch gate. Both layouts of the closing run carry it; the lane's
+       RTL is that of 8f5b924.
    * - modes
      - only ``func`` and ``shift``. No capture mode was timed.
    * - top global routing
-     - 7 overflowing edges (7 tracks) at the end of global routing, after its repairs, on top
-       route 17 in the release run, no violation left by the detailed router
+     - 12 overflowing edges (12 tracks) at the end of global routing, after its repairs, on the
+       top of the closing run (7 on top route 17 in the release run), not located; no violation
+       left by the detailed router

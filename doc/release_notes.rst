@@ -4,10 +4,11 @@ Yadkin-TIE release notes
 Release 1.1
 -----------
 
-Commit: the commit that adds this entry. RTL frozen at bb2639e. Closing run: ``make`` on a clean
-checkout of bc8f050 with an empty build folder and 8 threads, then ``make signoff`` on b097d39
-in the same folder (the commits between change only the sign-off's record of figures and the
-shift budget of the stream outputs), and ``make release-lane`` beside it.
+Commit: the commit that adds this entry. RTL frozen at bb2639e. Closing run: ``make``, ``make
+signoff`` and ``make handoff`` on a clean checkout of a2d5aec with an empty build folder and 8
+threads, ``make release-lane`` beside the sign-off, and ``make release-top`` after it at c0a3d09
+in the same folder (which removes the closed idle row from the open list and adds the verdict
+lines).
 
 Release 1.1 puts the top's own ``core_clk`` sinks behind a branch clock gate against the idle
 power miss of release 1.0 (31.0% of full load in the top's own cells, against 15%). The gate is
@@ -17,15 +18,17 @@ memory gates (*Yadkin-TIE specification*, "Branch gate"). A register access or a
 that arrives while the branch is closed waits one ``core_clk`` cycle for it to wake. After the
 clock tree, the flow balances each copy by its tap and a chain of delay buffers below it, which
 stops with the branch, and feeds the registers that stay on the free clock through short chains
-of small buffers.
+of small buffers, in clusters under 50 um wide. The builder's buffers on the clock ports and on
+the lanes' ``adc_clk`` pins, each driving one pin, are BUFx4f. A first closing run (at bc8f050
+and b097d39) failed the sign-off's clock slew at one cluster 185 um wide (101.7 ps against 60)
+and read 15.0% idle; the flow of d6aada2 fixed both (*Top: idle power of the top's own cells*,
+trials 11 to 15).
 
 Sign-off
 ^^^^^^^^
 
-The block is **not signed off**: the top's sign-off fails on clock slew at 20 registers of the
-free clock (101.7 ps at TT, against 60), and the idle power check reads 15.0% for the top's own
-cells, just over its 15%. Every other check of both levels that finished, and every other one
-of the project's own checks, passes in the closing run.
+The block is **signed off**: both levels pass the sign-off in one ``make signoff``, and every one
+of the project's own checks passes in it.
 
 .. list-table::
    :header-rows: 1
@@ -36,39 +39,49 @@ of the project's own checks, passes in the closing run.
      - ``tie_top``
    * - whole sign-off (``make signoff``)
      - SIGNOFF PASS, 27 passed, 7 not applicable
-     - SIGNOFF FAIL, 27 passed, 5 not applicable; clocks (slew) failed, and record (a power
-       figure recorded from a run that read an older lane report; corrected)
-   * - release bars (``make release``)
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+   * - release bars (``make release-lane``, ``make release-top``)
      - SIGNOFF PASS, 27 passed, 7 not applicable
-     - not run, as the sign-off fails
+     - not finished when this entry was written (``make release-top`` at c0a3d09 was running)
    * - setup and hold, SS/TT/FF, both modes
      - +39.4 ps at SS, +9.2 ps at FF
-     - +59.2 ps at SS, +1.8 ps at FF; through both levels +36.9 ps and +2.1 ps
+     - +60.4 ps at SS, +6.1 ps at FF; through both levels +36.9 ps and +6.1 ps
    * - ``core_clk`` skew and insertion through both levels
      - (both levels)
-     - 71.4 ps and 535.6 ps at SS, 56.4 ps and 337.0 ps at FF; shift window -14.6 to +4.1 ps
+     - 67.7 ps and 534.0 ps at SS, 58.6 ps and 334.4 ps at FF; shift window -25.2 to +4.4 ps
+   * - clock slew
+     - 26.9 ps at TT
+     - 38.5 ps at TT (limit 60)
+   * - static IR drop
+     - 0.23% VDD, 0.26% VSS (limit 1%)
+     - 1.27% VDD, 1.65% VSS (limit 2%)
    * - hold buffers
      - 3.08% of cell area (limit 8%)
-     - 6.33% (limit 10%)
+     - 6.05% (limit 10%)
    * - idle against full-load power, TT
      - 4.8% at most (limit 15%)
-     - 15.0% of the top's own cells (0.438 against 2.918 mW), **a miss** by less than 0.01
-       point (31.0% in 1.0); whole design 4.6%
+     - 14.4% of the top's own cells (0.417 against 2.902 mW; 31.0% in 1.0); whole design 4.6%
    * - power on the workload
      - 12.69 mW
      - 230.3 mW with the lanes and memories
+   * - own checks
+     - scan shift, timing through both levels, clock skew and insertion with the shift window,
+       the clock-path slew check, hold area, floorplan figures, idle power, the four-state reset
+       check, the lane's idle ADC reset test and the branch's wake-up bench pass
+     - as for the lane
 
-Hand-off views were not written for 1.1 (``make handoff`` follows a passing sign-off); those of
-1.0 stand for 688d673.
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` wrote and checked 14 views a level from the closing run's layouts, as listed
+for release 1.0 below (``build/handoff/LEVEL/``, each with its manifest).
 
 Known limitations
 ^^^^^^^^^^^^^^^^^
 
-- Clock slew at the free clock's central cluster of registers (above).
-- Idle power of the top's own cells, 15.0% against 15% (above); the top's hold slack is
-  +1.8 ps at FF in shift.
-- Global routing of the top ends its repairs with 5 gcell edges over the router's adjusted
+- Global routing of the top ends its repairs with 12 gcell edges over the router's adjusted
   capacity; the detailed router leaves no violation.
+- The top's hold slack is +6.1 ps at FF (sign-off), +1.0 ps in the flow's own report.
 - The limitations of release 1.0 on the register-file macros, LVS, DRC windows, RC corners and
   the handed-off SPEF and SDCs stand.
 

@@ -1521,7 +1521,7 @@ A disarmed lane stops its core and ADC branches and its macros' clocks. The top 
 branch of ``core_clk`` once no lane is armed, clearing or draining, every mark queue and both lists
 are empty and no register access is under way, and it stops the stream side once no list is pending.
 What still toggles is the ``core_clk`` tree up to the lanes' pins and the branch gates, the eight
-ADC clocks' port buffers and multiplexers, the ``mem_clk`` tree up to the stream side's gate, the
+ADC clocks' port buffers, multiplexers and the buffers on the lanes' ``adc_clk`` pins, the ``mem_clk`` tree up to the stream side's gate, the
 synchronizers, the timebase's west start register, the branch enable's registers and leakage. With the channels disarmed and the clocks
 running at their sources, standard-cell power must be at most 15% of full-load power at each level,
 and for the top's own cells. RVT is the default threshold voltage, with LVT and SLVT only where
@@ -1649,10 +1649,59 @@ single gate next to the root reached lane 7's memory gates 120 to 135 ps late, b
 builder hung them on small buffers 300 um out from the gate.
 
 The copies keep each memory gate's path short. Each lane's copy stands between that lane's two
-memory gates. The tree builder sees a copy's clock input as a leaf and knows nothing below it, so
-once the tree is built each copy in turn takes the tap of the free tree within 150 um, its drive
-strength (LVT ICGx2 or ICGx4) and at most one LVT delay buffer that minimize the sum, over the
-lanes' registers and every group of the top's sinks, of the squared distance of the group's mean
-arrival from the lanes' registers' mean, at SS and at FF. A lane's registers are taken as its
-clock pin plus the internal latency of the lane's timing view at that corner. The cost counts the
-lanes themselves, so a copy that slows a lane's pin by loading its tap is charged for it.
+memory gates, and each memory gate at its macro's clock pin. While the tree is built, the memory
+gates leave the copies' outputs and the macros' clock pins leave their gates, so that the builder
+sees a copy's clock input as a leaf. It delays each leaf to the lanes' registers with buffers on
+the free clock, which would run while the branch is closed. Once the tree is built, each copy in
+turn takes a tap of the free tree within 150 um, three levels below the root or lower and never
+the net of a lane's pin, and a chain of LVT delay buffers below it (BUFx4f, with one BUFx2 to
+trim), which stops with the branch; the lanes' copies are LVT ICGx2 and the centre copy ICGx4.
+The tap and the chain's length are those that minimize the sum, over the lanes' registers and
+every group of the top's sinks, of the squared distance of the group's mean arrival from the
+lanes' registers' mean, at SS and at FF. A lane's registers are taken as its clock pin plus the
+internal latency of the lane's timing view at that corner. The cost counts the lanes themselves,
+so a copy that slows a lane's pin by loading its tap is charged for it. The free tree's buffers
+left without a load are removed.
+
+The registers that stay on the free clock are grouped into clusters whose registers lie less than
+50 um apart in x, and each cluster takes a chain of LVT BUFx2 from a tap near it, chosen by the
+same cost, whose last stage is the smallest of BUFx4f, BUFx6f, BUFx8 and BUFx12f that meets the
+clock slew limit on the estimate (the largest where none does). The builder's buffer on each
+functional clock port and on each lane's ``adc_clk`` pin drives one pin beside it and is a
+BUFx4f.
+
+In the closing run of release 1.1 (a clean checkout of a2d5aec) the tree reads as follows: the
+project's clock skew check on the sign-off's extraction of both levels, the sign-off's clocks
+check, and the enable register's worst setup path (from ``timebase_start``) timed on the top's
+routed layout with the sign-off's SS extraction and the lane's slow timing view. The top's own
+cells then draw 14.4% of their full-load power when idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` skew through both levels (limit 100 ps)
+     - 67.7 ps
+     -
+     - 58.6 ps
+   * - ``core_clk`` insertion through both levels (limit 600 ps)
+     - 534.0 ps
+     -
+     - 334.4 ps
+   * - shift window, ``adc_clk`` less ``core_clk`` at every lane, rising edge (limit 60 ps
+       either way; -25.2 to +4.4 ps over both edges)
+     - -25.2 to -2.0 ps
+     - -14.8 to -0.1 ps
+     - -10.2 to +2.0 ps
+   * - clock slew, worst pin (limit 60 ps at TT)
+     -
+     - 38.5 ps
+     -
+   * - setup slack of the branch enable's register
+     - +134.7 ps
+     -
+     -

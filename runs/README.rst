@@ -45,7 +45,9 @@ top idle trials 3 to 3c        GDS           -384.7    n/a        n/a    n/a    
                                              to +1.5
 top branch trial 6             GDS           +59.8     0.0        n/a    10        0     n/a
 top branch trial 10            GDS           +52.2     0.0        n/a    10        0     n/a
-top closing run of 1.1         GDS           +50.9     0.0        n/a    5         0     n/a
+top first closing run of 1.1   GDS           +50.9     0.0        n/a    5         0     n/a
+top branch trial 15            GDS           +52.8     0.0        +1.0   12        0     n/a
+top closing run of 1.1         GDS           +60.4     0.0        +6.1   12        0     1,527
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -77,8 +79,13 @@ supply mesh. Lane route 3 and top route 17 are the layouts of the closing run an
 is the sign-off's.
 
 The top branch trials built the tree for the branch gate's copies of release 1.1, and the
-closing run of 1.1 is the top of ``make`` on a clean checkout of bc8f050; their slack is the
-flow's final report (setup, the worst corner), and the record is ``top_idle_power.rst``.
+first closing run of 1.1 is the top of ``make`` on a clean checkout of bc8f050; their slack is
+the flow's final report (setup, the worst corner), and the record is ``top_idle_power.rst``.
+That run failed the sign-off's clock slew; trials 11 to 15 fixed it. Trial 15's row gives its
+flow report (trial 13 read +56.1 ps and +1.3 ps, also with 12 overflowing edges), and its DRC is
+the top sign-off's router count on the same layout. The closing run of 1.1
+is the top of ``make`` on a clean checkout of a2d5aec, the same layout as trial 15 (its DEF is
+byte for byte the trial's); its slack and area are the top sign-off's, and it signed off.
 
 The top idle trials added clock gates to the top against its idle power miss, on the lane of
 the closing run (``top_idle_power.rst``); their slack is the flow's. Trial 3d passed the

@@ -188,3 +188,51 @@ chain had aimed at the gate's clock pin, 70 ps before them. Trial 10 passes the 
 with 0.4 points to spare (0.431 against 2.956 mW) and the skew limit with 34 ps at SS; its
 flow, with the stream outputs' hold repaired for shift as well (bc8f050), is that of the
 closing run.
+
+Clock slew of the free registers (trials 11 to 15)
+==================================================
+
+The closing run of release 1.1 (``make`` on a clean checkout of bc8f050, ``make signoff`` on
+b097d39) failed the sign-off's clock slew check: 101.7 ps at TT against 60 on 20 of 784 clock
+pins. They were the registers of the second free-register cluster (the register port's request
+synchronizer, the core reset hold and synchronizer, the merger's synchronizers, the branch
+enable's two registers and the timebase's west start register), which lay from x = 167 to 352 um
+and hung on one BUFx4f, the last stage of their chain. The west start register stood alone at
+x = 167 um, 54 um from the next. The same run read 15.0% for the top's own cells when idle
+(0.438 against 2.918 mW, sign-off extraction), 0.02 points over the limit. In that run the
+builder's root buffers on the ten functional clock ports (BUFx16f) and the BUFx12f on each
+lane's ``adc_clk`` pin, each driving a single pin, drew 2.9 to 10.9 uW each, most of it their
+own internal power, and the cluster's BUFx4f 19.0 uW.
+
+Each trial below is the top alone, from the tree onwards, on the closing run's lane. Slew is the
+sign-off's clocks check (``signoff run signoff/tie_top.toml --only clocks``) on the routed top;
+skew, insertion and the shift window are the project's clock skew check on the flow's
+extraction; idle is the project's idle power check, on the flow's extraction for trial 13 and on
+the sign-off check's extraction for trial 15.
+
+=====  ============================================================  ==========  ========  ========  =========  ==============
+trial  change against the closing run                                slew TT     skew SS   skew FF   insertion  idle, top
+=====  ============================================================  ==========  ========  ========  =========  ==============
+11     the cluster's last stage a BUFx12f                            66.3 ps     n/a       n/a       n/a        15.0% (flow)
+12     a BUFx16f at the middle of the cluster's extent               64.4 ps     n/a       n/a       n/a        n/a
+13     clusters split where registers lie over 50 um apart; the      38.2 ps     68.9 ps   54.6 ps   528.1 ps   14.4% (flow)
+       last stage the smallest that meets a slew estimate; the
+       port buffers on the ten clock ports BUFx4f
+14     13, but the west start register on the central chain with a   n/a         138.7 ps  71.8 ps   596.0 ps   n/a
+       last stage of its own; the buffers on the lanes' adc_clk
+       pins BUFx4f
+15     13, with the buffers on the lanes' adc_clk pins BUFx4f        38.5 ps     73.7 ps   55.7 ps   532.9 ps   14.4% (sign-off)
+=====  ============================================================  ==========  ========  ========  =========  ==============
+
+In trials 11 and 12 a larger last stage did not bring the west start register, 54 um from the
+rest of the cluster and 118 um from the last stage, under the limit. In trial 13 the west start
+register takes a chain of its own (five BUFx2 and a BUFx4f, from the same tap as the central
+chain), and the central
+19 registers a BUFx12f: the slew estimate at placement (SS, the tree's M5 wires) read 71.8 ps for
+it, against 38.2 ps at TT in the sign-off. In trial 14 the shared chain's cost came out at
+19,072 ps2 against 15,394, and the central registers and the west start register landed 536 and
+596 ps at SS, 40 to 100 ps after the lanes' registers. Trial 15 is the flow of d6aada2: 0.417
+against 2.902 mW idle (14.4%), the lanes 3.9 to 4.8% and the whole design 4.6%, the shift window
+-25.7 to +5.7 ps at every lane, edge and corner, and setup +52.8 ps and hold +1.0 ps in the
+flow's final report. The sign-off's figure checks on that layout read setup +60.4 ps and hold
++6.1 ps, and its global route ended with 12 overflowing gcell edges (5 in the closing run).
