@@ -42,7 +42,7 @@ of the project's own checks passes in it.
      - SIGNOFF PASS, 29 passed, 5 not applicable
    * - release bars (``make release-lane``, ``make release-top``)
      - SIGNOFF PASS, 27 passed, 7 not applicable
-     - not finished when this entry was written (``make release-top`` at c0a3d09 was running)
+     - SIGNOFF PASS, 29 passed, 5 not applicable
    * - setup and hold, SS/TT/FF, both modes
      - +39.4 ps at SS, +9.2 ps at FF
      - +60.4 ps at SS, +6.1 ps at FF; through both levels +36.9 ps and +6.1 ps

@@ -25,7 +25,8 @@ idle ADC reset test, the branch's wake-up bench and the four-state reset check. 
 cells draw 14.4% (0.417 against 2.902 mW) of their full-load power when every channel is
 disarmed (31.0% in release 1.0), each lane at most 4.8% and the whole design 4.6%. The design
 is therefore **signed off** at release 1.1. `make handoff` then wrote and checked 14 views a
-level from the closing run's layouts.
+level from the closing run's layouts, and the release bars passed at both levels (`SIGNOFF PASS
+tie_lane: 27 passed`, `SIGNOFF PASS tie_top: 29 passed`).
 
 Release 1.0 (688d673) stays buildable as it was. The RTL is frozen at bb2639e (see below).
 
@@ -44,7 +45,8 @@ and `runs/signoff_tie_top.txt` hold the verdict lines of the two sign-offs,
 recorded from the routed top of trial 15, which the closing run rebuilt byte for byte from a
 clean checkout, with the lane's bench figures recorded again beside them (its layout figures
 stand from earlier runs of the same lane); the record check passed at both levels (21 of 21
-figures each).
+figures each), and recording them again from the closing run's own layouts after its sign-off
+left the file unchanged.
 
 | target | specification | result | run |
 |---|---|---|---|
@@ -56,7 +58,7 @@ figures each).
 | idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench | `make check-lane-idle-reset` in `make signoff` |
 | branch wake-up: every wake case in the first three closed cycles | no missed update, no gate below an open enable | BENCH PASS, every case in closed cycles 1 to 3, 1,149 of 29,620 core cycles with the gate closed | `make check-branch-wake` in `make signoff`, and the RTL's assertions in every simulation |
 | mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 17 of 20 (85%), and 27 of 30 and 15 of 20 (75%) by its own bench alone | both sign-offs |
-| release bars | SIGNOFF PASS with `--release` | lane PASS, 27 passed; top not finished when this README was written (`make release-top` at c0a3d09 was running) | `make release-lane`, `make release-top` |
+| release bars | SIGNOFF PASS with `--release` | lane PASS, 27 passed; top PASS, 29 passed (65 minutes) | `make release-lane`, `make release-top` |
 | line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% (the lane by its own bench alone) | both sign-offs |
 | no unknown control output after a 64 ns reset | none | none: 109 control signals known after reset in three release orders (together, staggered, reverse) | `make reset-x` in `make signoff` |
 | lane setup and hold, SS/TT/FF, both modes | met | setup +39.4 ps at SS, hold +9.2 ps at FF (shift) | lane sign-off |
