@@ -138,9 +138,9 @@ mutants; the top's mutants; and the lane's flow through placement with checks fo
 unconstrained endpoints, unmatched constraints, illegal macros and unconnected supplies, the
 equivalence of the placed lane with its RTL, the early sign-off of both levels (the top on its
 synthesized netlist, with the lane's views from its placement) and the floorplan and scan
-check. A clean run of `.ci/run` with an empty home folder passed at a2d5aec, the commit that
-the closing run built, in 1,070 s (17.8 minutes) beside the top's sign-off on 8 threads; the
-later commits change only records and documents. Alone it took 792 s at a2b9ba7.
+check. A clean run of `.ci/run` with an empty home folder passed at 11316e4, the commit before
+this README's last change, in 935 s (15.6 minutes) with nothing else running; at a2d5aec, the
+commit that the closing run built, it passed in 1,070 s beside the top's sign-off on 8 threads.
 
 `make` alone builds both levels to GDS with the lane's views and the layout pictures (14.5
 minutes on 8 threads in the closing run, beside a run of `.ci/run`). `make signoff` runs the sign-off of both levels,
