@@ -56,7 +56,7 @@ left the file unchanged.
 | edges lost at two edges per ADC word, all lanes | 0 | 0 | bench `+test=workload` in both sign-offs |
 | testbench runs | every run passes | 25 of 25 bench items at the top and 16 of 16 at the lane, on the RTL, and 24 of 24 gate-level items at each level on the final netlists | bench and gatesim of both sign-offs |
 | idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench | `make check-lane-idle-reset` in `make signoff` |
-| branch wake-up: every wake case in the first three closed cycles | no missed update, no gate below an open enable | BENCH PASS, every case in closed cycles 1 to 3, 1,149 of 29,620 core cycles with the gate closed | `make check-branch-wake` in `make signoff`, and the RTL's assertions in every simulation |
+| branch wake-up: every wake case in the first three closed cycles | no missed update, no gate below the branch enabled while it is closed | BENCH PASS, every case in closed cycles 1 to 3, 1,149 of 29,620 core cycles with the gate closed | `make check-branch-wake` in `make signoff`, and the RTL's assertions in every simulation |
 | mutants caught | 85% overall, 70% in control logic | top 27 of 30 (90%) and 17 of 20 (85%); lane 27 of 30 (90%) and 17 of 20 (85%), and 27 of 30 and 15 of 20 (75%) by its own bench alone | both sign-offs |
 | release bars | SIGNOFF PASS with `--release` | lane PASS, 27 passed; top PASS, 29 passed (65 minutes) | `make release-lane`, `make release-top` |
 | line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% (the lane by its own bench alone) | both sign-offs |
