@@ -8,38 +8,43 @@ EQUIVALENCE := eqcheck
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 PICTURES := openroad
 
-# One level's netlist: $(call synthesize,LEVEL,SDC,SOURCES,BLACK_BOXES). The sources are
-# copied first and listed in sources.f, so that the equivalence check reads the text
-# that was synthesized.
+# One level's netlist: $(call synthesize,LEVEL,SDC,SOURCES,BLACK_BOXES[,FOLDER]), in
+# build/synth/FOLDER, by default the level's name. The sources are copied first and listed
+# in sources.f, so that the equivalence check reads the text that was synthesized.
+synth_folder = $(BUILD)/synth/$(if $(5),$(5),$(1))
+
 define synthesize
-rm -rf $(BUILD)/synth/$(1)/sources
-mkdir -p $(BUILD)/synth/$(1)/sources
-cp $(3) $(BUILD)/synth/$(1)/sources
-printf '%s\n' $(addprefix $(BUILD)/synth/$(1)/sources/,$(notdir $(3))) > $(BUILD)/synth/$(1)/sources.f
-SYNTH_OUT=$(BUILD)/synth/$(1) \
+rm -rf $(synth_folder)/sources
+mkdir -p $(synth_folder)/sources
+cp $(3) $(synth_folder)/sources
+printf '%s\n' $(addprefix $(synth_folder)/sources/,$(notdir $(3))) > $(synth_folder)/sources.f
+SYNTH_OUT=$(synth_folder) \
 SYNTH_THREADS=$(THREADS) \
 SYNTH_EFFORT=$(SYNTH_EFFORT) \
 SYNTH_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
 SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 SYNTH_TECH_LEF=$(TECH_LEF) \
 SYNTH_CELL_LEF="$(CELL_LEF) $(MACRO_LEF)" \
-SYNTH_SOURCES="$(addprefix $(BUILD)/synth/$(1)/sources/,$(notdir $(3)))" \
+SYNTH_SOURCES="$(addprefix $(synth_folder)/sources/,$(notdir $(3)))" \
 SYNTH_BLACKBOXES="$(4)" \
 SYNTH_SDC=$(2) \
 SYNTH_SDC_DIR=$(SIGNOFF_HELPERS) \
-$(SYNTHESIS) tools/synth.tcl $(1) > $(BUILD)/synth/$(1)/synth.log 2>&1 \
-  || { tail -20 $(BUILD)/synth/$(1)/synth.log; exit 1; }
+$(SYNTHESIS) tools/synth.tcl $(1) > $(synth_folder)/synth.log 2>&1 \
+  || { tail -20 $(synth_folder)/synth.log; exit 1; }
 endef
 
-# the stock flow, driven by its own makefile, with the router in place of OpenROAD
+# The stock flow, driven by its own makefile, with the router in place of OpenROAD:
+# $(call layout_flow,LEVEL,SDC[,FOLDER]), working in build/FOLDER, by default the level's name.
+flow_folder = $(abspath $(BUILD)/$(if $(3),$(3),$(1)))
+
 define layout_flow
 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-  WORK_HOME=$(abspath $(BUILD)/$(1)) \
-  RESULTS_DIR=$(abspath $(BUILD)/$(1))/results \
-  LOG_DIR=$(abspath $(BUILD)/$(1))/logs \
-  REPORTS_DIR=$(abspath $(BUILD)/$(1))/reports \
-  OBJECTS_DIR=$(abspath $(BUILD)/$(1))/objects \
+  WORK_HOME=$(flow_folder) \
+  RESULTS_DIR=$(flow_folder)/results \
+  LOG_DIR=$(flow_folder)/logs \
+  REPORTS_DIR=$(flow_folder)/reports \
+  OBJECTS_DIR=$(flow_folder)/objects \
   OPENROAD_EXE=$(LAYOUT) \
   NUM_CORES=$(THREADS) \
   DONT_USE_CELLS="$(DONT_USE)" \

@@ -10,6 +10,7 @@ cell_dir=${CELL_DIR:-}
 threads=${THREADS:-1}
 bench=${BENCH:-tb/tie_reset_x_tb.sv}
 bench_top=${BENCH_TOP:-tie_reset_x_tb}
+design=${DESIGN:-$source_dir/design.json}
 
 mkdir -p "$out_dir"
 
@@ -21,11 +22,11 @@ if [[ $cell_models == kit && -z $cell_dir ]]; then
   exit 2
 fi
 
-python3 - "$source_dir" "$cell_models" "$cell_dir" "$bench" > "$out_dir/sources.f" <<'PY'
+python3 - "$source_dir" "$cell_models" "$cell_dir" "$bench" "$design" > "$out_dir/sources.f" <<'PY'
 import json
 import sys
-source_dir, cell_models, cell_dir, bench = sys.argv[1:5]
-design = json.load(open(f"{source_dir}/design.json"))
+source_dir, cell_models, cell_dir, bench, design_file = sys.argv[1:6]
+design = json.load(open(design_file))
 for path in design["files"]:
     print(f"{source_dir}/{path}")
 for macro in design["macros"]:

@@ -1,3 +1,6 @@
+# The top hands off the layout of its latest release, which its engineering change made.
+handoff_layout = $(if $(filter tie_top,$(1)),tie_top_eco,$(1))
+
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -16,27 +19,27 @@ handoff: $(HANDOFF)/tie_lane/manifest.csv $(HANDOFF)/tie_top/manifest.csv
 # the manifest.
 # $(call handoff_level,LEVEL,GDS_RUN,GDS_NOTE)
 define handoff_level
-$(HANDOFF)/run/$(1)/gds.inputs: $(BUILD)/$(1)/final.done FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/results/6_final.odb
+$(HANDOFF)/run/$(1)/gds.inputs: $(BUILD)/$(call handoff_layout,$(1))/final.done FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(call handoff_layout,$(1))/final.gds $(BUILD)/$(call handoff_layout,$(1))/results/6_final.odb
 
 $(HANDOFF)/run/$(1)/gds.record: $(HANDOFF)/run/$(1)/gds.inputs
 	mkdir -p $(HANDOFF)/$(1)
-	cp -p $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp -p $(BUILD)/$(call handoff_layout,$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
 	$$(HANDOFF_RECORD) $$@ --stage gds --run "$(2)" --note "$(3)"
 
 # The platform's RC rules hold one model, which the flow and the sign-off extract once
 # and time at SS, TT and FF alike.
-$(HANDOFF)/run/$(1)/parasitics.inputs: $(BUILD)/$(1)/final.done FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/results/6_final.spef $(BUILD)/$(1)/results/6_final.odb
+$(HANDOFF)/run/$(1)/parasitics.inputs: $(BUILD)/$(call handoff_layout,$(1))/final.done FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(call handoff_layout,$(1))/results/6_final.spef $(BUILD)/$(call handoff_layout,$(1))/results/6_final.odb
 
 $(HANDOFF)/run/$(1)/parasitics.record: $(HANDOFF)/run/$(1)/parasitics.inputs
 	mkdir -p $(HANDOFF)/$(1)
-	cp -p $(BUILD)/$(1)/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
-	$$(HANDOFF_RECORD) $$@ --stage parasitics --run $(BUILD)/$(1)/logs/6_report.log \
+	cp -p $(BUILD)/$(call handoff_layout,$(1))/results/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	$$(HANDOFF_RECORD) $$@ --stage parasitics --run $(BUILD)/$(call handoff_layout,$(1))/logs/6_report.log \
 	  --note "one RC model in the platform's rules, for SS, TT and FF"
 
-$(HANDOFF)/run/$(1)/constraints.inputs: $(BUILD)/$(1)/final.done FORCE
-	@$$(STAMP) $$@ $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(BUILD)/$(1)/results/6_final.odb
+$(HANDOFF)/run/$(1)/constraints.inputs: $(BUILD)/$(call handoff_layout,$(1))/final.done FORCE
+	@$$(STAMP) $$@ $(foreach mode,$(HANDOFF_MODES),constraints/$(1)_$(mode).sdc) $(BUILD)/$(call handoff_layout,$(1))/results/6_final.odb
 
 $(HANDOFF)/run/$(1)/constraints.record: $(HANDOFF)/run/$(1)/constraints.inputs
 	mkdir -p $(HANDOFF)/$(1)
@@ -45,13 +48,13 @@ $(HANDOFF)/run/$(1)/constraints.record: $(HANDOFF)/run/$(1)/constraints.inputs
 	  --note "as the sign-off reads them; port budgets come from the sign-off's sdc.tcl at the mean clock arrival"
 
 # netlists without and with the physical-only cells, the supplied netlist for LVS, the abstract
-$(HANDOFF)/run/$(1)/export.inputs: $(BUILD)/$(1)/final.done FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/results/6_final.odb flow/scripts/handoff_export.tcl
+$(HANDOFF)/run/$(1)/export.inputs: $(BUILD)/$(call handoff_layout,$(1))/final.done FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(call handoff_layout,$(1))/results/6_final.odb flow/scripts/handoff_export.tcl
 
 $(HANDOFF)/run/$(1)/export.record: $(HANDOFF)/run/$(1)/export.inputs
 	mkdir -p $(HANDOFF)/$(1)
 	$$(call layout_script,flow/scripts/handoff_export.tcl,$(HANDOFF)/run/$(1)/export.log,\
-	  DATABASE=$(BUILD)/$(1)/results/6_final.odb NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  DATABASE=$(BUILD)/$(call handoff_layout,$(1))/results/6_final.odb NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  PHYSICAL_NETLIST=$(HANDOFF)/$(1)/$(1)_physical.v POWER_NETLIST=$(HANDOFF)/$(1)/$(1)_pg.v \
 	  ABSTRACT=$(HANDOFF)/$(1)/$(1).lef)
 	$$(HANDOFF_RECORD) $$@ --stage export --run $(HANDOFF)/run/$(1)/export.log \
@@ -64,7 +67,7 @@ HANDOFF_VIEWS_$(1) = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_
 
 $(HANDOFF)/$(1)/manifest.csv: $(foreach stage,gds parasitics constraints export \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),views_$(mode)_$(corner))),$(HANDOFF)/run/$(1)/$(stage).record) FORCE
-	$$(HANDOFF_CHECK) --manifest $$@ $(foreach layout,$(1) $(if $(filter tie_top,$(1)),tie_lane),--layout $(BUILD)/$(layout)/results/6_final.odb) \
+	$$(HANDOFF_CHECK) --manifest $$@ $(foreach layout,$(1) $(if $(filter tie_top,$(1)),tie_lane),--layout $(BUILD)/$(call handoff_layout,$(layout))/results/6_final.odb) \
 	  --files $(HANDOFF)/run/$(1)/gds.record $(HANDOFF)/$(1)/$(1).gds \
 	  --files $(HANDOFF)/run/$(1)/parasitics.record $(HANDOFF)/$(1)/$(1).spef \
 	  --files $(HANDOFF)/run/$(1)/constraints.record $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
@@ -79,15 +82,15 @@ define handoff_view
 HANDOFF_LIBERTY_$(1)_$(2)_$(3) = $$(HANDOFF_LIBERTY_$(3)) \
   $(if $(filter tie_top,$(1)),$$(MACRO_LIBERTY) $(HANDOFF)/tie_lane/tie_lane_$(2)_$(3).lib)
 
-$(HANDOFF)/run/$(1)/views_$(2)_$(3).inputs: $(BUILD)/$(1)/final.done $(HANDOFF)/run/$(1)/$(2).sdc \
+$(HANDOFF)/run/$(1)/views_$(2)_$(3).inputs: $(BUILD)/$(call handoff_layout,$(1))/final.done $(HANDOFF)/run/$(1)/$(2).sdc \
   $(if $(filter tie_top,$(1)),$(HANDOFF)/run/tie_lane/views_$(2)_$(3).record) FORCE
-	@$$(STAMP) $$@ $(BUILD)/$(1)/results/6_final.odb $(BUILD)/$(1)/results/6_final.spef \
+	@$$(STAMP) $$@ $(BUILD)/$(call handoff_layout,$(1))/results/6_final.odb $(BUILD)/$(call handoff_layout,$(1))/results/6_final.spef \
 	  $(HANDOFF)/run/$(1)/$(2).sdc flow/scripts/handoff_views.tcl $$(HANDOFF_LIBERTY_$(1)_$(2)_$(3))
 
 $(HANDOFF)/run/$(1)/views_$(2)_$(3).record: $(HANDOFF)/run/$(1)/views_$(2)_$(3).inputs
 	mkdir -p $(HANDOFF)/$(1)
 	$$(call layout_script,flow/scripts/handoff_views.tcl,$(HANDOFF)/run/$(1)/views_$(2)_$(3).log,\
-	  DATABASE=$(BUILD)/$(1)/results/6_final.odb PARASITICS=$(BUILD)/$(1)/results/6_final.spef \
+	  DATABASE=$(BUILD)/$(call handoff_layout,$(1))/results/6_final.odb PARASITICS=$(BUILD)/$(call handoff_layout,$(1))/results/6_final.spef \
 	  SDC=$(HANDOFF)/run/$(1)/$(2).sdc LEVEL=$(1) LIBRARY_NAME=$(1)_$(2)_$(3) \
 	  LIBERTY_FILES="$$(HANDOFF_LIBERTY_$(1)_$(2)_$(3))" TIMING_VIEW=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).lib)
 	$$(HANDOFF_RECORD) $$@ --stage "views $(2) $(3)" --run $(HANDOFF)/run/$(1)/views_$(2)_$(3).log --note "$(4)"
@@ -101,7 +104,7 @@ $(HANDOFF)/run/$(1)/$(2).sdc: constraints/$(1)_$(2).sdc
 endef
 
 $(eval $(call handoff_level,tie_lane,$(BUILD)/tie_lane/final.gds from the flow's GDS step,))
-$(eval $(call handoff_level,tie_top,$(BUILD)/tie_top/final.gds with the lane's cells restored by flow/scripts/block_cells.py,\
+$(eval $(call handoff_level,tie_top,$(BUILD)/tie_top_eco/final.gds, the top of release 1.2 after its change, with the lane's cells restored by flow/scripts/block_cells.py,\
   merged with the lane's GDS and the standard cells; the register-file macros have no layout in the kit))
 
 $(foreach level,tie_lane tie_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
