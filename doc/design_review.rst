@@ -14,7 +14,11 @@ sign-off runs of both levels. Each held at least in part, mostly as a fault of t
 were corrected. The fix column gives what did not hold and why. A review of the plan for the top's branch clock gate, given
 only the requirements and the specification before the RTL was written, reported three serious
 and two medium faults (findings 24 to 28). Each was checked against the RTL, its own testbench
-and the trial layouts of the branch.
+and the trial layouts of the branch. The change of release 1.2 (``MARK_STATUS`` standby and the ID's
+version) and the plan to make it as an engineering change on release 1.1's routed top were reviewed
+in the same way, given only the requirements, the specification and the interface. Five faults
+were reported (findings 29 to 33) and checked against the patched RTL, its testbenches and the
+change's trial layout.
 
 Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs
 (``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
@@ -312,4 +316,54 @@ lane's sign-off timing in shift mode at FF have run and pass.
        timeout of 0 keeps the branch open as it keeps the merger's gate open. The idle check runs
        the workload's idle window, in which the testbench's timeout hands every list over.
      - the idle power check per level and for the top's own cells
-
+   * - 29
+     - A lane that holds an arming write while it drains shows no term in the one idle cycle
+       between its drain and its clear. A ``MARK_STATUS`` read sampled in that cycle returns
+       standby 1, and the clear starts in the next cycle, so software that stops the clocks on
+       that 1 freezes the lane in its clear.
+     - medium
+     - Held. The lane does not show a held arm at its pins, so a change of the top alone cannot
+       see it. The specification ("Standby status") and the interface now say so, and the
+       procedure in the interface writes 0 to every lane's ``CTRL`` before it polls, which
+       cancels a held arm.
+     - documents only. The standby testbench reads 0 while a re-armed lane drains, but no run
+       samples the idle cycle of a re-arm itself
+   * - 30
+     - The procedure "disarm every lane, then poll until standby" never ends with a hand-over
+       timeout of 0 and a partly filled list, or with the stream's receiver stopped.
+     - medium
+     - Held for the text. The interface now gives the order: a timeout above 0, every ``CTRL``
+       written 0, the receiver kept accepting, and a bounded poll.
+     - ``make check-standby`` and ``make check-standby-netlist``: a timeout of 0 holds the bit at 0
+       for 800 cycles, and a list held by ``mark_tready`` low keeps it at 0 until its last beat
+   * - 31
+     - The new NOR gathers terms from the lanes' pins, the west edge and the merger over up to
+       310 um. Unbuffered, the new wires add about 50 fF to each tapped net (``timebase_start``
+       kept 61 ps of setup at SS) and the new path itself misses setup at SS.
+     - high
+     - Held, and the change was built against it. Each term is taken through a buffer placed
+       beside its source, the new nets alone are repaired (every start cell and net is held from
+       the repair), and the merger's gate enable, which carries the lanes' late mark terms, enters
+       the last gate. The first placement of the change without the taps slowed the merger's
+       counters by 36 ps through the return pointer's synchronizer, which the taps removed.
+     - ``make eco-paths`` (the changed paths before and after), and the top's sign-off slack,
+       electrical and timing through both levels
+   * - 32
+     - Equivalence against the resynthesized patched RTL compares two netlists, not the changed top
+       with the RTL.
+     - medium
+     - Did not hold: the sign-off's ``rtl`` check compares the final netlist with the patched RTL
+       itself, register by register, besides ``equiv`` against the resynthesized netlist. The
+       second proposal, a comparison with release 1.1's netlist that frees only the three read
+       data inputs, was not made; ``[frozen]`` keeps the ports, pins, outline, clock tree and every
+       start cell's place instead.
+     - the top's sign-off ``equiv``, ``rtl`` and ``frozen``
+   * - 33
+     - The core reset-active term asserts without a clock edge, so a read sampled in that cycle can
+       load either value of bit 3.
+     - low
+     - Held for the text. The port abandons that access and ``reg_ack`` stays low, and the next
+       access loads the register again; the specification now says so. The sign-off's crossings
+       check sees no new crossing, since the term is the reset synchronizer's output on
+       ``core_clk``, as for every synchronous reset behind it.
+     - the top's sign-off crossings

@@ -598,8 +598,8 @@ Global registers
    * - 0x000
      - ``ID``
      - ro
-     - [31:16] version 0x0001, [7:0] F
-     - 0x00010008
+     - [31:16] version 0x0002 (0x0001 before release 1.2), [7:0] F
+     - 0x00020008
    * - 0x004
      - ``MARK_CTRL``
      - rw
@@ -608,8 +608,8 @@ Global registers
    * - 0x008
      - ``MARK_STATUS``
      - ro
-     - [0] list A with the stream, [1] list B with the stream, [2] merger stalled, [15:8] fill of
-       the active list (0 to 128)
+     - [0] list A with the stream, [1] list B with the stream, [2] merger stalled, [3] standby
+       (from release 1.2), [15:8] fill of the active list (0 to 128)
      - 0
    * - 0x00C
      - ``LISTS_SENT``
@@ -628,6 +628,22 @@ Global registers
      - 0
 
 The global counters are 32 bits, saturate at 0xFFFFFFFF and are cleared only by a core reset.
+
+``standby`` is 1 when no wake term of the top's branch gate is high apart from the register
+port's own, so that the branch closes once the read that returns it ends. It replaces reading each
+lane's ``STATUS`` and the list bits. Software takes the block to standby in this order:
+
+1. Write a hand-over timeout above 0 to ``MARK_CTRL``. With a timeout of 0 a partly filled list is
+   never handed over, and the bit stays 0.
+2. Write 0 to ``CTRL`` of every lane. This also cancels an arming write that a draining lane still
+   holds, which would otherwise start a clear after a cycle in which the bit can read 1.
+3. Keep the mark stream's receiver accepting (``mark_tready``) until the lists have returned.
+4. Poll ``MARK_STATUS`` until the bit reads 1, with a bound of its own. A bound of 100 us covers a
+   full list at any stream rate that the receiver keeps above one beat in 500 ns.
+
+The terms, the cycle in which the port samples them and the value during each reset are given in
+the specification, "Standby status". A 1 says nothing about the future: a ``timebase_start``, a
+returned list or an arming write raises a term again.
 
 Lane registers
 --------------

@@ -1628,6 +1628,99 @@ capture edge passes the branch if the shifted-in enable is 1, and later edges fo
 wake terms. ``test_mode`` holds the core reset synchronizer released, so the reset-active term
 falls within eight cycles of the hold count.
 
+Standby status
+--------------
+
+From release 1.2 the register port shows in ``MARK_STATUS`` bit 3 (``standby``) whether anything but
+the register access itself keeps the branch open. The bit is the NOR of every wake term in the table
+above except the register port's own, that is, of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Term
+     - Falls when
+   * - core reset-active term
+     - eight cycles after the core reset synchronizer releases
+   * - ``timebase_start``, the west stage's start, the centre stage's start
+     - the epoch has reached the lanes
+   * - any lane's ``mark_valid`` or ``mark_active``
+     - every lane is disarmed, its clear and drain are over and its mark queue is empty
+   * - the merger's terms (grants in flight, a beat on its way to a list, a non-empty active list,
+       lists with the stream side, a returned list not yet taken, the wait after a core reset)
+     - every list is back with the core and empty, and the stream side's discard has cleared
+   * - any lane's pattern-table or edge-ring gate enable
+     - the last table or ring access of the lane has finished
+
+The port samples the terms in the cycle in which it loads the read data of a global register, the
+cycle after it took the address, and ``reg_rdata`` carries that sample. The bit is formed from the
+terms themselves and not from the enable's register, so neither the port's own access nor the
+enable's hold cycle shows in it. A read sampled in the cycle after the last term falls, while the
+enable's register still holds the branch open, reads 1. A read sampled in the cycle in which the
+last term is still high reads 0. A 1 means that no register behind the branch other than the port's
+changes in the next cycle unless a new event arrives. Such events are a ``timebase_start``, a list
+returned by the stream side and a register write that arms a lane. One case is not an event of its
+own: a lane that holds an arming write while it drains shows no term in the one idle cycle between
+its drain and its clear, so a read sampled in that cycle reads 1 and the clear starts in the next.
+The enable's hold cycle keeps the branch open across that cycle, but the bit cannot see it, since
+the lane does not show a held arm at its pins. Software therefore writes 0 to every lane's ``CTRL``
+before it polls the bit, which cancels a held arm (see *Yadkin-TIE interface*, "Global
+registers").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Condition
+     - ``standby``
+   * - after every reset together, once the wait after the core reset has ended
+     - 1. During the wait the register reads 0x00000004 (merger stalled, no standby); the wait
+       ends when discard has cleared, about 7 to 9 ``core_clk`` cycles after the reset-active term
+       falls at the nominal ``mem_clk``
+   * - a lane clearing after an arming write (the first read after the write's acknowledge)
+     - 0
+   * - a lane armed
+     - 0
+   * - a lane draining after a disarm, or a mark held in a lane's queue
+     - 0 until the drain ends, the queue is empty and the marks have reached a list
+   * - a partly filled list, hand-over timeout above 0
+     - 0 until the timeout hands the list over and the stream side returns it
+   * - a partly filled list, hand-over timeout 0
+     - 0 until the list is full or the timeout is changed, as the branch stays open too
+   * - a list with the stream side, ``mark_tready`` low
+     - 0 until the list's last beat and its return
+   * - a ``timebase_start`` on its way to the lanes
+     - 0 if the port samples in the strobe's cycle or the two cycles after it. Seen from the
+       requester the window is wider, since a strobe that opens a closed branch lets the port take a
+       waiting request one cycle earlier
+   * - core reset alone
+     - not readable while the reset-active term is high, since ``reg_ack`` stays low and the port
+       takes no request. Then 0 (with bit 2 set) until the stream side's discard has cleared and its
+       return pointer r equals the hand pointer h (see `Mark list hand-over`_), then 1 if nothing
+       else is active
+   * - memory-clock reset alone, no list with the stream side
+     - unchanged (1 on an idle block)
+   * - memory-clock reset alone with lists with the stream side
+     - 0 until r has stepped over those lists and the core has taken each return, which happens
+       during the reset, so the first read after the reset's end reads 1 if nothing else is active
+   * - ADC reset alone of a disarmed, idle lane
+     - unchanged (1 on an idle block)
+   * - ADC reset alone of an armed or draining lane
+     - 0, as for the lane's state without the reset
+   * - a lane's CLEAR (``CTRL`` arm written 1 on an idle lane)
+     - 0 from the first read after the write's acknowledge until the lane is disarmed and drained
+   * - a draining lane holding an arming write
+     - 0 while it drains, 1 if sampled in the one idle cycle before its clear, then 0
+
+The bit adds no register. It is combinational logic from the terms to the read data register's
+input, in the ``core_clk`` domain, timed as an ordinary path. The one exception is the assertion of
+the core reset-active term, which comes without a clock edge like every synchronous reset behind
+it. A read sampled in that cycle may load either value, but the port abandons the access and
+``reg_ack`` stays low, and the next access loads the register again. In ``shift`` it does not take part in
+a chain, and in capture it is captured like any read data bit. Equivalence compares it in
+functional mode with the RTL of release 1.2.
+
 Branch insertion delay
 ----------------------
 
