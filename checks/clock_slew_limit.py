@@ -54,11 +54,21 @@ def main():
                 else:
                     print(f"{where}: a slew limit on data paths, timed by the sign-off's electrical check")
         print(f"read {len(files)} SDC files, {limits} set_max_transition commands")
-        if not misses:
-            print("no SDC file limits the clock-path slew, so there is nothing to measure")
         return misses
 
-    run("clock path slew", body)
+    # With no clock-path limit the check measures nothing, so it neither passes nor fails. The
+    # measured slew of every clock pin is the sign-off's clocks check.
+    try:
+        misses = body()
+    except Miss:
+        misses = None
+    if misses == []:
+        print("clock path slew: NOT APPLICABLE, since no SDC file limits the clock-path slew "
+              "(set_max_transition -clock_path), so there is nothing to measure. The slew at every clock pin "
+              "is measured by the sign-off's clocks check against its own limit.")
+        return
+
+    run("clock path slew", lambda: body() if misses is None else misses)
 
 
 if __name__ == "__main__":

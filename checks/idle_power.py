@@ -197,6 +197,8 @@ def main():
     parser.add_argument("--margin-ns", type=float, default=20.0,
                         help="time left out at each end of the bench's windows")
     parser.add_argument("--corner", default="typical", choices=sorted(CORNERS))
+    parser.add_argument("--design", default="design.json",
+                        help="design file, from the project's root, whose RTL and bench give the windows and activity")
     arguments = vars(parser.parse_args())
 
     def body():
@@ -207,7 +209,7 @@ def main():
         inputs, estimated = level_inputs(arguments, work)
         if estimated:
             print("note: placed netlists with parasitics estimated from placement, not extracted")
-        design = json.loads((ROOT / "design.json").read_text())
+        design = json.loads((ROOT / arguments["design"]).read_text())
         bench = design["bench"]
         includes = [f"-I{ROOT / folder}" for folder in bench.get("inc", [])]
         bench_files = [need(ROOT / path, "bench") for path in bench["files"]]
