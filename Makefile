@@ -56,7 +56,7 @@ synth: $(BUILD)/synth/tie_lane/done $(BUILD)/synth/tie_top/done
 place: $(LANE)/place.done $(TOP)/place.done
 route: $(LANE)/final.done $(TOP)/final.done
 views: $(LANE)/views.done
-images: runs/tie_lane_place.png runs/tie_top_place.png runs/tie_lane_route.png runs/tie_top_route.png
+images: runs/tie_lane_place.png runs/tie_top_place.png runs/tie_lane_route.png runs/tie_top_route.png runs/tie_top_eco_route.png
 
 # synthesis
 $(BUILD)/synth/tie_lane/inputs: FORCE
@@ -343,6 +343,9 @@ runs/tie_lane_route.png: $(LANE)/final.done
 
 runs/tie_top_route.png: $(TOP)/final.done
 	$(call picture,$(TOP)/final.def,$@,1000,$(TOP)/logs/picture_route.log)
+
+runs/tie_top_eco_route.png: $(ECO_TOP)/final.done
+	$(call picture,$(ECO_TOP)/final.def,$@,1000,$(ECO_TOP)/logs/picture_route.log)
 
 # Sign-off of the lane and of the top of the latest release, release 1.2, which the change
 # in eco/ made on release 1.1's routed top. The top's run reads the lane's report, so the lane

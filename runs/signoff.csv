@@ -37,3 +37,22 @@ tie_top,setup_slack_ns,0.060353
 tie_top,synth_cells,3468
 tie_top,timed_endpoints,11148
 tie_top,wire_length_um,385723
+tie_top_eco,bench_edge_load_pct,87.01
+tie_top_eco,bench_idle_end_ns,26218.2
+tie_top_eco,bench_idle_start_ns,24218.2
+tie_top_eco,bench_load_end_ns,22267.8
+tie_top_eco,bench_load_start_ns,1194.3
+tie_top_eco,bench_lost_edges,0
+tie_top_eco,cell_area_um2,1532.87
+tie_top_eco,core_area_um2,120280
+tie_top_eco,die_area_um2,122040
+tie_top_eco,excepted_endpoints,735
+tie_top_eco,exceptions,26
+tie_top_eco,hold_slack_ns,0.006067
+tie_top_eco,max_delays_ns,21.671
+tie_top_eco,period_ns,1.111
+tie_top_eco,power_mw,230.337
+tie_top_eco,setup_slack_ns,0.050335
+tie_top_eco,synth_cells,3483
+tie_top_eco,timed_endpoints,11148
+tie_top_eco,wire_length_um,388074
