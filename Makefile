@@ -462,7 +462,8 @@ check-standby-netlist: $(ECO_SOURCE)/done
 # Checks for continuous integration, in three streams side by side: the benches with the
 # lane's mutants, the top's mutants, and the layout checks, which take the lane's views
 # from its placement.
-ci:
+# The patched sources come first, so that no two streams make them at once.
+ci: $(ECO_SOURCE)/done
 	$(MAKE) --no-print-directory -j 3 ci-function ci-mutants-top ci-layout
 
 ci-function:
