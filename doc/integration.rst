@@ -9,8 +9,11 @@ own logic. The chip sees only ``tie_top``. This manual gives what the chip team 
 supply, clock, reset, test and time it. The function behind the ports is given in *Yadkin-TIE
 specification* and the ports, registers and handshakes in *Yadkin-TIE interface*.
 
-Every figure names the run that made it. Most come from the closing run of release 1.1 and its
-two sign-offs; figures that release 1.1 did not change name release 1.0's release run:
+The block handed off is release 1.2, which is release 1.1's routed top with one engineering
+change: ``MARK_STATUS`` bit 3 (``standby``) and the ``ID`` version 0x0002 (see `Release 1.2`_).
+Every figure names the run that made it. Figures that the change moved come from the closing run
+of release 1.2; the rest come from the closing run of release 1.1 and its two sign-offs, and
+figures that release 1.1 did not change name release 1.0's release run:
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +21,11 @@ two sign-offs; figures that release 1.1 did not change name release 1.0's releas
 
    * - Name used here
      - Run
+   * - closing run (1.2)
+     - ``make``, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of
+       commit 843f84c, with an empty build folder and 8 threads. Its layouts are the lane of the
+       closing run and the changed top (``build/tie_top_eco``), made from the top of that same
+       run's rebuild of release 1.1.
    * - closing run
      - ``make``, ``make signoff`` and ``make handoff`` on a clean checkout of commit a2d5aec, with
        an empty build folder and 8 threads, with ``make release-lane`` beside the sign-off and
@@ -34,10 +42,12 @@ two sign-offs; figures that release 1.1 did not change name release 1.0's releas
        commit 688d673, with an empty build folder and 8 threads. Its layouts are lane route 3 and
        top route 17.
 
-Both sign-off runs of the closing run ended in ``SIGNOFF PASS``. Both layouts carry the RTL frozen
-at bb2639e, with the top's branch gate (see `Branch of core_clk`_). The project's own checks named
-below ran on the final netlists, layouts and parasitics of the two sign-off runs, and every one of
-them passed, idle power per level among them. The hand-off views are those of the closing run.
+Both sign-off runs of each closing run ended in ``SIGNOFF PASS``. Both layouts carry the RTL
+frozen at bb2639e, with the top's branch gate (see `Branch of core_clk`_), and the changed top of
+release 1.2 carries it with ``eco/rtl.patch``. The project's own checks named below ran on the
+final netlists, layouts and parasitics of the two sign-off runs of each closing run, and every one
+of them passed, idle power per level among them. The hand-off views are those of the closing run
+(1.2), whose top's sign-off is that of the changed top.
 The floorplan, pins and supply mesh are those of release 1.0; figures of those sections that name
 the release run (1.0) hold for both layouts unless a section says otherwise.
 
@@ -1102,3 +1112,64 @@ Not checked, or estimated
      - 12 overflowing edges (12 tracks) at the end of global routing, after its repairs, on the
        top of the closing run (7 on top route 17 in the release run), not located; no violation
        left by the detailed router
+
+
+Release 1.2
+===========
+
+Release 1.2 changes no port, pin, clock, reset, mode or constraint. At the registers it adds
+``MARK_STATUS`` bit 3 (``standby``) and sets the ``ID`` version to 0x0002 (*Yadkin-TIE
+interface*, "Global registers", which gives the software procedure for standby). The change was
+made on release 1.1's routed top: 48 cells (23 gates and 25 buffers beside the tapped nets) and
+19 repair buffers stand in the places of fill and decap cells, and 114 nets were rerouted. The
+sign-off's ``[frozen]`` check of the closing run (1.2) kept the ports, the pins and their order,
+the outline, the clock tree and every other cell's place against release 1.1, so the sections
+above that name the closing run of release 1.1 hold for release 1.2 unless the table below says
+otherwise. The hand-off views of ``tie_top`` (GDS, LEF, Liberty, netlists, SPEF, SDC) are those of
+the changed top; the LEF abstract and the pins are unchanged, and the Liberty views differ only in
+their timing figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure of ``tie_top``
+     - Release 1.1 (closing run)
+     - Release 1.2 (closing run (1.2))
+   * - setup at SS, sign-off
+     - +60.4 ps
+     - +50.3 ps, from ``u_lane7/cfg_ack`` to ``reg_rdata[16]``
+   * - hold at FF, sign-off
+     - +6.1 ps
+     - +6.1 ps
+   * - timing through both levels, setup at SS and hold at FF
+     - +36.9 ps, +6.1 ps
+     - +36.9 ps, +6.1 ps
+   * - ``core_clk`` skew and insertion through both levels, SS
+     - 67.7 ps, 534.0 ps
+     - 67.5 ps, 533.9 ps
+   * - ``core_clk`` skew and insertion through both levels, FF
+     - 58.6 ps, 334.4 ps
+     - 58.5 ps, 334.3 ps
+   * - shift window, every lane, edge and corner
+     - -25.2 to +4.4 ps
+     - -25.3 to +4.4 ps
+   * - clock slew at TT, sign-off
+     - 38.5 ps
+     - 38.6 ps
+   * - standard-cell area of the top's own logic
+     - 1,527.0 um2
+     - 1,532.9 um2
+   * - hold buffers, share of cell area
+     - 6.05%
+     - 6.03%
+   * - idle share of the top's own cells, TT
+     - 14.4% (0.417 against 2.902 mW)
+     - 14.4% (0.417 against 2.903 mW)
+   * - static IR drop
+     - 1.27% VDD, 1.65% VSS
+     - 1.27% VDD, 1.65% VSS
+
+The changed read data paths, in the flow's extraction of each top (``make eco-paths``): bit 3
++82.8 ps, bit 16 +37.1 ps and bit 17 +80.2 ps of setup at SS (release 1.1: +149.0, +63.1 and
++109.5 ps), and at least +49.6 ps of hold at FF.

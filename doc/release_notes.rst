@@ -1,10 +1,98 @@
 Yadkin-TIE release notes
 ========================
 
+Release 1.2
+-----------
+
+Commit: the commit that adds this entry. RTL of release 1.1 (frozen at bb2639e) with
+``eco/rtl.patch``. Closing run: ``make``, ``make signoff``, ``make handoff`` and ``make release``,
+in that order, on a clean checkout of 843f84c with an empty build folder and 8 threads.
+
+Release 1.2 adds ``MARK_STATUS`` bit 3, ``standby``, which reads 1 when no wake term of the top's
+branch gate is high apart from the register port's own, so that software learns from one read
+that the disarmed block has drained (*Yadkin-TIE specification*, "Standby status"; *Yadkin-TIE
+interface*, "Global registers", with the procedure). The ``ID`` version field is 0x0002. The
+change was made as an engineering change on release 1.1's routed top: the RTL and test changes
+are patches, applied to a copy of the sources, and a script adds 48 cells (23 gates and 25 taps
+beside their sources) and 19 repair buffers in the places of fill and decap cells, with no start
+cell moved, resized or removed, and routes the 114 touched nets. The clock tree, the scan
+chains, the pins and the outline are those of release 1.1; the lane is unchanged.
+
+Sign-off
+^^^^^^^^
+
+The block is **signed off**: the lane and the changed top pass the sign-off in one ``make
+signoff``, and every one of the project's own checks passes in it on release 1.2's layouts and
+sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``tie_lane``
+     - ``tie_top`` (changed)
+   * - whole sign-off (``make signoff``)
+     - SIGNOFF PASS, 27 passed, 7 not applicable
+     - SIGNOFF PASS, 30 passed, 4 not applicable
+   * - release bars (``make release``)
+     - running at the time of this commit
+     - running at the time of this commit
+   * - ``[frozen]`` against release 1.1, and goals
+     - (unchanged)
+     - ports, pins, pin order, outline, clock tree and placement kept; 67 cells added (at most
+       80), 0 removed, resized or moved, 114 nets rerouted (at most 130)
+   * - equivalence
+     - as release 1.1
+     - ``equiv`` with the patched RTL resynthesized, ``rtl`` with the patched RTL
+   * - setup and hold, SS/TT/FF, both modes
+     - +39.4 ps at SS, +9.2 ps at FF
+     - +50.3 ps at SS (the changed bit 16), +6.1 ps at FF; through both levels +36.9 ps and
+       +6.1 ps
+   * - ``core_clk`` skew and insertion through both levels
+     - (both levels)
+     - 67.5 ps and 533.9 ps at SS, 58.5 ps and 334.3 ps at FF; shift window -25.3 to +4.4 ps
+   * - clock slew
+     - 26.9 ps at TT
+     - 38.6 ps at TT (limit 60)
+   * - static IR drop
+     - 0.23% VDD, 0.26% VSS (limit 1%)
+     - 1.27% VDD, 1.65% VSS (limit 2%)
+   * - hold buffers
+     - 3.08% of cell area (limit 8%)
+     - 6.03% (limit 10%)
+   * - idle against full-load power, TT
+     - 4.8% at most (limit 15%)
+     - 14.4% of the top's own cells (0.417 against 2.903 mW); whole design 4.6%
+   * - mutants
+     - 27 of 30, 17 of 20
+     - 26 of 30, 17 of 20 on the patched RTL (bars 26 and 14)
+   * - own checks
+     - scan shift, timing through both levels, clock skew and insertion with the shift window,
+       hold area, floorplan figures, idle power, the four-state reset check, the lane's idle ADC
+       reset test, the branch's wake-up bench and the standby bench on the RTL and the final
+       netlists pass; the clock-path slew check does not apply, since no SDC limits that slew
+     - as for the lane
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` wrote and checked 14 views a level; the top's come from the changed top
+(``build/tie_top_eco``), as *Yadkin-TIE integration manual* describes.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+- A standby read sampled in the one idle cycle of a lane re-armed while it drains reads 1;
+  software cancels held arms before it polls (*Yadkin-TIE design review*, finding 29).
+- Those of release 1.1 stand: the top's global-route overflow (12 edges, routing kept from
+  release 1.1), the top's thin hold (+6.1 ps at FF), and release 1.0's limitations on the
+  register-file macros, LVS, DRC windows, RC corners and the handed-off SPEF and SDCs.
+
 Release 1.1
 -----------
 
-Commit: the commit that adds this entry. RTL frozen at bb2639e. Closing run: ``make``, ``make
+Commit: d3433b8, with the release bars added in 11316e4. RTL frozen at bb2639e. Closing run: ``make``, ``make
 signoff`` and ``make handoff`` on a clean checkout of a2d5aec with an empty build folder and 8
 threads, ``make release-lane`` beside the sign-off, and ``make release-top`` after it at c0a3d09
 in the same folder (which removes the closed idle row from the open list and adds the verdict

@@ -48,6 +48,10 @@ top branch trial 10            GDS           +52.2     0.0        n/a    10     
 top first closing run of 1.1   GDS           +50.9     0.0        n/a    5         0     n/a
 top branch trial 15            GDS           +52.8     0.0        +1.0   12        0     n/a
 top closing run of 1.1         GDS           +60.4     0.0        +6.1   12        0     1,527
+top change 1.2, trial 1        placed        -566.6    n/a        n/a    n/a       n/a   n/a
+top change 1.2, trial 3        GDS           +16.7     0.0        +1.0   12        0     n/a
+top change 1.2, trial 4        GDS           +50.3     0.0        +6.1   12        0     1,533
+top closing run of 1.2         GDS           +50.3     0.0        +6.1   12        0     1,533
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -77,6 +81,12 @@ router's overflow and the VSS drop at the edge rings, on the lane of route 10
 (``top_overflow_and_vss.rst``). Top route 17 has the new lane and the wider M8 and denser M9
 supply mesh. Lane route 3 and top route 17 are the layouts of the closing run and of the release run; their slack
 is the sign-off's.
+
+The rows of release 1.2's change (``eco_release_1_2.rst``) are the routed top of release 1.1 with
+the change's cells and routes. Trial 1's slack is the placement estimate of the changed paths
+alone, trial 3's the flow's extraction of the whole top, and trial 4's and the closing run's the
+sign-off's; the overflow is release 1.1's global route, which the change keeps, and the area is
+the sign-off's cell area of the top's own logic.
 
 The top branch trials built the tree for the branch gate's copies of release 1.1, and the
 first closing run of 1.1 is the top of ``make`` on a clean checkout of bc8f050; their slack is
@@ -114,9 +124,12 @@ Records
   and the VSS path from the edge rings to the bumps.
 - ``top_idle_power.rst``: the top's idle power, and three kinds of clock gating tried
   against it.
+- ``eco_release_1_2.rst``: release 1.2's change on the routed top, its trials, its sign-off
+  against release 1.1 and the changed paths before and after.
 - ``mutant_survivors.rst``: the surviving mutants of both levels and why each survives.
-- ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the release
-  run's sign-off of each level, on a clean checkout of 688d673.
+- ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the sign-off of
+  the lane and of the changed top in the closing run of release 1.2, on a clean checkout of
+  843f84c.
 - ``release_tie_lane.txt`` and ``release_tie_top.txt``: the verdict lines of the release
   bars of each level in the same run.
 
@@ -125,4 +138,6 @@ Pictures
 
 ``tie_lane_place.png`` and ``tie_top_place.png`` show the placed levels, and
 ``tie_lane_route.png`` and ``tie_top_route.png`` the routed ones, without their supply
-straps. They are made by ``make images`` from the DEF of each level.
+straps; ``tie_top_eco_route.png`` shows the changed top of release 1.2, whose new cells stand in
+former fill sites and are too small to tell apart at this scale. They are made by ``make images``
+from the DEF of each level.

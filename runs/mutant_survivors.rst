@@ -103,6 +103,28 @@ Survivor   Why no check at the top's ports sees it
            kept out of the wait.
 =========  ====================================================================================
 
+Release 1.2
+-----------
+
+The top's draw on the patched RTL of release 1.2 (``signoff/tie_top_eco.toml``, with the standby
+bench as an extra bench) caught 26 of 30 and 17 of 20; the numbers count one expression more than
+the table above, so its survivor 3 is number 4 here. Survivors 4, 25, 26, 95, 96 and 98 are those
+above. One is new:
+
+=========  ====================================================================================
+Survivor   Why no check at the top's ports sees it
+=========  ====================================================================================
+14         ``read_capture`` stuck at 0 in lane 4's edge ring shortens ``busy`` by the cycle in
+           which a register read of the ring captures its data. ``busy`` holds a drain's end
+           (the lane control's ``back_busy``), so a drain that ends in that cycle ends one cycle
+           early, and ``mark_active`` and ``ring_clk_en`` fall one cycle early. Release 1.1's
+           sign-off proved that no output shows it. Through the wake terms it now reaches
+           ``MARK_STATUS`` bit 3, but only in a global read that samples in that cycle, and the
+           ring read is a lane access that holds the port until the lane answers it, so no global
+           read samples then. The proof does not end within its time, so the mutant counts as a
+           survivor. This is reasoning from the RTL, not a proof.
+=========  ====================================================================================
+
 The idle ADC reset miss
 -----------------------
 
