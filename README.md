@@ -25,8 +25,8 @@ clean checkout of 843f84c with an empty build folder and 8 threads. `make signof
 (`signoff/tie_top_eco.toml`, 30 checks passed, `[frozen]`, `equiv` and `rtl` among
 them), and every one of the project's own checks passes in it on release 1.2's layouts and
 sources. The design is therefore **signed off** at release 1.2. `make handoff` wrote and checked
-14 views a level, the changed top's among them, and the release bars passed at both levels
-(the release bars were still running when this README was written).
+14 views a level, the changed top's among them; the release bars were still running when this
+README was written.
 
 Release 1.1's top stays buildable and has a sign-off target of its own (`make
 signoff-release-1.1`). Release 1.0 (688d673) stays buildable as it was.
