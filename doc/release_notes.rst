@@ -36,8 +36,9 @@ sources.
      - SIGNOFF PASS, 27 passed, 7 not applicable
      - SIGNOFF PASS, 30 passed, 4 not applicable
    * - release bars (``make release``)
-     - running at the time of this commit
-     - running at the time of this commit
+     - SIGNOFF PASS, 27 passed, 7 not applicable; mutants 27 of 30 and 15 of 20 with the
+       top-level testbench alone
+     - SIGNOFF PASS, 30 passed, 4 not applicable; mutants 26 of 30 and 17 of 20
    * - ``[frozen]`` against release 1.1, and goals
      - (unchanged)
      - ports, pins, pin order, outline, clock tree and placement kept; 67 cells added (at most

@@ -199,3 +199,6 @@ for the closing run, which read them again:
   four-state reset check passed; the clock-path slew check does not apply.
 - ``make eco-paths``: the table above.
 - ``make handoff``: 14 views a level, the top's from the changed top.
+- ``make release`` (71 minutes, both levels side by side): ``SIGNOFF PASS tie_lane: 27 passed``
+  and ``SIGNOFF PASS tie_top_eco: 30 passed``, with the lane's mutants at 27 of 30 and 15 of 20
+  by its own bench and the top's at 26 of 30 and 17 of 20.

@@ -25,8 +25,8 @@ clean checkout of 843f84c with an empty build folder and 8 threads. `make signof
 (`signoff/tie_top_eco.toml`, 30 checks passed, `[frozen]`, `equiv` and `rtl` among
 them), and every one of the project's own checks passes in it on release 1.2's layouts and
 sources. The design is therefore **signed off** at release 1.2. `make handoff` wrote and checked
-14 views a level, the changed top's among them; the release bars were still running when this
-README was written.
+14 views a level, the changed top's among them, and the release bars passed at both levels
+(`SIGNOFF PASS tie_lane: 27 passed`, `SIGNOFF PASS tie_top_eco: 30 passed`).
 
 Release 1.1's top stays buildable and has a sign-off target of its own (`make
 signoff-release-1.1`). Release 1.0 (688d673) stays buildable as it was.
@@ -60,7 +60,7 @@ record check passed at both levels (21 of 21 figures each).
 | idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench | `make check-lane-idle-reset` |
 | branch wake-up: every wake case in the first three closed cycles | no missed update, no gate below the branch enabled while it is closed | BENCH PASS on the patched RTL | `make check-branch-wake`, and the RTL's assertions in every simulation |
 | mutants caught | 85% overall, 70% in control logic | top 26 of 30 (86.7%) and 17 of 20 (85%) on the patched RTL; lane 27 of 30 (90%) and 17 of 20 (85%), and 27 of 30 and 15 of 20 (75%) by its own bench alone | both sign-offs |
-| release bars | SIGNOFF PASS with `--release` | running at the time of this commit | `make release` |
+| release bars | SIGNOFF PASS with `--release` | lane PASS, 27 passed (mutants 27 of 30 and 15 of 20 by its own bench); changed top PASS, 30 passed (26 of 30 and 17 of 20); 71 minutes side by side | `make release` |
 | line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% (the lane by its own bench alone) | both sign-offs |
 | no unknown control output after a 64 ns reset | none | none: 109 control signals known after reset in three release orders, on the patched RTL | `make reset-x` |
 | lane setup and hold, SS/TT/FF, both modes | met | setup +39.4 ps at SS, hold +9.2 ps at FF (shift) | lane sign-off |
