@@ -171,10 +171,11 @@ on the patched RTL; and the lane's flow through placement with checks for uncons
 endpoints, unmatched constraints, illegal macros and unconnected supplies, the equivalence of
 the placed lane with its RTL, the early sign-off of both levels (the top on its synthesized
 netlist, with the lane's views from its placement) and the floorplan and scan check.
-A clean run of `.ci/run` with an empty home folder passed at 843f84c, the commit that the closing
-run built, in 1,261 s (21.0 minutes), beside the closing run's `make` and the lane's sign-off on
-8 threads; the commits after it change the order in which `make ci` makes the patched sources,
-the records and the documents.
+A clean run of `.ci/run` with an empty home folder passed at 0999470, the commit before this
+README's last change, in 1,340 s (22.3 minutes) with nothing else running, and at 843f84c, the
+commit that the closing run built, in 1,261 s beside the closing run's `make` and the lane's
+sign-off on 8 threads. Both are over the 20 minutes aimed at: the patched testbench, its
+coverage and the standby bench added about five minutes to the stream of benches.
 
 `make` alone builds both levels to GDS, makes release 1.2's change on the routed top, and draws
 the layout pictures. `make signoff` runs the sign-off of the lane and of the changed top, the
