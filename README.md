@@ -174,8 +174,9 @@ netlist, with the lane's views from its placement) and the floorplan and scan ch
 A clean run of `.ci/run` with an empty home folder passed at 0999470, the commit before this
 README's last change, in 1,340 s (22.3 minutes) with nothing else running, and at 843f84c, the
 commit that the closing run built, in 1,261 s beside the closing run's `make` and the lane's
-sign-off on 8 threads. Both are over the 20 minutes aimed at: the patched testbench, its
-coverage and the standby bench added about five minutes to the stream of benches.
+sign-off on 8 threads. Both are over the 20 minutes aimed at; before release 1.2 added the
+patched testbench with its coverage, the standby bench and the changed top's mutants, a clean
+run took 935 s (at 11316e4). Which stream now takes longest was not measured.
 
 `make` alone builds both levels to GDS, makes release 1.2's change on the routed top, and draws
 the layout pictures. `make signoff` runs the sign-off of the lane and of the changed top, the
