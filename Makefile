@@ -36,7 +36,6 @@ TOP_SDC := constraints/tie_top_func.sdc
 
 LANE := $(BUILD)/tie_lane
 TOP := $(BUILD)/tie_top
-ECO_TOP := $(BUILD)/tie_top_eco
 
 # The layout flow repairs hold in functional mode for scan shift too. Its constraints leave
 # scan_en free, so that the chains' shift paths are timed, and keep hold between clocks,
@@ -46,8 +45,8 @@ LANE_FLOW_SDC := $(LANE)/flow.sdc
 TOP_FLOW_SDC := $(TOP)/flow.sdc
 STAMP := python3 flow/scripts/stamp.py
 
-ECO_PHONY := eco-source eco-paths signoff-release-1.1
-.PHONY: $(ECO_PHONY) all synth place route views reports images signoff release release-lane release-top ci ci-function ci-layout ci-mutants-top ci-mutants-lane ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
+
+.PHONY: all synth place route views reports images signoff release release-lane release-top ci ci-function ci-layout ci-mutants-top ci-mutants-lane ci-model ci-bench ci-mutants ci-lane-place ci-equivalence ci-early check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place views reports images
@@ -56,7 +55,7 @@ synth: $(BUILD)/synth/tie_lane/done $(BUILD)/synth/tie_top/done
 place: $(LANE)/place.done $(TOP)/place.done
 route: $(LANE)/final.done $(TOP)/final.done
 views: $(LANE)/views.done
-images: runs/tie_lane_place.png runs/tie_top_place.png runs/tie_lane_route.png runs/tie_top_route.png runs/tie_top_eco_route.png
+images: runs/tie_lane_place.png runs/tie_top_place.png runs/tie_lane_route.png runs/tie_top_route.png
 
 # synthesis
 $(BUILD)/synth/tie_lane/inputs: FORCE
@@ -189,7 +188,6 @@ $(1)/shift_window.rpt: $(1)/$(2).done flow/tie_top/shift_window.tcl constraints/
 endef
 
 $(eval $(call shift_window_rule,$(TOP),finish))
-$(eval $(call shift_window_rule,$(ECO_TOP),eco))
 
 # The lane's abstract and timing views at the slow, fast and typical corners from the
 # routed lane, one corner a session, from constraints without the driving cell, which the
@@ -238,73 +236,6 @@ $(call layout_script,flow/scripts/export.tcl,$(BUILD)/$(1)/logs/export_$(2).log,
   VERILOG_OUTPUT=$(BUILD)/$(1)/$(2).v REMOVED_PORTS="$(3)")
 endef
 
-# The change of release 1.2, made as an engineering change on release 1.1's routed top. The
-# RTL and test changes are patches in eco/, applied to a copy of the sources in the build
-# folder, so that the sources in rtl/ and tb/ still build release 1.1.
-ECO_SOURCE := $(BUILD)/eco/source
-ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/tests.patch
-
-$(ECO_SOURCE)/inputs: FORCE
-	@$(STAMP) $@ $(TOP_RTL) $(sort $(wildcard tb/*.sv tb/*.svh)) tests/branch/tie_branch_tb.sv design.json $(ECO_PATCHES) --
-
-$(ECO_SOURCE)/done: $(ECO_SOURCE)/inputs
-	rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/tests
-	mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb $(ECO_SOURCE)
-	cp -r tests/branch $(ECO_SOURCE)/tests
-	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SOURCE) < $(patch) &&) true
-	sed -e 's#"rtl/#"$(ECO_SOURCE)/rtl/#' -e 's#"tb/#"$(ECO_SOURCE)/tb/#' -e 's#"tb"#"$(ECO_SOURCE)/tb"#' \
-	  design.json > $(ECO_SOURCE)/design.json
-	@touch $@
-
-eco-source: $(ECO_SOURCE)/done
-
-ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
-
-# the changed top's netlist from the patched sources, which the equivalence checks compare
-$(BUILD)/synth/tie_top_eco/inputs: $(ECO_SOURCE)/done FORCE
-	@$(STAMP) $@ $(ECO_RTL) $(TOP_SDC) tools/synth.tcl -- $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBERTY)
-
-$(BUILD)/synth/tie_top_eco/done: $(BUILD)/synth/tie_top_eco/inputs
-	$(call synthesize,tie_top,$(TOP_SDC),$(ECO_RTL),tie_lane,tie_top_eco)
-	@grep -h "^cells\|^area" $(BUILD)/synth/tie_top_eco/results.txt
-	@touch $@
-
-# The change on the routed top of release 1.1: its new cells, their routes and fill in one
-# scripted stage, then extraction, the final report and the GDS as the flow makes them.
-$(ECO_TOP)/eco.inputs: $(TOP)/finish.done FORCE
-	@$(STAMP) $@ $(TOP)/finish.inputs eco/standby.tcl --
-
-$(ECO_TOP)/eco.done: $(ECO_TOP)/eco.inputs
-	rm -rf $(ECO_TOP)/results $(ECO_TOP)/logs $(ECO_TOP)/reports $(ECO_TOP)/objects
-	mkdir -p $(ECO_TOP)/results
-	cp $(TOP)/results/6_final.odb $(ECO_TOP)/results/5_route.odb
-	cp $(TOP)/results/6_final.sdc $(ECO_TOP)/results/5_route.sdc
-	$(call layout_flow,tie_top,$(TOP_FLOW_SDC),tie_top_eco) run RUN_SCRIPT=$(CURDIR)/eco/standby.tcl RUN_LOG_NAME_STEM=eco \
-	  > $(ECO_TOP)/eco.log 2>&1 || { tail -20 $(ECO_TOP)/eco.log; exit 1; }
-	@grep "^eco: [0-9]" $(ECO_TOP)/eco.log
-	$(call layout_flow,tie_top,$(TOP_FLOW_SDC),tie_top_eco) $(FINAL_STEPS)
-	@touch $@
-
-$(ECO_TOP)/final.done: $(ECO_TOP)/eco.done $(ECO_TOP)/shift_window.rpt flow/scripts/block_cells.py
-	cp $(ECO_TOP)/results/6_final.def $(ECO_TOP)/final.def
-	python3 flow/scripts/block_cells.py $(ECO_TOP)/results/6_final.gds $(LANE)/final.gds tie_lane tie_top_ $(ECO_TOP)/final.gds
-	@touch $@
-
-# the read data paths that the change touched, before and after it, at SS and FF
-ECO_PATHS = $(foreach corner,slow fast,$(ECO_TOP)/paths_$(1)_$(corner).rpt)
-eco-paths: $(call ECO_PATHS,release_1_1) $(call ECO_PATHS,release_1_2)
-
-$(ECO_TOP)/paths_release_1_1_%.rpt: $(TOP)/finish.done eco/paths.tcl
-	$(call layout_script,eco/paths.tcl,$@,DATABASE=$(TOP)/results/6_final.odb PARASITICS=$(TOP)/results/6_final.spef \
-	  SDC=$(TOP_SDC) CORNER_NAME=$* PATH_DELAY=$(if $(filter slow,$*),max,min) \
-	  LIBERTY_FILES="$($(call UPPER,$*)_LIBERTY) $(call TOP_VIEWS,$*)")
-
-$(ECO_TOP)/paths_release_1_2_%.rpt: $(ECO_TOP)/eco.done eco/paths.tcl
-	$(call layout_script,eco/paths.tcl,$@,DATABASE=$(ECO_TOP)/results/6_final.odb PARASITICS=$(ECO_TOP)/results/6_final.spef \
-	  SDC=$(TOP_SDC) CORNER_NAME=$* PATH_DELAY=$(if $(filter slow,$*),max,min) \
-	  LIBERTY_FILES="$($(call UPPER,$*)_LIBERTY) $(call TOP_VIEWS,$*)")
-
 # setup slack of the placed levels at the slow corner, and the routed levels' timing at
 # every corner from their extracted parasitics
 reports: $(LANE)/place_slack.rpt $(TOP)/place_slack.rpt $(LANE)/final_timing.rpt $(TOP)/final_timing.rpt
@@ -344,24 +275,15 @@ runs/tie_lane_route.png: $(LANE)/final.done
 runs/tie_top_route.png: $(TOP)/final.done
 	$(call picture,$(TOP)/final.def,$@,1000,$(TOP)/logs/picture_route.log)
 
-runs/tie_top_eco_route.png: $(ECO_TOP)/final.done
-	$(call picture,$(ECO_TOP)/final.def,$@,1000,$(ECO_TOP)/logs/picture_route.log)
-
-# Sign-off of the lane and of the top of the latest release, release 1.2, which the change
-# in eco/ made on release 1.1's routed top. The top's run reads the lane's report, so the lane
-# goes first and its folder is the one that the top's configuration names. Release 1.1's top
-# keeps a target of its own.
+# Sign-off of the lane and of the top. The top's run reads the lane's report, so the lane goes
+# first and its folder is the one that the top's configuration names.
 SIGNOFF_JOBS := $(THREADS)
-SIGNOFF_TOP := $(LANE)/final.done $(LANE)/views.done $(TOP)/final.done $(ECO_TOP)/final.done \
-  $(BUILD)/synth/tie_top_eco/done $(ECO_SOURCE)/done
+SIGNOFF_TOP := $(LANE)/final.done $(LANE)/views.done $(TOP)/final.done
 
 signoff: $(SIGNOFF_TOP)
 	signoff run signoff/tie_lane.toml --out $(BUILD)/sig_full_lane -j $(SIGNOFF_JOBS)
-	signoff run signoff/tie_top_eco.toml --out $(BUILD)/sig_full_top -j $(SIGNOFF_JOBS)
-	$(MAKE) -k signoff-checks reset-x eco-paths
-
-signoff-release-1.1: $(LANE)/final.done $(LANE)/views.done $(TOP)/final.done
-	signoff run signoff/tie_top.toml --out $(BUILD)/sig_release_1_1_top -j $(SIGNOFF_JOBS)
+	signoff run signoff/tie_top.toml --out $(BUILD)/sig_full_top -j $(SIGNOFF_JOBS)
+	$(MAKE) -k signoff-checks reset-x
 
 # The release bars of both levels side by side, after make signoff: at a release only the
 # design's own testbench counts, and nothing may stand open. The top's run reads the lane's
@@ -375,7 +297,7 @@ release-lane:
 	signoff run signoff/tie_lane.toml --release --out $(BUILD)/sig_release_lane -j $(RELEASE_JOBS)
 
 release-top:
-	signoff run signoff/tie_top_eco.toml --release --out $(BUILD)/sig_release_top -j $(RELEASE_JOBS)
+	signoff run signoff/tie_top.toml --release --out $(BUILD)/sig_release_top -j $(RELEASE_JOBS)
 
 # the project's own sign-off checks, on the sign-off run's final netlists and parasitics
 # where both levels have them, else on the placed layouts with estimated parasitics
@@ -397,8 +319,8 @@ check-flat-timing:
 check-clock-skew:
 	$(call check_clock_skew,$(CHECK_LAYOUTS))
 
-check-idle-power: $(ECO_SOURCE)/done
-	$(call check_idle_power,--design $(ECO_SOURCE)/design.json $(CHECK_LAYOUTS))
+check-idle-power:
+	$(call check_idle_power,$(CHECK_LAYOUTS))
 
 check-hold-area:
 	python3 checks/hold_area.py $(CHECK_DEFS)
@@ -424,46 +346,44 @@ check-lane-idle-reset:
 
 # the top's branch clock gate: each wake-up started in the first closed cycles
 BRANCH_BENCH_DIR := $(BUILD)/branch_wake
-BRANCH_BENCH := $(addprefix $(ECO_SOURCE)/,tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv \
-  tests/branch/tie_branch_tb.sv)
-check-branch-wake: $(ECO_SOURCE)/done
+BRANCH_BENCH := tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv \
+  tests/branch/tie_branch_tb.sv
+check-branch-wake:
 	rm -rf $(BRANCH_BENCH_DIR)
 	mkdir -p $(BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --top-module tie_branch_tb --Mdir $(BRANCH_BENCH_DIR) -o bench -I$(ECO_SOURCE)/tb \
-	  $(sort $(wildcard tb/cells/*.sv)) $(ECO_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv $(BRANCH_BENCH) \
+	  --top-module tie_branch_tb --Mdir $(BRANCH_BENCH_DIR) -o bench -Itb \
+	  $(sort $(wildcard tb/cells/*.sv)) $(TOP_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv $(BRANCH_BENCH) \
 	  > $(BRANCH_BENCH_DIR).log 2>&1 || { tail -20 $(BRANCH_BENCH_DIR).log; exit 1; }
 	$(BRANCH_BENCH_DIR)/bench +period_ns=1.111 > $(BRANCH_BENCH_DIR)/run.log 2>&1 || { tail -20 $(BRANCH_BENCH_DIR)/run.log; exit 1; }
 	grep "BENCH" $(BRANCH_BENCH_DIR)/run.log
 	grep "BENCH" $(BRANCH_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
 	! grep -q "BENCH FAIL" $(BRANCH_BENCH_DIR)/run.log
 
-# MARK_STATUS standby and the ID of release 1.2, on the patched RTL with the probes that classify
-# each read by the terms before its sample edge, and on the final netlists by the ports alone
+# MARK_STATUS standby and the ID, on the RTL with the probes that classify each read by the
+# terms before its sample edge, and on the final netlists by the ports alone
 STANDBY_BENCH_DIR := $(BUILD)/standby
-STANDBY_BENCH := $(addprefix $(ECO_SOURCE)/,tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv) \
+STANDBY_BENCH := tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv \
   tests/standby/tie_standby_tb.sv
-check-standby: $(ECO_SOURCE)/done
+check-standby:
 	rm -rf $(STANDBY_BENCH_DIR)
 	mkdir -p $(BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --top-module tie_standby_tb --Mdir $(STANDBY_BENCH_DIR) -o bench -I$(ECO_SOURCE)/tb +define+STANDBY_PROBES \
-	  $(sort $(wildcard tb/cells/*.sv)) $(ECO_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv $(STANDBY_BENCH) \
+	  --top-module tie_standby_tb --Mdir $(STANDBY_BENCH_DIR) -o bench -Itb +define+STANDBY_PROBES \
+	  $(sort $(wildcard tb/cells/*.sv)) $(TOP_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv $(STANDBY_BENCH) \
 	  > $(STANDBY_BENCH_DIR).log 2>&1 || { tail -20 $(STANDBY_BENCH_DIR).log; exit 1; }
 	$(STANDBY_BENCH_DIR)/bench +period_ns=1.111 > $(STANDBY_BENCH_DIR)/run.log 2>&1 || { tail -20 $(STANDBY_BENCH_DIR)/run.log; exit 1; }
 	grep "BENCH" $(STANDBY_BENCH_DIR)/run.log
 	grep "BENCH" $(STANDBY_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
 	! grep -q "BENCH FAIL" $(STANDBY_BENCH_DIR)/run.log
 
-check-standby-netlist: $(ECO_SOURCE)/done
-	$(call check_standby_netlist,--design $(ECO_SOURCE)/design.json \
-	  --tie_lane-netlist $(BUILD)/sig_full_lane/layout/final.v --tie_top-netlist $(BUILD)/sig_full_top/layout/final.v)
+check-standby-netlist:
+	$(call check_standby_netlist,--tie_lane-netlist $(BUILD)/sig_full_lane/layout/final.v --tie_top-netlist $(BUILD)/sig_full_top/layout/final.v)
 
 # Checks for continuous integration, in three streams side by side: the benches with the
 # lane's mutants, the top's mutants, and the layout checks, which take the lane's views
 # from its placement.
-# The patched sources come first, so that no two streams make them at once.
-ci: $(ECO_SOURCE)/done
+ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-mutants-top ci-layout
 
 ci-function:
@@ -481,22 +401,19 @@ ci-model:
 # mutants of the RTL against the testbenches at both levels
 ci-mutants: ci-mutants-top ci-mutants-lane
 
-ci-mutants-top: $(ECO_SOURCE)/done
-	signoff run signoff/tie_top_eco.toml --only mutants --out $(BUILD)/signoff/tie_top_eco.mutants -j 5
+ci-mutants-top:
+	signoff run signoff/tie_top.toml --only mutants --out $(BUILD)/signoff/tie_top.mutants -j 5
 
 ci-mutants-lane:
 	signoff run signoff/tie_lane.toml --only mutants --out $(BUILD)/signoff/tie_lane.mutants -j 4
 
-# four-state reset check on the sources of the latest release: no control output unknown after
-# reset, with every lane disarmed
-reset-x: $(ECO_SOURCE)/done
-	DESIGN=$(ECO_SOURCE)/design.json BENCH=$(ECO_SOURCE)/tb/tie_reset_x_tb.sv $(call reset_x_check,.,$(BUILD)/reset_x)
+# four-state reset check: no control output unknown after reset, with every lane disarmed
+reset-x:
+	$(call reset_x_check,.,$(BUILD)/reset_x)
 
-# the testbench on the RTL at both levels, with its line and branch coverage, and the patched
-# testbench on the patched RTL of release 1.2
-ci-bench: $(ECO_SOURCE)/done
+# the testbench on the RTL at both levels, with its line and branch coverage
+ci-bench:
 	signoff run signoff/tie_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tie_top.bench -j 4
-	signoff run signoff/tie_top_eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tie_top_eco.bench -j 4
 	signoff run signoff/tie_lane.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/tie_lane.bench -j 4
 
 ci-lane-place: $(LANE)/place.done

@@ -14,7 +14,7 @@ FAILED = re.compile(r"^(ERROR|BENCH FAIL).*$", re.M)
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", required=True, help="design file of the release, from the project's root")
+    parser.add_argument("--design", default="design.json", help="design file, from the project's root")
     parser.add_argument("--tie_lane-netlist", dest="lane", required=True)
     parser.add_argument("--tie_top-netlist", dest="top", required=True)
     parser.add_argument("--simulate", required=True,

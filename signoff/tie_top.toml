@@ -23,6 +23,15 @@ gds = "build/tie_lane/final.gds"
 lib = { slow = "build/tie_lane/tie_lane_slow.lib", typical = "build/tie_lane/tie_lane_typical.lib", fast = "build/tie_lane/tie_lane_fast.lib" }
 report = "build/sig_full_lane/report.json"
 
+# the standby bench of the register port's standby bit, by the ports alone, on the testbench's
+# own modules
+[[extra_bench]]
+top = "tie_standby_tb"
+files = ["tb/tie_tb_model_pkg.sv", "tb/tie_tb_adc.sv", "tb/tie_tb_reg_port.sv", "tb/tie_tb_stream_sink.sv",
+  "tests/standby/tie_standby_tb.sv"]
+inc = ["tb"]
+plusargs = ["+seed=1"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tie_top_func.sdc"]

@@ -354,7 +354,7 @@ module tie_reset_x_tb;
   initial begin
     logic [31:0] data;
     logic [31:0] expected_id;
-    expected_id = {16'h0001, 8'h00, 8'(tie_pkg::FRAC_BITS)};
+    expected_id = {16'h0002, 8'h00, 8'(tie_pkg::FRAC_BITS)};
     #0;
     #(last_hold_end + 20.0);
 

@@ -34,6 +34,8 @@ module tie_tb;
   localparam int LISTS_SENT = 'h00C;
   localparam int LISTS_DROPPED = 'h010;
   localparam int GLOBAL_MARKS_DROPPED = 'h014;
+  localparam logic [31:0] ID_VALUE = 32'h0002_0000 | F;
+  localparam logic [31:0] STANDBY = 32'h0000_0008;
 
   // clocks, resets and ports
   real core_period = 1.111;
@@ -221,6 +223,35 @@ module tie_tb;
 
   task automatic read_status(int n, output logic [31:0] status);
     lane_read(n, STATUS, status);
+  endtask
+
+  // MARK_STATUS against a value, standby bit included
+  task automatic expect_mark_status(logic [31:0] expected, string where);
+    logic [31:0] value;
+    global_read(MARK_STATUS, value);
+    if (value !== expected) fail($sformatf("%s: MARK_STATUS 0x%08h, expected 0x%08h", where, value, expected));
+  endtask
+
+  task automatic expect_not_standby(string where);
+    logic [31:0] value;
+    global_read(MARK_STATUS, value);
+    if (value[3] !== 1'b0) fail($sformatf("%s: MARK_STATUS 0x%08h shows standby", where, value));
+  endtask
+
+  // poll until standby reads 1, then expect an idle block
+  task automatic wait_standby(int limit_ns, string where);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    forever begin
+      global_read(MARK_STATUS, value);
+      if (value[3] === 1'b1) break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: no standby after %0d ns (MARK_STATUS 0x%08h)", where, limit_ns, value));
+        return;
+      end
+    end
+    if (value !== STANDBY) fail($sformatf("%s: MARK_STATUS 0x%08h at standby", where, value));
   endtask
 
   // resets, strobes, arming

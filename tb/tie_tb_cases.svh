@@ -250,6 +250,7 @@
         while (u_adc.index[n] < u_adc.file_start[n] + case_words + 32) begin
           global_read(MARK_STATUS, value);
           if (value[0] && value[1] && value[2]) stalled_seen = 1;
+          if (value[3]) fail($sformatf("MARK_STATUS 0x%08h shows standby with lanes armed", value));
           wait_words(n, 20);
         end
       end

@@ -71,7 +71,7 @@
 
   task automatic expect_global_reset_state(string where);
     int offsets [6] = '{ID, MARK_CTRL, MARK_STATUS, LISTS_SENT, LISTS_DROPPED, GLOBAL_MARKS_DROPPED};
-    logic [31:0] values [6] = '{32'h0001_0000 | F, 32'd1024, 32'h0, 32'h0, 32'h0, 32'h0};
+    logic [31:0] values [6] = '{ID_VALUE, 32'd1024, STANDBY, 32'h0, 32'h0, 32'h0};
     logic [31:0] value;
     for (int k = 0; k < 6; k++) begin
       global_read(offsets[k], value);
@@ -122,7 +122,7 @@
     if (value !== (timeout & 32'h000F_FFFF)) fail($sformatf("MARK_CTRL reads 0x%08h after writing 0x%08h", value,
                                                             timeout));
     global_read(ID, value);
-    if (value !== (32'h0001_0000 | F)) fail($sformatf("ID reads 0x%08h after a write", value));
+    if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h after a write", value));
     global_read(LISTS_SENT, value);
     if (value !== 32'h0) fail($sformatf("LISTS_SENT reads 0x%08h after a write", value));
     global_read('h018, value);
@@ -139,6 +139,10 @@
     for (int round = 0; round < 2; round++) begin
       @(posedge adc_clk[0]);
       fork
+        begin
+          #(RESET_NS / 2.0);
+          expect_not_standby($sformatf("ADC resets of armed lanes, round %0d", round));
+        end
         adc_reset_pulse(0, (round * 8 + 0) * 0.37);
         adc_reset_pulse(1, (round * 8 + 1) * 0.37);
         adc_reset_pulse(2, (round * 8 + 2) * 0.37);
@@ -227,7 +231,12 @@
         lane_read(n, EDGE_COUNT, edges_before[n]);
         read_ring(n, 0, slot_before[n]);
       end
+      wait_standby(2000, $sformatf("idle lanes before ADC resets, round %0d", round));
       fork
+        begin
+          #(RESET_NS / 2.0);
+          expect_mark_status(STANDBY, $sformatf("ADC resets of idle lanes, round %0d", round));
+        end
         adc_reset_in_phase(0, round);
         adc_reset_in_phase(1, round);
         adc_reset_in_phase(2, round);
@@ -238,6 +247,7 @@
         adc_reset_in_phase(7, round);
       join
       wait_core(40);
+      expect_mark_status(STANDBY, $sformatf("after ADC resets of idle lanes, round %0d", round));
 
       // idle: nothing seen
       failed = 0;
@@ -323,8 +333,17 @@
       core_reset_pulse();
       first_access_after_release(STATUS | ((round % 4) << 12), 32'h4, $sformatf("core reset round %0d", round));
       for (int n = 0; n < 4; n++) u_adc.set_mid(n);
+      wait_standby(3000, $sformatf("core reset round %0d", round));
       #300;
       check_all_marks();
+    end
+
+    // a core reset alone on an idle block: no standby while the merger waits for the stream side
+    for (int round = 0; round < 2; round++) begin
+      wait_standby(2000, $sformatf("idle block before core reset %0d", round));
+      core_reset_pulse();
+      first_access_after_release(GLOBAL | MARK_STATUS, 32'h0000_0004, $sformatf("idle core reset %0d", round));
+      wait_standby(2000, $sformatf("after idle core reset %0d", round));
     end
     expect_lane_reset_state(0, "after core resets");
 
@@ -339,12 +358,12 @@
       core_reset_pulse();
       if (u_reg.ack_rises == acks) begin
         u_reg.finish_raised(value, acknowledged);
-        if (value !== (32'h0001_0000 | F)) fail($sformatf("read across a core reset (step %0d) gave 0x%08h", step, value));
+        if (value !== ID_VALUE) fail($sformatf("read across a core reset (step %0d) gave 0x%08h", step, value));
       end else begin
         u_reg.drop_raised();
       end
       global_read(ID, value);
-      if (value !== (32'h0001_0000 | F)) fail($sformatf("ID reads 0x%08h after a core reset (step %0d)", value, step));
+      if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h after a core reset (step %0d)", value, step));
     end
 
     // mark-list hand-overs and stream packets in flight, the assertion swept after a list's last beat
@@ -409,7 +428,7 @@
       wait_lists_with_stream(2, $sformatf("stop and go round %0d", round));
       repeat (3) begin
         global_read(MARK_STATUS, value);
-        if (value[15:8] != 8'd0 || !value[2]) begin
+        if (value[15:8] != 8'd0 || !value[2] || value[3]) begin
           fail($sformatf("stop and go round %0d: MARK_STATUS 0x%08h with both lists at the stream", round, value));
         end
       end
@@ -457,7 +476,7 @@
     u_adc.set_mid(0);
     #200;
     global_read(MARK_STATUS, value);
-    if (!value[2] || value[1:0] == 2'b00) begin
+    if (!value[2] || value[1:0] == 2'b00 || value[3]) begin
       fail($sformatf("MARK_STATUS 0x%08h after a core reset with a list held by the stopped stream", value));
     end
     packets = u_stream.packet_count;
@@ -468,7 +487,7 @@
                      u_stream.packet_count - packets));
     end
     global_read(MARK_STATUS, value);
-    if (value !== 32'h0) fail($sformatf("MARK_STATUS 0x%08h once the stream has returned its list", value));
+    if (value !== STANDBY) fail($sformatf("MARK_STATUS 0x%08h once the stream has returned its list", value));
     check_all_marks();
   endtask
 
@@ -482,8 +501,17 @@
     int resets_in_packet;
     watchdog_ns = 60000.0;
 
-    mem_reset_pulse();
+    wait_standby(2000, "idle block before a mem reset");
+    fork
+      mem_reset_pulse();
+      begin
+        #(RESET_NS / 2.0);
+        expect_mark_status(STANDBY, "idle block in a mem reset");
+      end
+    join
     first_access_after_release(GLOBAL | LISTS_DROPPED, 32'h0, "mem reset while idle");
+    mem_reset_pulse();
+    first_access_after_release(GLOBAL | MARK_STATUS, STANDBY, "second mem reset while idle");
 
     u_stream.ready_mode = u_stream.READY_RANDOM;
     start_marked_traffic(8'h03, 16.0, 0, 48'hA_0000);
@@ -538,6 +566,7 @@
       start_marked_traffic(8'h03, 16.0, 0, 48'hB_0000 + 48'h1_0000 * round);
       global_write(MARK_CTRL, 8 + 40 * round);
       wait_lists_with_stream(2, $sformatf("before mem reset %0d with two lists", round));
+      expect_not_standby($sformatf("two lists at the stream before mem reset %0d", round));
       global_read(LISTS_DROPPED, lists_dropped);
       mem_reset_pulse();
       #100;
@@ -563,6 +592,7 @@
         #800;
       end
     end
+    wait_standby(3000, "after the mem resets");
     check_all_marks();
   endtask
 
@@ -593,7 +623,7 @@
 
     // every lane disarmed
     all_resets(RESET_NS);
-    first_access_after_release(GLOBAL | ID, 32'h0001_0000 | F, "all resets while disarmed");
+    first_access_after_release(GLOBAL | ID, ID_VALUE, "all resets while disarmed");
     for (int n = 0; n < 8; n++) expect_lane_reset_state(n, "after all resets while disarmed");
     expect_global_reset_state("after all resets while disarmed");
 

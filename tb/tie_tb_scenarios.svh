@@ -65,12 +65,15 @@
     global_write(MARK_CTRL, 64);
 
     // a disarm during CLEAR lets the clear finish, then the lane drains and is idle
+    expect_mark_status(STANDBY, "idle before arming");
     arm(3);
+    expect_not_standby("first read after arming");
     wait_core(20);
     disarm(3);
     wait_idle(3);
     read_status(3, status);
     if (status !== 32'h4) fail($sformatf("lane 3: STATUS 0x%08h after a disarm during CLEAR", status));
+    wait_standby(1000, "lane 3 idle after a disarm during CLEAR");
 
     strobe(48'h1000);
     for (int n = 0; n < 8; n++) arm_and_start(n, 1'b1);
@@ -78,6 +81,7 @@
 
     // strobe with every loop tracking
     strobe(48'h20000);
+    expect_not_standby("every lane armed");
     wait_words(0, 300);
 
     // odd lanes quiet, then disarm and arm again while they drain
@@ -87,6 +91,7 @@
       disarm(n);
       arm(n);
     end
+    expect_not_standby("odd lanes armed while draining");
 
     // even lanes disarmed mid-traffic, each read in the first cycles after its disarm
     p = 'h55;
@@ -140,7 +145,9 @@
     for (int n = 0; n < 8; n++) u_adc.set_mid(n);
     wait_words(0, 40);
     for (int n = 0; n < 8; n++) disarm(n);
+    expect_not_standby("every lane draining");
     for (int n = 0; n < 8; n++) wait_idle(n);
+    wait_standby(3000, "every lane drained");
     #2000;
     for (int n = 0; n < 8; n++) begin
       sync_model(n, "at the end");

@@ -57,6 +57,7 @@ module tie_top (
   logic             mem_reset_flag;
   logic             merger_gclk;
   logic             branch_wake;
+  logic             branch_standby;
   logic             branch_awake;
   logic             branch_enable;
   logic             branch_centre_gclk;
@@ -236,6 +237,9 @@ module tie_top (
   assign branch_wake = core_reset | port_active | timebase_active | merger_wake
                      | (|pt_clk_en) | (|ring_clk_en);
 
+  // every wake term but the register port's own, for MARK_STATUS
+  assign branch_standby = !(core_reset | timebase_active | merger_wake | (|pt_clk_en) | (|ring_clk_en));
+
   tie_top_branch_enable u_branch_enable (
     .clk    (core_root),
     .reset  (core_reset),
@@ -359,6 +363,7 @@ module tie_top (
     .lists_sent        (lists_sent),
     .lists_dropped     (lists_dropped),
     .marks_dropped     (marks_dropped),
+    .standby           (branch_standby),
     .awake             (branch_awake),
     .branch_enable     (branch_enable | scan_en),
     .active            (port_active)

@@ -21,6 +21,7 @@ module tie_top_register_port (
   input  logic [31:0]      lists_sent,
   input  logic [31:0]      lists_dropped,
   input  logic [31:0]      marks_dropped,
+  input  logic             standby,
   input  logic             awake,
   input  logic             branch_enable,
   output logic             active
@@ -58,9 +59,9 @@ module tie_top_register_port (
   // global registers
   always_comb begin
     case ({cfg_addr[11:2], 2'b00})
-      12'h000: global_rdata = {16'h0001, 8'h00, 8'(tie_pkg::FRAC_BITS)};
+      12'h000: global_rdata = {16'h0002, 8'h00, 8'(tie_pkg::FRAC_BITS)};
       12'h004: global_rdata = {12'h000, flush_timeout};
-      12'h008: global_rdata = {16'h0000, active_fill, 5'b00000, merger_stalled, lists_with_stream};
+      12'h008: global_rdata = {16'h0000, active_fill, 4'b0000, standby, merger_stalled, lists_with_stream};
       12'h00C: global_rdata = lists_sent;
       12'h010: global_rdata = lists_dropped;
       12'h014: global_rdata = marks_dropped;
