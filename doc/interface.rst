@@ -636,7 +636,8 @@ lane's ``STATUS`` and the list bits. Software takes the block to standby in this
 1. Write a hand-over timeout above 0 to ``MARK_CTRL``. With a timeout of 0 a partly filled list is
    never handed over, and the bit stays 0.
 2. Write 0 to ``CTRL`` of every lane. This also cancels an arming write that a draining lane still
-   holds, which would otherwise start a clear after a cycle in which the bit can read 1.
+   holds, which would otherwise arm the lane again. (In release 1.2 such a lane could also read 1
+   in the one idle cycle before its clear; from release 1.3 that cycle reads 0.)
 3. Keep the mark stream's receiver accepting (``mark_tready``) until the lists have returned.
 4. Poll ``MARK_STATUS`` until the bit reads 1, with a bound of its own. A bound of 100 us covers a
    full list at any stream rate that the receiver keeps above one beat in 500 ns.

@@ -637,8 +637,10 @@ merger, so a stream held by ``mark_tready`` delays it.
 The lane's core clock gate is open while the lane is clearing, armed or draining, while its mark
 queue holds a mark, while a table or ring read is pending, in the cycle of a ``RING_CTRL.release``
 write and while the core domain's reset is active. The pattern table's gate (``pt_clk_en``) is open
-while the lane is clearing, armed or draining, while a table read is pending and while the core
-reset is active. The edge ring's gate (``ring_clk_en``) follows the same rule with ring reads. A
+while the lane is clearing, armed or draining, while a table read is pending, while the core
+reset is active and, from release 1.3, while the lane is idle with its ``CTRL`` arm bit 1, which is
+the one cycle between an arming write (or the end of a drain that held one) and the first cycle of
+CLEAR. The edge ring's gate (``ring_clk_en``) follows the same rule with ring reads. A
 read on an idle lane thus opens the core gate and its macro's gate and is issued at once. The
 configuration registers, the register path, the timebase register and the synchronizers are never
 gated. ``mark_active`` is high while the lane is clearing, armed or draining.
@@ -1583,7 +1585,8 @@ no term.
      - a stream transfer in progress, its return, and every reset of one domain alone, whose
        effects reach the core through r, discard or the reset-active terms
    * - any lane's pattern-table or edge-ring gate enable
-     - the lane's memory clocks, including table reads that finish after a disarm
+     - the lane's memory clocks, including table reads that finish after a disarm, and the idle
+       cycle before a clear in which the lane's arm bit is already 1
 
 Every register behind the branch changes only in a cycle whose wake terms were high in the cycle
 before, except on two inputs that arrive from outside the branch without warning: a new
@@ -1660,13 +1663,13 @@ enable's hold cycle shows in it. A read sampled in the cycle after the last term
 enable's register still holds the branch open, reads 1. A read sampled in the cycle in which the
 last term is still high reads 0. A 1 means that no register behind the branch other than the port's
 changes in the next cycle unless a new event arrives. Such events are a ``timebase_start``, a list
-returned by the stream side and a register write that arms a lane. One case is not an event of its
-own: a lane that holds an arming write while it drains shows no term in the one idle cycle between
-its drain and its clear, so a read sampled in that cycle reads 1 and the clear starts in the next.
-The enable's hold cycle keeps the branch open across that cycle, but the bit cannot see it, since
-the lane does not show a held arm at its pins. Software therefore writes 0 to every lane's ``CTRL``
-before it polls the bit, which cancels a held arm (see *Yadkin-TIE interface*, "Global
-registers").
+returned by the stream side and a register write that arms a lane. In release 1.2 a lane that held
+an arming write while it drained showed no term in the one idle cycle between its drain and its
+clear, so a read sampled in that cycle read 1 and the clear started in the next. From release 1.3
+the lane's table and ring gate enables are high in every idle cycle in which its arm bit is 1, so
+that cycle reads 0 like the drain before it and the clear after it. The procedure in *Yadkin-TIE
+interface*, "Global registers", still writes 0 to every lane's ``CTRL`` before it polls, which
+stops a lane from arming again; it is no longer needed for the bit to be right.
 
 .. list-table::
    :header-rows: 1
@@ -1711,7 +1714,8 @@ registers").
    * - a lane's CLEAR (``CTRL`` arm written 1 on an idle lane)
      - 0 from the first read after the write's acknowledge until the lane is disarmed and drained
    * - a draining lane holding an arming write
-     - 0 while it drains, 1 if sampled in the one idle cycle before its clear, then 0
+     - 0 while it drains, in the one idle cycle before its clear and through the clear (release
+       1.2 read 1 in that idle cycle)
 
 The bit adds no register. It is combinational logic from the terms to the read data register's
 input, in the ``core_clk`` domain, timed as an ordinary path. The one exception is the assertion of
