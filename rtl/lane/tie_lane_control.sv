@@ -96,7 +96,10 @@ module tie_lane_control (
                          || ring_read_pending
                          || release_freeze
                          || reset;
-  assign table_gate_enable = (state_q != STATE_IDLE) || table_read_pending || reset;
-  assign ring_gate_enable = (state_q != STATE_IDLE) || ring_read_pending || reset;
+  // The arm bit keeps both enables high in the idle cycle before a clear (after an arming
+  // write, or after a drain that held one), so that the top sees a wake term in every cycle
+  // from the drain to the clear. In every other state it adds nothing.
+  assign table_gate_enable = (state_q != STATE_IDLE) || arm || table_read_pending || reset;
+  assign ring_gate_enable = (state_q != STATE_IDLE) || arm || ring_read_pending || reset;
 
 endmodule
