@@ -1,5 +1,5 @@
-# The top hands off the layout of its latest release, which its engineering change made.
-handoff_layout = $(if $(filter tie_top,$(1)),tie_top_eco,$(1))
+# Each level hands off its own final layout.
+handoff_layout = $(1)
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
@@ -104,7 +104,7 @@ $(HANDOFF)/run/$(1)/$(2).sdc: constraints/$(1)_$(2).sdc
 endef
 
 $(eval $(call handoff_level,tie_lane,$(BUILD)/tie_lane/final.gds from the flow's GDS step,))
-$(eval $(call handoff_level,tie_top,$(BUILD)/tie_top_eco/final.gds, the top of release 1.2 after its change, with the lane's cells restored by flow/scripts/block_cells.py,\
+$(eval $(call handoff_level,tie_top,$(BUILD)/tie_top/final.gds, with the lane's cells restored by flow/scripts/block_cells.py,\
   merged with the lane's GDS and the standard cells; the register-file macros have no layout in the kit))
 
 $(foreach level,tie_lane tie_top,$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(level),$(mode)))))
