@@ -1516,6 +1516,110 @@ synchronizer's first stage. The paths between a lane's two trees in shift, and w
 are given in `Shift mode in a lane`_.
 
 
+Spare cells
+===========
+
+From release 1.3 both levels carry spare cells, so that a change after routing can be made in the
+metal and via layers alone. Spares stand in clusters. Each cluster holds what release 1.2's change
+used (a buffer beside each tapped source, two- to five-input AND and OR terms, an XOR term, an AO21
+and inverters) and what a register change of the register port's kind needs (two flip-flops and
+their read and next-state terms):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 8 52
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - ``BUF``
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - a tap beside a source, or a repair buffer on a new net
+   * - ``INV``
+     - INVx2_ASAP7_75t_R
+     - 2
+     - a polarity, or a NOR from an OR
+   * - ``NAND2``, ``NOR2``
+     - NAND2x1, NOR2x1
+     - 2 each
+     - decode and enable terms
+   * - ``AND2``, ``OR2``
+     - AND2x2, OR2x2
+     - 2 each
+     - wider terms as trees with ``OR4``
+   * - ``AO21``, ``OA21``
+     - AO21x1, OA21x2
+     - 1 each
+     - a read-data multiplexer bit or a hold term
+   * - ``XOR2``
+     - XOR2x2_ASAP7_75t_R
+     - 1
+     - a compare or a toggle
+   * - ``OR4``
+     - OR4x1_ASAP7_75t_R
+     - 1
+     - a wake or status term of up to four inputs
+   * - ``FF``
+     - SDFHx1_ASAP7_75t_R
+     - 2
+     - a register bit, of the scan kind that the port's flip-flops become
+   * - ``TIELO``
+     - TIELOx1_ASAP7_75t_R
+     - 1
+     - holds every input of the cluster
+
+A cluster takes 2.19 um2 of cells. Every input of its spares, the flip-flops' clock, data, scan
+data and scan enable included, is held low by the cluster's tie cell, and every output is left
+open. The gates, the tie cell and its net are dont_touch, so that no repair, resizing or buffering
+takes them. The flip-flops are left free, because a dont_touch flip-flop stops the clock tree
+builder. With their clock pins tied they are no clock sinks. Every spare is placed after global
+placement, legalized with the other cells and then fixed, so that no later step moves it. Names
+are ``SPARE_C``\ *nn*\ ``_``\ *kind*\ ``_``\ *i* for a spare, ``SPARE_C``\ *nn*\ ``_TIELO`` for
+the tie cell and ``SPARE_C``\ *nn*\ ``_TIE`` for its net, with *nn* the cluster's number.
+
+The spare flip-flops join no scan chain. In a chain they would have to be clocked, which makes
+them sinks of the tree and adds their load and skew to every release that never uses them. A
+change that uses one connects its clock to the nearest leaf net of its domain and its scan pins
+to a neighbour in a chain where the change needs it scanned, and the change's record says which.
+
+Reach sets the count. A later change takes its spares from the nearest cluster, so every point
+that such a change can touch must lie within a short wire of a cluster centre (the mean of its
+cells' centres), measured in a straight line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 12 14 14
+
+   * - Level
+     - Places
+     - Clusters
+     - Reach
+     - Grid pitch
+   * - ``tie_lane``
+     - a grid of 4 columns and 9 rows over the core
+     - 36
+     - 15 um
+     - 16.3 x 14.8 um
+   * - ``tie_top``
+     - a grid of 14 columns and 2 rows over the macro band and north strip above the lanes, one
+       cluster 3 um above each lane's north pins, and one at the register port's cells
+     - 37
+     - 30 um
+     - 44.1 x 27.4 um
+
+At the top, a grid point that falls on a macro moves to the nearest side of the macro. In the
+lane the grid alone leaves every core point within about 11 um of a cluster centre, and at the top
+within about 26 um, before legalization. The lane's spares stand in all eight copies.
+
+Spares add about 1.4% to the lane's cell area (78.7 um2, about 0.9 points of utilization in the
+frozen outline) and about 4% to the top's own cell area (81.0 um2), a small share of the die.
+With every input low, a cluster leaks about 1.3 nW at TT (3.1 nW in its worst input state), so the
+top's 37 clusters add at most 0.12 uW. The top's own cells drew 14.4% of their full-load power when
+idle in release 1.2, and the 15% limit left about 22 uW of room, so the spares take well under 1%
+of it. Their leakage counts in both the idle and the full-load figures.
+
 Idle power
 ==========
 
