@@ -783,7 +783,8 @@ written.
      - disarmed, still emptying
    * - 2
      - ``idle``
-     - disarmed and empty, gates closed
+     - disarmed and empty, gates closed (the memory gates stay open in the one idle cycle before a
+       clear)
    * - 3
      - ``clearing``
      - CLEAR in progress

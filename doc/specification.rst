@@ -623,7 +623,9 @@ the stop back to the core. The drain ends in the first cycle in which the ADC si
 FIFO, detection, dividers and edge queue are empty, the loop, pattern statistics and ring stages are
 idle, the mark queue is empty and no register read of the table or ring is pending.
 ``STATUS.draining`` is 1 until then. The lane then sets ``STATUS.idle``, and its core and macro
-clock gates close in the next cycle. A drain ends only when the mark queue has emptied into the
+clock gates close in the next cycle. A lane that holds an arming write keeps its macro gates open
+through that one idle cycle and starts CLEAR after it, and the FIFO and loop state clear in
+CLEAR's first cycle, in which the core gate is open again. A drain ends only when the mark queue has emptied into the
 merger, so a stream held by ``mark_tready`` delays it.
 
 ``STATUS.armed`` is the arm bit while the lane is not draining. The other writes act as follows:
@@ -1604,21 +1606,31 @@ cells' centres), measured in a straight line:
      - 16.3 x 14.8 um
    * - ``tie_top``
      - a grid of 14 columns and 2 rows over the macro band and north strip above the lanes, one
-       cluster 3 um above each lane's north pins, and one at the register port's cells
-     - 37
+       cluster 3 um above each lane's north pins, two in the south strip under each lane (at a
+       quarter and three quarters of its width), and one at the register port's cells
+     - 53
      - 30 um
      - 44.1 x 27.4 um
 
 At the top, a grid point that falls on a macro moves to the nearest side of the macro. In the
-lane the grid alone leaves every core point within about 11 um of a cluster centre, and at the top
-within about 26 um, before legalization. The lane's spares stand in all eight copies.
+lane the grid alone leaves every core point within about 11 um of a cluster centre. At the top
+every point of the band and north strip lies within about 26 um, and every point of the south
+strip, which holds the ADC clock multiplexers and the scan clock's strip buffers, within about
+22 um. The channels between the lanes hold only the scan clock's trunk in the centre channel, and
+their middle lies up to about 70 um from a cluster. The lane's spares stand in all eight copies
+and serve only a change of the lane. A straight line is the measure because a change takes the
+nearest cluster and routes its few new nets on free tracks. Measured along the axes the lane's
+worst point is about 15.6 um away and the top's about 36 um, and a BUFx2 drives either length.
+A register change of the port's kind can need more gates than one cluster holds, so it takes a
+second cluster, which stands about 44 um away along the north strip.
 
 Spares add about 1.4% to the lane's cell area (78.7 um2, about 0.9 points of utilization in the
-frozen outline) and about 4% to the top's own cell area (81.0 um2), a small share of the die.
-With every input low, a cluster leaks about 1.3 nW at TT (3.1 nW in its worst input state), so the
-top's 37 clusters add at most 0.12 uW. The top's own cells drew 14.4% of their full-load power when
-idle in release 1.2, and the 15% limit left about 22 uW of room, so the spares take well under 1%
-of it. Their leakage counts in both the idle and the full-load figures.
+frozen outline) and about 7.5% to the top's own cell area (115.9 um2 against about 1,550 um2), a
+small share of the die. With every input low, a cluster leaks about 1.3 nW at TT (3.1 nW in its
+worst input state), so the top's 53 clusters add at most 0.17 uW. The top's own cells drew 14.4%
+of their full-load power when idle in releases 1.1 and 1.2, and the 15% limit left about 22 uW of
+room, so the spares take under 1% of it. Their leakage counts in both the idle and the full-load
+figures.
 
 Idle power
 ==========
@@ -1827,7 +1839,10 @@ the core reset-active term, which comes without a clock edge like every synchron
 it. A read sampled in that cycle may load either value, but the port abandons the access and
 ``reg_ack`` stays low, and the next access loads the register again. In ``shift`` it does not take part in
 a chain, and in capture it is captured like any read data bit. Equivalence compares it in
-functional mode with the RTL of release 1.2.
+functional mode with the RTL of the release. Release 1.3 reads 0 in the idle cycle before a
+re-armed lane's clear where release 1.2 read 1, and its ``ID`` keeps release 1.2's version, which
+the verification environment reads, so software that must tell them apart uses the procedure in
+*Yadkin-TIE interface*, "Global registers", which gives the same result on both.
 
 Branch insertion delay
 ----------------------

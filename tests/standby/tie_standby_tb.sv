@@ -4,6 +4,8 @@ module tie_standby_tb;
   localparam real RESET_NS = 64.0;
   localparam logic [31:0] ID_VALUE = 32'h0002_0000 | F;
   localparam logic [31:0] STANDBY = 32'h0000_0008;
+  localparam int REARM_HOLD = 40;
+  localparam int REARM_READS = 16;
 
   // lane registers
   localparam int CTRL = 'h000;
@@ -313,7 +315,32 @@ module tie_standby_tb;
   int hold_reads = 0;
   int last_high_reads = 0;
   int probe_reads = 0;
+  int rearm_reads = 0;
   int probe_class [$];
+  bit probe_rearm [$];
+
+  // lanes idle with the arm bit set, in the cycle before a clear
+  logic [7:0] rearm_idle;
+
+  assign rearm_idle = {dut.u_lane7.u_control.status_idle & dut.u_lane7.u_control.arm,
+                       dut.u_lane6.u_control.status_idle & dut.u_lane6.u_control.arm,
+                       dut.u_lane5.u_control.status_idle & dut.u_lane5.u_control.arm,
+                       dut.u_lane4.u_control.status_idle & dut.u_lane4.u_control.arm,
+                       dut.u_lane3.u_control.status_idle & dut.u_lane3.u_control.arm,
+                       dut.u_lane2.u_control.status_idle & dut.u_lane2.u_control.arm,
+                       dut.u_lane1.u_control.status_idle & dut.u_lane1.u_control.arm,
+                       dut.u_lane0.u_control.status_idle & dut.u_lane0.u_control.arm};
+
+  // an arm seen while idle starts the clear at the next edge, so no lane stays idle and
+  // armed for two cycles, which would hold its memory gates and the branch open
+  logic [7:0] rearm_idle_before = 8'h00;
+  always @(posedge core_clk) begin
+    #(core_period - 0.1);
+    if ((rearm_idle & rearm_idle_before) !== 8'h00) begin
+      fail($sformatf("lanes 0x%02h idle with the arm bit set for two cycles", rearm_idle & rearm_idle_before));
+    end
+    rearm_idle_before = rearm_idle;
+  end
 
   localparam int CLASS_QUIET = 0;
   localparam int CLASS_HOLD = 1;
@@ -334,6 +361,7 @@ module tie_standby_tb;
     if (dut.u_register_port.state == dut.u_register_port.GLOBAL && dut.u_register_port.cfg_write === 1'b0
         && dut.u_register_port.cfg_addr == 12'(MARK_STATUS)) begin
       probe_reads++;
+      probe_rearm.push_back(rearm_idle != 8'h00);
       if (terms_now === 1'b1) begin
         sample_pending = 1;
       end else if (terms_before === 1'b1) begin
@@ -352,6 +380,13 @@ module tie_standby_tb;
     int class_seen;
     while (probe_class.size() == 0) @(posedge core_clk);
     class_seen = probe_class.pop_front();
+    if (probe_rearm.pop_front()) begin
+      rearm_reads++;
+      if (value[3] !== 1'b0) begin
+        fail($sformatf("%s: read 0x%08h sampled in the idle cycle between the drain and the clear of a re-armed lane",
+                       where, value));
+      end
+    end
     case (class_seen)
       CLASS_HOLD: begin
         hold_reads++;
@@ -372,6 +407,7 @@ module tie_standby_tb;
 
   function automatic void probe_clear();
     probe_class.delete();
+    probe_rearm.delete();
   endfunction
 `endif
 
@@ -460,6 +496,117 @@ module tie_standby_tb;
     end
     note($sformatf("%0d reads of 0 and %0d of 1 over the sweep", zeros, ones));
     if (zeros == 0 || ones == 0) fail("the sweep did not cross the drain's end");
+  endtask
+
+  // reads swept across the idle cycle between the drain and the clear of a lane armed again
+  // while it drains: every read must show the lane awake
+  task automatic test_rearm_sweep();
+    int n;
+    int reads;
+    int ones;
+    int first_read;
+    real adc_period;
+    real period;
+    realtime core_edge;
+    realtime adc_edge;
+    realtime restart;
+    longint start;
+    logic [31:0] unused;
+    logic [31:0] value;
+    bit acknowledged;
+`ifdef STANDBY_PROBES
+    int hits;
+`endif
+    n = 7;
+    test_name = "re-arm sweep";
+`ifdef STANDBY_PROBES
+    hits = rearm_reads;
+`endif
+    prepare_lane(n, 'h3FFFF);
+    adc_period = u_adc.period_ns[n];
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge core_clk);
+    period = $realtime - core_edge;
+
+    reads = 0;
+    ones = 0;
+    first_read = REARM_HOLD - 2;
+    lane_write(n, CTRL, 32'h1);
+    for (int delay = 0; delay < REARM_READS && errors == 0; delay++) begin
+      wait_armed(n, test_name);
+
+      // the ADC clock is held low from its next falling edge to outlast both writes, and restarts
+      // at a fixed phase to the core clock, so every pass reaches the idle cycle at the same count
+      // and the read start steps through it one cycle a pass. A restart 0.6 ns after a core edge
+      // keeps its next six edges at least 55 ps from any core edge.
+      @(posedge adc_clk[n]);
+      adc_edge = $realtime;
+      @(posedge core_clk);
+      restart = $realtime + REARM_HOLD * period + 0.6;
+      u_adc.period_ns[n] = 2.0 * (restart - adc_edge - adc_period / 2.0);
+      #0.2;
+      start = core_cycles;
+
+      // disarm, then arm again while the drain waits for the ADC side
+      u_reg.raise(1'b1, 16'((n << 12) | CTRL), 32'h0);
+      u_reg.finish_raised(unused, acknowledged);
+      u_adc.period_ns[n] = adc_period;
+      u_reg.raise(1'b1, 16'((n << 12) | CTRL), 32'h1);
+      u_reg.finish_raised(unused, acknowledged);
+      if (core_cycles - start >= first_read + delay) begin
+        fail($sformatf("the arming write ended %0d cycles after the disarm", core_cycles - start));
+      end
+      while (core_cycles - start < first_read + delay) begin
+        @(posedge core_clk);
+        #0.2;
+      end
+`ifdef STANDBY_PROBES
+      probe_clear();
+`endif
+      raised_status_read(value);
+`ifdef STANDBY_PROBES
+      probe_check(value, $sformatf("read raised %0d cycles after the disarm", first_read + delay));
+`endif
+      reads++;
+      if (value[3] === 1'b1) begin
+        ones++;
+        fail($sformatf("read raised %0d cycles after the disarm: MARK_STATUS 0x%08h shows standby with the lane re-armed",
+                       first_read + delay, value));
+      end else if (value !== 32'h0) begin
+        fail($sformatf("read raised %0d cycles after the disarm gave 0x%08h", first_read + delay, value));
+      end
+    end
+    note($sformatf("%0d reads raised %0d to %0d cycles after the disarm, %0d of them standby", reads, first_read,
+                   first_read + reads - 1, ones));
+`ifdef STANDBY_PROBES
+    note($sformatf("%0d of them sampled in the idle cycle between the drain and the clear", rearm_reads - hits));
+`endif
+
+    lane_write(n, CTRL, 32'h0);
+    wait_standby(3000, "after the re-arm sweep");
+  endtask
+
+  // a disarm and a new arming write inside the clear: the clear finishes and the lane runs,
+  // as the arm bit reads 1 at its end
+  task automatic test_clear_rewrite();
+    int n;
+    logic [31:0] value;
+    n = 6;
+    test_name = "rewrite in clear";
+    prepare_lane(n, 'h3FFFF);
+    lane_write(n, CTRL, 32'h1);
+    lane_write(n, CTRL, 32'h0);
+    lane_write(n, CTRL, 32'h1);
+    lane_read(n, STATUS, value);
+    if (value[3:0] !== 4'b1001) fail($sformatf("STATUS 0x%08h after both writes, expected armed and still clearing", value));
+    wait_armed(n, test_name);
+    repeat (200) @(posedge core_clk);
+    lane_read(n, STATUS, value);
+    if (value[3:0] !== 4'b0001) fail($sformatf("STATUS 0x%08h after the clear, expected armed", value));
+    expect_mark_status(32'h0, "armed after the clear");
+    lane_write(n, CTRL, 32'h0);
+    wait_standby(3000, "after the rewrite in the clear");
   endtask
 
   // a read raised at a swept distance from a start strobe: 0 when it samples the strobe's
@@ -683,6 +830,8 @@ module tie_standby_tb;
     test_arming();
     test_drain_sweep();
     test_timebase();
+    test_rearm_sweep();
+    test_clear_rewrite();
     test_timeout_zero();
     test_held_stream();
     test_memory_reset();
@@ -692,10 +841,11 @@ module tie_standby_tb;
 
     test_name = "end";
 `ifdef STANDBY_PROBES
-    note($sformatf("%0d reads probed, %0d in the hold cycle, %0d in a term's last cycle", probe_reads, hold_reads,
-                   last_high_reads));
+    note($sformatf("%0d reads probed, %0d in the hold cycle, %0d in a term's last cycle, %0d in a re-arm's idle cycle",
+                   probe_reads, hold_reads, last_high_reads, rearm_reads));
     if (hold_reads == 0) fail("no read was sampled in the hold cycle");
     if (last_high_reads == 0) fail("no read was sampled in a term's last cycle");
+    if (rearm_reads == 0) fail("no read was sampled in the idle cycle between a drain and the clear of a re-armed lane");
 `endif
     errors += u_reg.errors + u_stream.errors;
     if (errors == 0) begin
