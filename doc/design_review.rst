@@ -18,7 +18,10 @@ and the trial layouts of the branch. The change of release 1.2 (``MARK_STATUS`` 
 version) and the plan to make it as an engineering change on release 1.1's routed top were reviewed
 in the same way, given only the requirements, the specification and the interface. Five faults
 were reported (findings 29 to 33) and checked against the patched RTL, its testbenches and the
-change's trial layout.
+change's trial layout. Release 1.3's spare-cell plan and its fix of finding 29 were reviewed given
+only the requirements, the specification and the interface, and five faults were reported
+(findings 34 to 38). Each was checked against the RTL, the standby testbench and the placed
+layouts with spares.
 
 Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs
 (``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
@@ -367,3 +370,51 @@ lane's sign-off timing in shift mode at FF have run and pass.
        check sees no new crossing, since the term is the reset synchronizer's output on
        ``core_clk``, as for every synchronous reset behind it.
      - the top's sign-off crossings
+   * - 34
+     - A disarm and a new arming write inside a lane's CLEAR leave the lane idle with its arm bit
+       at 1, so the new memory-gate term holds the gates and the branch open for good.
+     - high
+     - Did not hold. The arm bit is a level that the control reads at the end of CLEAR, so the
+       lane runs, and an arm seen while idle starts CLEAR at the next edge. No state keeps a lane
+       idle and armed for two cycles.
+     - the standby testbench's ``rewrite in clear`` case, and its probe that no lane is idle and
+       armed in two cycles, which fails on a lane that waits one cycle before its clear
+   * - 35
+     - The lane's core gate is closed in the idle cycle before a clear, in which the arming step
+       must clear the FIFO and loop state.
+     - medium
+     - Did not hold for the RTL, held for the text. The state register runs on the free clock,
+       and the FIFO and loop state clear in CLEAR's first cycle, with the core gate open. The
+       specification now says so, and the interface notes that the memory gates stay open in
+       that idle cycle.
+     - the locked testbench's arming cases and the standby testbench's re-arm sweep
+   * - 36
+     - The top's spares cover only the band and north strip, so a hold fix on the ADC bus or a
+       change at an ADC clock multiplexer in the south strip has no spare within reach.
+     - high
+     - Held. Two clusters stand under each lane in the south strip (53 clusters at the top), and
+       the spare check holds the south strip to the same reach. The channels between lanes keep
+       no spares, since only the scan clock's trunk stands there; the specification gives their
+       distance and the measure of reach.
+     - the spare part of the floorplan and scan check, reach per region on the placed and final
+       layouts
+   * - 37
+     - Spare flip-flops are scan cells that the stitching, tree and check scripts find by query,
+       and each tie cell holds 40 inputs on a dont_touch net.
+     - medium
+     - Held in part. The first insertion left the spare flip-flops' clock pins open, which the
+       spare check found; every input is now tied. Stitching runs before the spares are
+       inserted, the tree builder sees no clock on a tied pin, the setup check allows unclocked
+       pins only on spare flip-flops, and the hold-buffer and floorplan figures leave spares out.
+       Neither the Liberty views nor the constraints set a fanout limit, and the tie cell has no
+       capacitance limit.
+     - the spare check, the lane's placed setup check in continuous integration, and the
+       sign-off's electrical and structure checks of both levels
+   * - 38
+     - The specification claims equivalence with release 1.2's RTL, which the fix changes, and the
+       ``ID`` cannot tell the two releases apart.
+     - medium
+     - Held for the text. Equivalence compares each release with its own RTL. The ``ID`` keeps
+       release 1.2's version, which the verification environment reads, and the standby
+       procedure of the interface gives the same result on both releases.
+     - the top's sign-off ``equiv`` and ``rtl``
