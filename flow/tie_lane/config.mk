@@ -33,9 +33,9 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/tie_lane/post_global_place.tcl
 export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/pre_repair_timing.tcl
 
 # Clock tree: LVT buffers, skew bounded below the specification's 50 ps for the core tree
 # and 60 ps for the ADC tree, timing repaired once the constraints see the built tree.

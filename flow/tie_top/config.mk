@@ -50,7 +50,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/tie_top/post_global_place.tcl
 export TNS_END_PERCENT = 100
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/dont_use.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/pre_repair_timing.tcl
 
 # Clock trees in LVT behind the scan multiplexers. The builder reads the lanes' internal
 # latency from their timing views and balances their pins against the top's registers.

@@ -1,3 +1,4 @@
 source $::env(PROJECT_FLOW_DIR)/scripts/scan_stitch.tcl
 source $::env(PROJECT_FLOW_DIR)/tie_top/places.tcl
 source $::env(PROJECT_FLOW_DIR)/tie_top/strip.tcl
+source $::env(PROJECT_FLOW_DIR)/scripts/spare_cells.tcl
