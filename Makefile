@@ -85,6 +85,7 @@ $(BUILD)/synth/tie_top/done: $(BUILD)/synth/tie_top/inputs
 PLACE_STEPS := do-place do-3_6_place_repair_timing
 FLOORPLAN_SCRIPTS = flow/scripts/outline.tcl flow/scripts/edge_pins.tcl flow/scripts/scan_cells.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/dont_use.tcl flow/scripts/pre_floorplan.tcl \
+  flow/scripts/spare_plan.tcl flow/scripts/spare_cells.tcl flow/scripts/pre_repair_timing.tcl \
   $(wildcard flow/$(1)/*.tcl) flow/$(1)/config.mk
 
 $(LANE)/floorplan.inputs: $(BUILD)/synth/tie_lane/done $(LANE_FLOW_SDC) FORCE
@@ -305,7 +306,7 @@ CHECK_FINAL = $(and $(wildcard $(BUILD)/sig_full_lane/layout/final.v),$(wildcard
 CHECK_DEFS = $(foreach level,lane top,--tie_$(level)-def $(if $(CHECK_FINAL),$(BUILD)/sig_full_$(level)/layout/final.def,$(BUILD)/tie_$(level)/3_place.def))
 CHECK_LAYOUTS = $(CHECK_DEFS) $(if $(CHECK_FINAL),$(foreach level,lane top,--tie_$(level)-netlist $(BUILD)/sig_full_$(level)/layout/final.v --tie_$(level)-spef '$(BUILD)/sig_full_$(level)/parasitics/{corner}.spef'))
 CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew check-lane-idle-reset check-branch-wake \
-  check-standby check-standby-netlist
+  check-standby check-standby-netlist check-spares
 .PHONY: signoff-checks $(CHECKS)
 
 signoff-checks: $(CHECKS)
@@ -330,6 +331,15 @@ check-floorplan-figures:
 
 check-clock-slew:
 	python3 checks/clock_slew_limit.py
+
+# the spare clusters of both final layouts against their plan
+check-spares:
+	$(call layout_script,flow/check_spares.tcl,$(LANE)/logs/check_spares.log,\
+	  DATABASE=$(LANE)/results/6_final.odb LEVEL=tie_lane)
+	@tail -2 $(LANE)/logs/check_spares.log
+	$(call layout_script,flow/check_spares.tcl,$(TOP)/logs/check_spares.log,\
+	  DATABASE=$(TOP)/results/6_final.odb LEVEL=tie_top)
+	@tail -2 $(TOP)/logs/check_spares.log
 
 # an ADC reset alone on an idle lane, then arming on a flat input: no edge, no ring write
 LANE_BENCH_DIR := $(BUILD)/lane_idle_reset

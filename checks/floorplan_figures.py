@@ -7,6 +7,7 @@ SLVT_LIMIT_PCT = 28.0
 LANE_ASPECT = 2.0
 LANE_START_UTILIZATION_PCT = 58.0
 SCAN_TWIN = re.compile(r"^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$")
+SPARE = re.compile(r"^SPARE_")
 
 
 def netlist_area(path, sizes):
@@ -33,7 +34,10 @@ def level_figures(level, layout, synthesized, sizes):
     note = stage_note(layout)
     if note:
         print(f"{level}: {note}")
+    # Spare cells take sites, so they count in utilization, but the SLVT share is of the
+    # cells in use, which keeps the share comparable with releases that had no spares.
     cells = 0
+    spares = 0
     slvt = 0
     cell_area = 0.0
     blocked = 0.0
@@ -46,8 +50,11 @@ def level_figures(level, layout, synthesized, sizes):
             continue
         if PHYSICAL_ONLY.match(master):
             continue
-        cells += 1
         cell_area += width * height
+        if SPARE.match(name):
+            spares += 1
+            continue
+        cells += 1
         if master.endswith("_SL"):
             slvt += 1
     if cells == 0:
@@ -60,9 +67,9 @@ def level_figures(level, layout, synthesized, sizes):
     utilization = 100.0 * cell_area / (core_area - blocked)
     slvt_share = 100.0 * slvt / cells
     print(f"{level}: outline {die_width:.3f} x {die_height:.3f} um, core {high_x - low_x:.3f} x {high_y - low_y:.3f} um")
-    print(f"{level}: {cells} cells, {cell_area:.1f} um2, {blocked:.1f} um2 of macros and blocks")
-    print(f"{level}: utilization {utilization:.1f}% of the free core area")
-    print(f"{level}: SLVT {slvt} cells, {slvt_share:.1f}% (at most {SLVT_LIMIT_PCT:.0f}%)")
+    print(f"{level}: {cells} cells and {spares} spare cells, {cell_area:.1f} um2, {blocked:.1f} um2 of macros and blocks")
+    print(f"{level}: utilization {utilization:.1f}% of the free core area, spare cells included")
+    print(f"{level}: SLVT {slvt} cells, {slvt_share:.1f}% of the {cells} cells other than spares (at most {SLVT_LIMIT_PCT:.0f}%)")
     if slvt_share > SLVT_LIMIT_PCT:
         misses.append(f"{level}: SLVT share {slvt_share:.1f}% over {SLVT_LIMIT_PCT:.0f}%")
 

@@ -7,6 +7,7 @@ LIMIT_PCT = {"tie_lane": 8.0, "tie_top": 10.0}
 BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 DELAY_MASTER = re.compile(r"^HB")
 PORT_BUFFER = re.compile(r"^input\d+$")
+SPARE = re.compile(r"^SPARE_")
 
 
 def adc_paths(design, delay_pattern):
@@ -64,18 +65,25 @@ def level_share(level, layout, sizes, hold_pattern, delay_pattern):
         width, height, _ = sizes[design.components[instance]]
         return width * height
 
+    # Spare cells are neither hold buffers nor part of the area that the budget shares out,
+    # so that the share stays comparable with releases that had none.
     cell_area = 0.0
+    spares = set()
     for instance, master in design.components.items():
         if master not in sizes:
             raise Miss(f"{level}: no LEF size for {master} ({instance})")
         if sizes[master][2] == "BLOCK" or PHYSICAL_ONLY.match(master):
             continue
+        if SPARE.match(instance):
+            spares.add(instance)
+            continue
         cell_area += area(instance)
-    hold = {instance for instance in design.components if hold_pattern.match(instance)}
+    hold = {instance for instance in design.components if hold_pattern.match(instance) and instance not in spares}
     delay_cells, port_buffers, repair_buffers, endpoints = adc_paths(design, delay_pattern)
     added = hold | delay_cells
     added_area = sum(area(instance) for instance in added)
     share = 100.0 * added_area / cell_area
+    print(f"{level}: {len(spares)} spare cells, {sum(area(i) for i in spares):.1f} um2, left out of the cell area")
     print(f"{level}: {len(hold)} hold buffers, {sum(area(i) for i in hold):.1f} um2")
     print(f"{level}: {len(delay_cells)} ADC delay cells, {sum(area(i) for i in delay_cells):.1f} um2, "
           f"beside {len(port_buffers)} port buffers and {len(repair_buffers)} slew and length buffers")

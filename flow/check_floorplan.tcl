@@ -291,6 +291,9 @@ proc check_chains { scan_cells } {
       }
       incr flops
       dict incr seen [$inst getName]
+      if { [string match SPARE_* [$inst getName]] } {
+        miss "chain $chain holds the spare [$inst getName]"
+      }
       set tree [clock_source [[$inst findITerm CLK] getNet]]
       if { $previous ne "" } {
         lassign $previous previous_edge previous_tree
@@ -320,13 +323,18 @@ proc check_chains { scan_cells } {
   }
 }
 
+# Spare flip-flops join no chain and keep their scan pins tied, so they are counted
+# apart here and held to their plan by the spare part below.
 set scan_enable [$block findBTerm scan_en]
 set plain 0
 set scan_cells 0
+set spare_flops 0
 set unstitched 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [regexp {^DFF[HL]QN} $master] } {
+  if { [string match SPARE_* [$inst getName]] } {
+    incr spare_flops [regexp {^(SDF|DFF)} $master]
+  } elseif { [regexp {^DFF[HL]QN} $master] } {
     incr plain
   } elseif { [regexp {^SDF[HL]} $master] } {
     incr scan_cells
@@ -343,6 +351,7 @@ foreach inst [$block getInsts] {
 if { $plain > 0 } {
   miss "$plain flip-flops have no scan twin"
 }
+puts "scan: $spare_flops spare flip-flops left out of the scan count"
 if { $unstitched == $scan_cells } {
   puts "scan: $scan_cells scan flip-flops, chains not stitched yet"
 } elseif { $unstitched > 0 } {
@@ -350,6 +359,8 @@ if { $unstitched == $scan_cells } {
 } else {
   check_chains $scan_cells
 }
+
+source [file join [file dirname [info script]] check_spares.tcl]
 
 puts "floorplan check of $level: $misses misses"
 if { $misses > 0 } {

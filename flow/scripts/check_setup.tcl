@@ -17,12 +17,30 @@ foreach line [split $messages "\n"] {
 
 # unconstrained and unclocked endpoints, loops
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 set messages [sta::redirect_string_end]
 if { [string trim $messages] ne "" } {
   puts "timing setup:\n$messages"
   incr findings
 }
+
+# Spare flip-flops have their clock pins tied low until a change uses them, so they are
+# the only unclocked registers allowed.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set messages [sta::redirect_string_end]
+set spare_clocks 0
+foreach line [split $messages "\n"] {
+  if { [regexp {^\s+SPARE_C\d+_FF_\d+/CLK$} $line] } {
+    incr spare_clocks
+  } elseif { [regexp {unclocked register/latch pins} $line] || [string trim $line] eq "" } {
+    continue
+  } else {
+    puts "timing setup: $line"
+    incr findings
+  }
+}
+puts "timing setup: $spare_clocks spare flip-flops unclocked"
 
 # legal placement, macros inside the die, on the grid and apart
 set placement [check_placement -verbose]
