@@ -60,18 +60,29 @@ $(HANDOFF)/run/$(1)/export.record: $(HANDOFF)/run/$(1)/export.inputs
 	$$(HANDOFF_RECORD) $$@ --stage export --run $(HANDOFF)/run/$(1)/export.log \
 	  --note "the physical netlist adds fill, tap and decap cells; the _pg netlist has them with supplies, for LVS"
 
+# every spare cell with its cluster and place, for changes in metal alone
+$(HANDOFF)/run/$(1)/spares.inputs: $(BUILD)/$(call handoff_layout,$(1))/final.done FORCE
+	@$$(STAMP) $$@ $(BUILD)/$(call handoff_layout,$(1))/results/6_final.def flow/scripts/spare_list.py
+
+$(HANDOFF)/run/$(1)/spares.record: $(HANDOFF)/run/$(1)/spares.inputs
+	mkdir -p $(HANDOFF)/$(1)
+	python3 flow/scripts/spare_list.py $(BUILD)/$(call handoff_layout,$(1))/results/6_final.def $(HANDOFF)/$(1)/$(1)_spares.csv
+	$$(HANDOFF_RECORD) $$@ --stage spares --run $(BUILD)/$(call handoff_layout,$(1))/results/6_final.def \
+	  --note "x and y are each cell's placement origin in um"
+
 # The check runs each time. A missing, empty or stale file fails it, and its stage's record
 # is removed so that the next make runs that stage again.
 HANDOFF_VIEWS_$(1) = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   --files $(HANDOFF)/run/$(1)/views_$(mode)_$(corner).record $(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib))
 
-$(HANDOFF)/$(1)/manifest.csv: $(foreach stage,gds parasitics constraints export \
+$(HANDOFF)/$(1)/manifest.csv: $(foreach stage,gds parasitics constraints export spares \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),views_$(mode)_$(corner))),$(HANDOFF)/run/$(1)/$(stage).record) FORCE
 	$$(HANDOFF_CHECK) --manifest $$@ $(foreach layout,$(1) $(if $(filter tie_top,$(1)),tie_lane),--layout $(BUILD)/$(call handoff_layout,$(layout))/results/6_final.odb) \
 	  --files $(HANDOFF)/run/$(1)/gds.record $(HANDOFF)/$(1)/$(1).gds \
 	  --files $(HANDOFF)/run/$(1)/parasitics.record $(HANDOFF)/$(1)/$(1).spef \
 	  --files $(HANDOFF)/run/$(1)/constraints.record $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
 	  --files $(HANDOFF)/run/$(1)/export.record $(foreach name,$(1).v $(1)_physical.v $(1)_pg.v $(1).lef,$(HANDOFF)/$(1)/$(name)) \
+	  --files $(HANDOFF)/run/$(1)/spares.record $(HANDOFF)/$(1)/$(1)_spares.csv \
 	  $$(HANDOFF_VIEWS_$(1))
 endef
 
