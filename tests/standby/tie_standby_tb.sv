@@ -303,6 +303,35 @@ module tie_standby_tb;
     adc_rst_n[n] = 1'b1;
   endtask
 
+  // Strobes and reset pulses that run beside a read are separate processes, started by an
+  // event, since the simulator's coverage build loses the join state of a fork in a long
+  // initial block.
+  event strobe_request;
+  event memory_reset_request;
+  event adc_reset_request;
+  int strobe_delay;
+  int adc_reset_lane;
+  bit strobe_busy = 0;
+
+  always @(strobe_request) begin
+    if (strobe_delay > 0) begin
+      wait_core(strobe_delay);
+      #0.2;
+    end
+    strobe_now();
+    strobe_busy = 0;
+  end
+
+  always @(memory_reset_request) begin
+    mem_rst_n = 1'b0;
+    #(RESET_NS);
+    mem_rst_n = 1'b1;
+  end
+
+  always @(adc_reset_request) begin
+    adc_reset_pulse(adc_reset_lane);
+  end
+
 `ifdef STANDBY_PROBES
   // Each MARK_STATUS read is classified by the terms in the cycle in which the port samples
   // them: in the cycle after the last term fell, while the enable's register holds the branch
@@ -628,20 +657,13 @@ module tie_standby_tb;
 `endif
       @(posedge core_clk);
       #0.2;
-      fork
-        begin
-          if (distance > 0) begin
-            wait_core(distance);
-            #0.2;
-          end
-          strobe_now();
-        end
-        begin
-          if (distance < 0) wait_core(-distance);
-          #0.1;
-          raised_status_read(value);
-        end
-      join
+      strobe_delay = distance;
+      strobe_busy = 1;
+      -> strobe_request;
+      if (distance < 0) wait_core(-distance);
+      #0.1;
+      raised_status_read(value);
+      wait (strobe_busy == 0);
 `ifdef STANDBY_PROBES
       probe_check(value, $sformatf("strobe %0d cycles after the request", distance));
 `endif
@@ -729,17 +751,10 @@ module tie_standby_tb;
     test_name = "memory reset";
 
     // idle block: unchanged
-    fork
-      begin
-        mem_rst_n = 1'b0;
-        #(RESET_NS);
-        mem_rst_n = 1'b1;
-      end
-      begin
-        #(RESET_NS / 2.0);
-        expect_mark_status(STANDBY, "in a memory reset of an idle block");
-      end
-    join
+    -> memory_reset_request;
+    #(RESET_NS / 2.0);
+    expect_mark_status(STANDBY, "in a memory reset of an idle block");
+    wait (mem_rst_n === 1'b1);
     raised_status_read(value);
     if (value !== STANDBY) fail($sformatf("first read after a memory reset of an idle block 0x%08h", value));
 
@@ -797,14 +812,12 @@ module tie_standby_tb;
         lane_write(n, CTRL, 32'h1);
         wait_armed(n, where);
       end
-      fork
-        adc_reset_pulse(n);
-        begin
-          #(RESET_NS / 2.0);
-          if (armed) expect_not_standby($sformatf("%s, in the reset", where));
-          else expect_mark_status(STANDBY, $sformatf("%s, in the reset", where));
-        end
-      join
+      adc_reset_lane = n;
+      -> adc_reset_request;
+      #(RESET_NS / 2.0);
+      if (armed) expect_not_standby($sformatf("%s, in the reset", where));
+      else expect_mark_status(STANDBY, $sformatf("%s, in the reset", where));
+      wait (adc_rst_n[n] === 1'b1);
       if (armed) begin
         expect_not_standby($sformatf("%s, after the reset", where));
         lane_write(n, CTRL, 32'h0);
