@@ -6,7 +6,8 @@ Release 1.2 adds ``MARK_STATUS`` bit 3 (``standby``) and sets the ``ID`` version
 The change was made as an engineering change on the routed top of release 1.1: ``rtl/`` and
 ``tb/`` are unchanged, ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/tests.patch`` are applied to
 a copy in ``build/eco/source``, and ``eco/standby.tcl`` edits release 1.1's final database. The
-lane is unchanged.
+lane is unchanged. Release 1.3 folded the change into the sources, so the patches, the script and
+``signoff/tie_top_eco.toml`` named here are at release 1.2's commit, 406ed0d.
 
 The change
 ----------
