@@ -426,8 +426,22 @@ proc group_slew { group } {
   return $slew
 }
 
+# A gate's registers lie an ICG's delay behind its clock pin, so gates and plain registers
+# take chains of their own. Sharing one chain, the timebase's west start register came 72 ps
+# before the mean of the port registers at SS (first layout of release 1.3).
+set free_gates {}
+set free_registers {}
+foreach entry $free_sinks {
+  if { [string match ICG* [[[[lindex $entry 1] getInst] getMaster] getName]] } {
+    lappend free_gates $entry
+  } else {
+    lappend free_registers $entry
+  }
+}
+set free_clusters [concat [split_by_x $free_registers [expr { 50 * $dbu }]] [split_by_x $free_gates [expr { 50 * $dbu }]]]
+
 set index 0
-foreach cluster_entries [split_by_x $free_sinks [expr { 50 * $dbu }]] {
+foreach cluster_entries $free_clusters {
   set cluster [iterms_of $cluster_entries]
   lassign [centre $cluster] x y
   set pins {}
