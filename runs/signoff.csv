@@ -5,54 +5,35 @@ tie_lane,bench_idle_start_ns,24218.2
 tie_lane,bench_load_end_ns,22267.8
 tie_lane,bench_load_start_ns,1194.3
 tie_lane,bench_lost_edges,0
-tie_lane,cell_area_um2,5499.85
+tie_lane,cell_area_um2,5688.82
 tie_lane,core_area_um2,8679.77
 tie_lane,die_area_um2,9112.5
 tie_lane,excepted_endpoints,396
 tie_lane,exceptions,17
-tie_lane,hold_slack_ns,0.00921
+tie_lane,hold_slack_ns,0.009189
 tie_lane,max_delays_ns,18.671
 tie_lane,period_ns,1.111
-tie_lane,power_mw,12.6894
-tie_lane,setup_slack_ns,0.039436
-tie_lane,synth_cells,32893
+tie_lane,power_mw,12.8126
+tie_lane,setup_slack_ns,0.038535
+tie_lane,synth_cells,33000
 tie_lane,timed_endpoints,24388
-tie_lane,wire_length_um,177523
+tie_lane,wire_length_um,179689
 tie_top,bench_edge_load_pct,87.01
 tie_top,bench_idle_end_ns,26218.2
 tie_top,bench_idle_start_ns,24218.2
 tie_top,bench_load_end_ns,22267.8
 tie_top,bench_load_start_ns,1194.3
 tie_top,bench_lost_edges,0
-tie_top,cell_area_um2,1527.01
+tie_top,cell_area_um2,1625.16
 tie_top,core_area_um2,120280
 tie_top,die_area_um2,122040
 tie_top,excepted_endpoints,735
 tie_top,exceptions,26
-tie_top,hold_slack_ns,0.006067
+tie_top,hold_slack_ns,0.005651
 tie_top,max_delays_ns,21.671
 tie_top,period_ns,1.111
-tie_top,power_mw,230.336
-tie_top,setup_slack_ns,0.060353
-tie_top,synth_cells,3468
+tie_top,power_mw,128.957
+tie_top,setup_slack_ns,0.050852
+tie_top,synth_cells,3483
 tie_top,timed_endpoints,11148
-tie_top,wire_length_um,385723
-tie_top_eco,bench_edge_load_pct,87.01
-tie_top_eco,bench_idle_end_ns,26218.2
-tie_top_eco,bench_idle_start_ns,24218.2
-tie_top_eco,bench_load_end_ns,22267.8
-tie_top_eco,bench_load_start_ns,1194.3
-tie_top_eco,bench_lost_edges,0
-tie_top_eco,cell_area_um2,1532.87
-tie_top_eco,core_area_um2,120280
-tie_top_eco,die_area_um2,122040
-tie_top_eco,excepted_endpoints,735
-tie_top_eco,exceptions,26
-tie_top_eco,hold_slack_ns,0.006067
-tie_top_eco,max_delays_ns,21.671
-tie_top_eco,period_ns,1.111
-tie_top_eco,power_mw,230.337
-tie_top_eco,setup_slack_ns,0.050335
-tie_top_eco,synth_cells,3483
-tie_top_eco,timed_endpoints,11148
-tie_top_eco,wire_length_um,388074
+tie_top,wire_length_um,375217
