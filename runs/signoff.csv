@@ -32,7 +32,7 @@ tie_top,exceptions,26
 tie_top,hold_slack_ns,0.005651
 tie_top,max_delays_ns,21.671
 tie_top,period_ns,1.111
-tie_top,power_mw,128.957
+tie_top,power_mw,231.458
 tie_top,setup_slack_ns,0.050852
 tie_top,synth_cells,3483
 tie_top,timed_endpoints,11148
