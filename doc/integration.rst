@@ -9,11 +9,12 @@ own logic. The chip sees only ``tie_top``. This manual gives what the chip team 
 supply, clock, reset, test and time it. The function behind the ports is given in *Yadkin-TIE
 specification* and the ports, registers and handshakes in *Yadkin-TIE interface*.
 
-The block handed off is release 1.2, which is release 1.1's routed top with one engineering
-change: ``MARK_STATUS`` bit 3 (``standby``) and the ``ID`` version 0x0002 (see `Release 1.2`_).
-Every figure names the run that made it. Figures that the change moved come from the closing run
-of release 1.2; the rest come from the closing run of release 1.1 and its two sign-offs, and
-figures that release 1.1 did not change name release 1.0's release run:
+The block handed off is release 1.3, a new layout of both levels from the RTL that carries
+release 1.2's standby bit and the fix of review finding 29, with spare cells at both levels for a
+later change in the metal layers alone (see `Release 1.3`_). Its die, outline, pins, macro places
+and supply mesh are those of release 1.0. Every figure names the run that made it. The figures
+of release 1.3 are in `Release 1.3`_ and come from its closing run; where they differ from a
+figure above that names an earlier run, the closing run (1.3) holds. The earlier runs are:
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +22,11 @@ figures that release 1.1 did not change name release 1.0's release run:
 
    * - Name used here
      - Run
+   * - closing run (1.3)
+     - ``make``, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of
+       commit 6a6045c, with an empty build folder and 8 threads (the sign-off commands at 6e4e30a
+       and 9054a12, which change only the record figures). Its layouts are both levels of
+       release 1.3, with their spare cells.
    * - closing run (1.2)
      - ``make``, ``make signoff``, ``make handoff`` and ``make release`` on a clean checkout of
        commit 843f84c, with an empty build folder and 8 threads. Its layouts are the lane of the
@@ -42,14 +48,10 @@ figures that release 1.1 did not change name release 1.0's release run:
        commit 688d673, with an empty build folder and 8 threads. Its layouts are lane route 3 and
        top route 17.
 
-Both sign-off runs of each closing run ended in ``SIGNOFF PASS``. Both layouts carry the RTL
-frozen at bb2639e, with the top's branch gate (see `Branch of core_clk`_), and the changed top of
-release 1.2 carries it with ``eco/rtl.patch``. The project's own checks named below ran on the
-final netlists, layouts and parasitics of the two sign-off runs of each closing run, and every one
-of them passed, idle power per level among them. The hand-off views are those of the closing run
-(1.2), whose top's sign-off is that of the changed top.
-The floorplan, pins and supply mesh are those of release 1.0; figures of those sections that name
-the release run (1.0) hold for both layouts unless a section says otherwise.
+Both sign-off runs of each closing run ended in ``SIGNOFF PASS``. The project's own checks named
+below ran on the final netlists, layouts and parasitics of the two sign-off runs of each closing
+run, and every one of them passed, idle power per level among them. The hand-off views are those
+of the closing run (1.3).
 
 
 Outline and placement
@@ -1173,3 +1175,78 @@ their timing figures.
 The changed read data paths, in the flow's extraction of each top (``make eco-paths``): bit 3
 +82.8 ps, bit 16 +37.1 ps and bit 17 +80.2 ps of setup at SS (release 1.1: +149.0, +63.1 and
 +109.5 ps), and at least +49.6 ps of hold at FF.
+
+
+Release 1.3
+===========
+
+Release 1.3 changes no port, pin, clock, reset, mode, constraint or register. The lane's table
+and ring gate enables (``pt_clk_en``, ``ring_clk_en``) are also high in the one idle cycle before
+a re-armed lane's clear, so ``MARK_STATUS`` standby reads 0 there (*Yadkin-TIE specification*,
+"Standby status"). Both levels were laid out again with spare cells, and their hand-off views
+(GDS, LEF, Liberty, netlists, SPEF, SDC) are new. The LEF abstracts keep the outlines and pins of
+release 1.2; the Liberty views differ in their timing figures.
+
+Spare cells
+-----------
+
+Each level carries clusters of spare cells for a later change in the metal and via layers alone
+(*Yadkin-TIE specification*, "Spare cells"): 36 clusters in each lane copy and 53 at the top, each
+of two BUFx2, two INVx2, two each of NAND2, NOR2, AND2 and OR2, an AO21, an OA21, an XOR2, an OR4
+and two SDFHx1, with every input on the cluster's TIELOx1 and every output open. ``make handoff``
+writes each level's list as ``<level>_spares.csv`` beside its other views (instance, cell,
+cluster and the cell's origin and orientation in um), and the manifest names it. The spares stand
+in every hand-off netlist, and their leakage is in the Liberty views. A chip-level change that uses a spare reroutes only the nets that it touches; the
+spare flip-flops join no scan chain and are no clock sinks until such a change connects them.
+
+Figures of release 1.3 against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (closing run (1.2))
+     - Release 1.3 (closing run (1.3))
+   * - top setup at SS, hold at FF, sign-off
+     - +50.3 ps, +6.1 ps
+     - +50.9 ps, +5.7 ps
+   * - lane setup at SS, hold at FF, sign-off
+     - +39.4 ps, +9.2 ps
+     - +38.5 ps, +9.2 ps
+   * - timing through both levels, setup at SS and hold at FF
+     - +36.9 ps, +6.1 ps (ports +102.0 ps, +6.1 ps)
+     - +37.9 ps, +5.7 ps (ports +58.9 ps, +5.7 ps)
+   * - ``core_clk`` skew and insertion through both levels, SS
+     - 67.5 ps, 533.9 ps
+     - 53.6 ps, 531.9 ps
+   * - ``core_clk`` skew and insertion through both levels, FF
+     - 58.5 ps, 334.3 ps
+     - 40.4 ps, 324.8 ps
+   * - ADC skew and insertion, SS
+     - 5.5 ps, 246.7 ps
+     - 5.7 ps, 249.6 ps
+   * - shift window, every lane, edge and corner
+     - -25.3 to +4.4 ps
+     - -29.2 to -3.4 ps
+   * - clock slew at TT, sign-off (top, lane)
+     - 38.6 ps, 26.9 ps
+     - 41.5 ps, 27.0 ps
+   * - standard-cell area (top's own logic, lane)
+     - 1,532.9 um2, 5,499.9 um2
+     - 1,625.2 um2, 5,688.8 um2, spares included
+   * - hold buffers, share of cell area (top, lane)
+     - 6.03%, 3.08%
+     - 4.54%, 3.20%
+   * - idle share, TT (top's own cells, highest lane, whole design)
+     - 14.4%, 4.8%, 4.6%
+     - 13.3%, 4.8%, 4.5%
+   * - static IR drop (top, lane)
+     - 1.27% VDD, 1.65% VSS; 0.23% VDD, 0.26% VSS
+     - 1.28% VDD, 1.65% VSS; 0.31% VDD, 0.36% VSS
+   * - power on the workload (top with lanes and memories, lane)
+     - 230.3 mW, 12.69 mW
+     - 231.5 mW, 12.81 mW
+
+Every other section's floorplan, pin, supply, clocking and scan description holds for release
+1.3; the scan chains keep their lengths, since no spare flip-flop joins them.

@@ -52,6 +52,12 @@ top change 1.2, trial 1        placed        -566.6    n/a        n/a    n/a    
 top change 1.2, trial 3        GDS           +16.7     0.0        +1.0   12        0     n/a
 top change 1.2, trial 4        GDS           +50.3     0.0        +6.1   12        0     1,533
 top closing run of 1.2         GDS           +50.3     0.0        +6.1   12        0     1,533
+top 1.3 spares, trial 1        GDS           n/a       n/a        n/a    1         0     n/a
+top 1.3 spares, trial 2        GDS           +25.8     0.0        -8.3   22        0     1,629
+top 1.3 spares, trial 3        GDS           n/a       n/a        n/a    n/a       0     n/a
+top 1.3 spares, trial 4        GDS           n/a       n/a        -1.7   22        0     n/a
+lane closing run of 1.3        GDS           +38.5     0.0        +9.2   0         0     5,689
+top closing run of 1.3         GDS           +50.9     0.0        +5.7   11        0     1,625
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -87,6 +93,17 @@ the change's cells and routes. Trial 1's slack is the placement estimate of the 
 alone, trial 3's the flow's extraction of the whole top, and trial 4's and the closing run's the
 sign-off's; the overflow is release 1.1's global route, which the change keeps, and the area is
 the sign-off's cell area of the top's own logic.
+
+The rows of release 1.3 (``base_release_1_3.rst``) are layouts of both levels from the new RTL
+with spare cells. Trial 1 had the first spare insertion, whose flip-flops' clock pins were open,
+and 37 clusters at the top; it failed the shift window at SS, and its overflow is the flow's.
+Trial 2 tied every spare input and added the south strip's clusters; its slack is the sign-off's
+(hold in shift at FF), and it failed the port skew at the timebase's west start register. Trial 3
+added a hold margin for the timebase inputs to the placement's constraints, which changed the
+placement and gave a clock tree whose groups spread 98.6 ps on the estimate; it was taken back
+after the tree. Trial 4 gave gates and plain registers on the free clock chains of their own; its
+hold is the sign-off's in shift at FF. The closing run adds the timebase inputs' hold margin
+after the tree alone; its slack, hold and area are the sign-offs'.
 
 The top branch trials built the tree for the branch gate's copies of release 1.1, and the
 first closing run of 1.1 is the top of ``make`` on a clean checkout of bc8f050; their slack is
@@ -126,10 +143,11 @@ Records
   against it.
 - ``eco_release_1_2.rst``: release 1.2's change on the routed top, its trials, its sign-off
   against release 1.1 and the changed paths before and after.
+- ``base_release_1_3.rst``: release 1.3's new base, its spare cells as built, the standby fix
+  and its test, the trials of the top's layout with spares and the top's global-route overflow.
 - ``mutant_survivors.rst``: the surviving mutants of both levels and why each survives.
 - ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the sign-off of
-  the lane and of the changed top in the closing run of release 1.2, on a clean checkout of
-  843f84c.
+  the lane and of the top in the closing run of release 1.3.
 - ``release_tie_lane.txt`` and ``release_tie_top.txt``: the verdict lines of the release
   bars of each level in the same run.
 
@@ -138,6 +156,5 @@ Pictures
 
 ``tie_lane_place.png`` and ``tie_top_place.png`` show the placed levels, and
 ``tie_lane_route.png`` and ``tie_top_route.png`` the routed ones, without their supply
-straps; ``tie_top_eco_route.png`` shows the changed top of release 1.2, whose new cells stand in
-former fill sites and are too small to tell apart at this scale. They are made by ``make images``
-from the DEF of each level.
+straps, all from the closing run of release 1.3. Its spare clusters are too small to tell apart
+at these scales. They are made by ``make images`` from the DEF of each level.

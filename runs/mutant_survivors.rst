@@ -125,6 +125,17 @@ Survivor   Why no check at the top's ports sees it
            survivor. This is reasoning from the RTL, not a proof.
 =========  ====================================================================================
 
+Release 1.3
+-----------
+
+On release 1.3's RTL, in the closing run's sign-offs, the top's draw caught 26 of 30 and 17 of 20,
+with one more mutant proved equivalent (number 24, as before), and the lane's 27 of 30 and 17 of 20
+(27 of 30 and 15 of 20 by its own bench alone at the release bars, where number 101 hung the bench
+and counts as caught). The lane's survivors are those of the table above. The arm term in the
+lane's gate enables adds expressions to the top's draw, so some survivors take new numbers: the
+top's 4, 15, 25, 26, 96, 97 and 99 are release 1.2's 4, 14, 25, 26, 95, 96 and 98, the same
+mutants with the same reasons. No survivor is new.
+
 The idle ADC reset miss
 -----------------------
 
