@@ -1,10 +1,101 @@
 Yadkin-TIE release notes
 ========================
 
+Release 1.3
+-----------
+
+Commit: the commit that adds this entry. Closing run: ``make`` on a clean checkout of 6a6045c with
+an empty build folder and 8 threads, then, in the same folder at 6e4e30a and 9054a12 (which change
+only ``runs/signoff.csv``), the commands of ``make signoff`` one by one, ``make handoff`` and the
+release bars of both levels, as the README describes.
+
+Release 1.3 is a new base for both levels. Release 1.2's change (``MARK_STATUS`` standby and the
+``ID`` version 0x0002) is part of the sources, and the lane's table and ring gate enables now
+cover the idle cycle before a re-armed lane's clear, so that a standby read sampled there reads 0
+(review finding 29; *Yadkin-TIE specification*, "Standby status"). Both levels carry spare cells
+for a later change in the metal and via layers alone (*Yadkin-TIE specification*, "Spare
+cells"): 36 clusters of 18 spares and a tie cell in each lane copy and 53 at the top, every input
+tied and every output open. Both levels were laid out again from the new RTL with the spares.
+The die, the lane's outline, the pins, the macro places and the supply mesh are those of release
+1.2. Ports, registers, constraints and modes are unchanged, and ``ID`` still reads 0x00020008.
+
+Sign-off
+^^^^^^^^
+
+The block is **signed off**: both levels pass the sign-off in the closing run, and every one of
+the project's own checks passes on release 1.3's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``tie_lane``
+     - ``tie_top``
+   * - whole sign-off
+     - SIGNOFF PASS, 27 passed, 7 not applicable
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+   * - release bars
+     - SIGNOFF PASS, 27 passed, 7 not applicable; mutants 27 of 30 and 15 of 20 with the
+       top-level testbench alone
+     - SIGNOFF PASS, 29 passed, 5 not applicable; mutants 27 of 30 and 17 of 20
+   * - spare cells
+     - 36 clusters, 684 cells a copy, farthest core point 11.28 um (reach 15 um)
+     - 53 clusters, 1,007 cells, farthest point 27.30 um (reach 30 um)
+   * - equivalence
+     - ``equiv`` and ``rtl`` with the RTL
+     - ``equiv`` and ``rtl`` with the RTL
+   * - setup and hold, SS/TT/FF, both modes
+     - +38.5 ps at SS, +9.2 ps at FF
+     - +50.9 ps at SS, +5.7 ps at FF; through both levels +37.9 ps and +5.7 ps
+   * - ``core_clk`` skew and insertion through both levels
+     - (both levels)
+     - 53.6 ps and 531.9 ps at SS, 40.4 ps and 324.8 ps at FF; shift window -29.2 to -3.4 ps
+   * - clock slew
+     - 27.0 ps at TT
+     - 41.5 ps at TT (limit 60)
+   * - static IR drop
+     - 0.31% VDD, 0.36% VSS (limit 1%)
+     - 1.28% VDD, 1.65% VSS (limit 2%)
+   * - hold buffers
+     - 3.20% of cell area (limit 8%)
+     - 4.54% (limit 10%)
+   * - idle against full-load power, TT
+     - 4.8% at most (limit 15%)
+     - 13.3% of the top's own cells (0.396 against 2.985 mW), spares included; whole design 4.5%
+   * - mutants
+     - 27 of 30, 17 of 20
+     - 26 of 30, 17 of 20 (bars 26 and 14)
+   * - own checks
+     - scan shift, timing through both levels, clock skew and insertion with the shift window,
+       hold area, floorplan figures, idle power, the spare check, the four-state reset check, the
+       lane's idle ADC reset test, the branch's wake-up bench and the standby bench on the RTL
+       and the final netlists pass; the clock-path slew check does not apply, since no SDC limits
+       that slew
+     - as for the lane
+
+Hand-off views
+^^^^^^^^^^^^^^
+
+``make handoff`` wrote and checked the views of both levels from the closing run's layouts, each
+level's spare list (``<level>_spares.csv``) among them, as *Yadkin-TIE integration manual*
+describes.
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+- The top's global-route overflow (11 edges, cause located at the memories' pin edges, not
+  removed), the top's thin hold, and release 1.0's limitations on the register-file macros, LVS,
+  DRC windows, RC corners and the handed-off SPEF and SDCs stand.
+- The shift window between each lane's clock pins depends on the ``core_clk`` tree that the
+  tree builder makes for the placement; one trial layout fell outside it.
+- The top's spares do not reach the middle of the channels between the lanes.
+- ``ID`` does not tell release 1.3 from 1.2.
+
 Release 1.2
 -----------
 
-Commit: the commit that adds this entry. RTL of release 1.1 (frozen at bb2639e) with
+Commit: 406ed0d. RTL of release 1.1 (frozen at bb2639e) with
 ``eco/rtl.patch``. Closing run: ``make``, ``make signoff``, ``make handoff`` and ``make release``,
 in that order, on a clean checkout of 843f84c with an empty build folder and 8 threads.
 
