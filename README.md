@@ -178,10 +178,11 @@ mutants; and the lane's flow through placement with checks for unconstrained end
 unmatched constraints, illegal macros, unconnected supplies and unclocked registers other than
 spare flip-flops, the equivalence of the placed lane with its RTL, the early sign-off of both
 levels (the top on its synthesized netlist, with the lane's views from its placement) and the
-floorplan and scan check with its spare part on both placed levels. A clean run of `.ci/run` with an empty home folder passed at 6a6045c, the commit
-that the closing run built, in 1,165 s (19.4 minutes) beside the closing run's `make` and a
-sign-off run of the top on 12 threads; a run with nothing beside it was not measured. Release
-1.2's took 1,261 s beside its closing run and 1,340 s alone. The changed top's bench, coverage
+floorplan and scan check with its spare part on both placed levels. A clean run of `.ci/run` with an empty home folder passed at 9e4ddc2, the commit
+before this README's last change, in 932 s (15.5 minutes) with nothing else running, and at
+6a6045c, the commit that the closing run built, in 1,165 s beside the closing run's `make` and a
+sign-off run of the top on 12 threads. Release 1.2's took 1,261 s beside its closing run and
+1,340 s alone. The changed top's bench, coverage
 and mutant runs left with release 1.2's engineering-change configuration.
 
 `make` alone builds both levels to GDS and draws the layout pictures. `make signoff` runs the
