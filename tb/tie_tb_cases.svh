@@ -210,7 +210,8 @@
 
     finish_case(4000.0);
 
-    // disarmed, clocks running, no accesses
+    // disarmed, clocks running, no accesses, and the ADCs still converting a live signal
+    for (int n = 0; n < 8; n++) u_adc.start_wave(n);
     $display("FIGURE idle_start_ns %0.1f", $realtime);
     #2000;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
