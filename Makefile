@@ -305,8 +305,8 @@ release-top:
 CHECK_FINAL = $(and $(wildcard $(BUILD)/sig_full_lane/layout/final.v),$(wildcard $(BUILD)/sig_full_top/layout/final.v))
 CHECK_DEFS = $(foreach level,lane top,--tie_$(level)-def $(if $(CHECK_FINAL),$(BUILD)/sig_full_$(level)/layout/final.def,$(BUILD)/tie_$(level)/3_place.def))
 CHECK_LAYOUTS = $(CHECK_DEFS) $(if $(CHECK_FINAL),$(foreach level,lane top,--tie_$(level)-netlist $(BUILD)/sig_full_$(level)/layout/final.v --tie_$(level)-spef '$(BUILD)/sig_full_$(level)/parasitics/{corner}.spef'))
-CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew check-lane-idle-reset check-branch-wake \
-  check-standby check-standby-netlist check-spares
+CHECKS := check-scan-shift check-flat-timing check-clock-skew check-hold-area check-idle-power check-floorplan-figures check-clock-slew check-lane-idle-reset check-idle-adc-reset check-branch-wake \
+  check-standby check-standby-netlist check-spares check-burst
 .PHONY: signoff-checks $(CHECKS)
 
 signoff-checks: $(CHECKS)
@@ -354,6 +354,50 @@ check-lane-idle-reset:
 	grep "BENCH" $(LANE_BENCH_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
 	! grep -q "BENCH FAIL" $(LANE_BENCH_DIR)/run.log
 
+# ADC resets on idle lanes after each way of stopping a run, then an access that opens the
+# lane's core clock: no stale word is read, then or after the next arming
+IDLE_ADC_RESET_DIR := $(BUILD)/idle_adc_reset
+IDLE_ADC_RESET_BENCH := tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv \
+  tests/adc_reset/tie_adc_reset_tb.sv
+check-idle-adc-reset:
+	rm -rf $(IDLE_ADC_RESET_DIR)
+	mkdir -p $(BUILD)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module tie_adc_reset_tb --Mdir $(IDLE_ADC_RESET_DIR) -o bench -Itb \
+	  $(sort $(wildcard tb/cells/*.sv)) $(TOP_RTL) models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv $(IDLE_ADC_RESET_BENCH) \
+	  > $(IDLE_ADC_RESET_DIR).log 2>&1 || { tail -20 $(IDLE_ADC_RESET_DIR).log; exit 1; }
+	$(IDLE_ADC_RESET_DIR)/bench +period_ns=1.111 > $(IDLE_ADC_RESET_DIR)/run.log 2>&1 || { tail -20 $(IDLE_ADC_RESET_DIR)/run.log; exit 1; }
+	grep "CASE\|cases\|BENCH" $(IDLE_ADC_RESET_DIR)/run.log
+	grep "BENCH" $(IDLE_ADC_RESET_DIR)/run.log | tail -1 | grep -q -x "BENCH PASS"
+	! grep -q "BENCH FAIL" $(IDLE_ADC_RESET_DIR)/run.log
+
+# Runs of four-crossing words and 1010 bursts, with no word lost, at the smallest and the
+# largest fraction width. Each width builds on a copy of the package with FRAC_BITS set.
+BURST_BENCH_DIR := $(BUILD)/burst
+BURST_BENCH := tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv \
+  tests/burst/tie_burst_tb.sv
+BURST_CHECKS := check-burst-8 check-burst-12
+.PHONY: check-burst $(BURST_CHECKS)
+
+check-burst: $(BURST_CHECKS)
+
+$(BURST_CHECKS): check-burst-%:
+	rm -rf $(BURST_BENCH_DIR)/$*
+	mkdir -p $(BURST_BENCH_DIR)/$*
+	sed 's/FRAC_BITS = [0-9]*;/FRAC_BITS = $*;/' $(PACKAGE) > $(BURST_BENCH_DIR)/$*/tie_pkg.sv
+	grep -q "FRAC_BITS = $*;" $(BURST_BENCH_DIR)/$*/tie_pkg.sv
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	  --top-module tie_burst_tb --Mdir $(BURST_BENCH_DIR)/$*/obj -o bench -Itb \
+	  $(sort $(wildcard tb/cells/*.sv)) $(BURST_BENCH_DIR)/$*/tie_pkg.sv $(filter-out $(PACKAGE),$(TOP_RTL)) \
+	  models/fakeregfile_128x64.sv models/fakeregfile_64x64.sv $(BURST_BENCH) \
+	  > $(BURST_BENCH_DIR)/$*/build.log 2>&1 || { tail -20 $(BURST_BENCH_DIR)/$*/build.log; exit 1; }
+	$(BURST_BENCH_DIR)/$*/obj/bench +period_ns=1.111 > $(BURST_BENCH_DIR)/$*/run.log 2>&1 \
+	  || { tail -20 $(BURST_BENCH_DIR)/$*/run.log; exit 1; }
+	grep "FRAC_BITS\|^lane\|BENCH" $(BURST_BENCH_DIR)/$*/run.log
+	grep -q -x "NOTE FRAC_BITS $*" $(BURST_BENCH_DIR)/$*/run.log
+	grep "BENCH" $(BURST_BENCH_DIR)/$*/run.log | tail -1 | grep -q -x "BENCH PASS"
+	! grep -q "BENCH FAIL" $(BURST_BENCH_DIR)/$*/run.log
+
 # the top's branch clock gate: each wake-up started in the first closed cycles
 BRANCH_BENCH_DIR := $(BUILD)/branch_wake
 BRANCH_BENCH := tb/tie_tb_model_pkg.sv tb/tie_tb_adc.sv tb/tie_tb_reg_port.sv tb/tie_tb_stream_sink.sv \
@@ -397,7 +441,7 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-mutants-top ci-layout
 
 ci-function:
-	$(MAKE) --no-print-directory -j 1 ci-model ci-bench reset-x check-lane-idle-reset check-branch-wake check-standby ci-mutants-lane
+	$(MAKE) --no-print-directory -j 1 ci-model ci-bench reset-x check-lane-idle-reset check-idle-adc-reset check-branch-wake check-standby check-burst ci-mutants-lane
 
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 LANE_VIEWS=place ci-lane-place ci-equivalence ci-early check-floorplan

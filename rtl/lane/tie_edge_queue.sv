@@ -1,4 +1,6 @@
-module tie_edge_queue #(
+module tie_edge_queue
+  import tie_pkg::*;
+#(
   parameter int RECORD_WIDTH = 77
 ) (
   input  logic                         clk,
@@ -14,24 +16,29 @@ module tie_edge_queue #(
   output logic [RECORD_WIDTH-1:0]      edge_record
 );
 
-  localparam int DEPTH = 16;
+  // Edges in flight stand in selection (four), the crossing slot, the divider input
+  // register and each divider stage (two each). They get entries of their own, so that
+  // 12 entries of backlog remain beside the four kept for a word in detection at every F.
+  localparam int IN_FLIGHT = 8 + 2 * ((FRAC_BITS + 1) / 2);
+  localparam int DEPTH = 16 + IN_FLIGHT;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
 
   logic [RECORD_WIDTH-1:0] entry_q [DEPTH];
-  logic [4:0]              count_q;
-  logic [4:0]              credit_q;
+  logic [COUNT_WIDTH-1:0]  count_q;
+  logic [COUNT_WIDTH-1:0]  credit_q;
   logic                    pop;
-  logic [4:0]              base;
+  logic [COUNT_WIDTH-1:0]  base;
 
   // the head is entry 0, so the outputs come straight from flip-flops
-  assign edge_valid = count_q != 5'd0;
+  assign edge_valid = count_q != '0;
   assign pop = edge_valid & !edge_hold;
-  assign base = count_q - 5'(pop);
+  assign base = count_q - COUNT_WIDTH'(pop);
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (write_valid[0] && base == 5'(k)) begin
+      if (write_valid[0] && base == COUNT_WIDTH'(k)) begin
         entry_q[k] <= write_record[0];
-      end else if (write_valid[1] && base + 5'd1 == 5'(k)) begin
+      end else if (write_valid[1] && base + COUNT_WIDTH'(1) == COUNT_WIDTH'(k)) begin
         entry_q[k] <= write_record[1];
       end else if (pop && k < DEPTH - 1) begin
         entry_q[k] <= entry_q[(k + 1) % DEPTH];
@@ -43,7 +50,7 @@ module tie_edge_queue #(
     if (reset) begin
       count_q <= '0;
     end else begin
-      count_q <= count_q - 5'(pop) + 5'(write_valid[0]) + 5'(write_valid[1]);
+      count_q <= count_q - COUNT_WIDTH'(pop) + COUNT_WIDTH'(write_valid[0]) + COUNT_WIDTH'(write_valid[1]);
     end
   end
 
@@ -53,12 +60,12 @@ module tie_edge_queue #(
     if (reset) begin
       credit_q <= '0;
     end else begin
-      credit_q <= credit_q + (word_read ? 5'd4 : 5'd0) - 5'(word_release) - 5'(pop);
+      credit_q <= credit_q + (word_read ? COUNT_WIDTH'(4) : '0) - COUNT_WIDTH'(word_release) - COUNT_WIDTH'(pop);
     end
   end
 
-  assign queue_room = credit_q <= 5'd12;
-  assign queue_idle = credit_q == 5'd0;
+  assign queue_room = credit_q <= COUNT_WIDTH'(DEPTH - 4);
+  assign queue_idle = credit_q == '0;
   assign edge_record = entry_q[0];
 
 endmodule

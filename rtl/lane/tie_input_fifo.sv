@@ -75,12 +75,11 @@ module tie_input_fifo (
     ^write_gray_core[3:0]
   };
   assign fifo_empty = write_pointer_core == read_pointer_q;
-  // No read on the flush edge: the read pointer may still hold its value from before an
-  // ADC reset that came while the core clock was gated.
+  // no read on the flush edge
   assign read_ready = !fifo_empty & !read_hold & !read_flush;
   assign read_pointer_next = read_pointer_q + 4'd1;
 
-  // an arming flush drops words left by an ADC reset while the core clock was gated
+  // an arming flush drops every word written before it
   always_ff @(posedge core_gclk) begin
     if (read_hold) begin
       read_pointer_q <= '0;

@@ -78,6 +78,7 @@ module tie_lane
   logic                   status_clearing;
 
   logic                   adc_stopped;
+  logic                   adc_reset_seen;
   logic                   front_empty;
   logic                   edge_valid;
   logic                   edge_hold;
@@ -238,6 +239,7 @@ module tie_lane
     .reset              (core_reset),
     .arm                (arm),
     .adc_stopped        (adc_stopped),
+    .adc_reset_seen     (adc_reset_seen),
     .front_empty        (front_empty),
     .back_busy          (loop_busy || stats_busy || ring_busy),
     .mark_pending       (mark_pending),
@@ -287,6 +289,7 @@ module tie_lane
     .edge_hold       (edge_hold),
     .adc_gate_enable (adc_gate_enable),
     .adc_stopped     (adc_stopped),
+    .adc_reset_seen  (adc_reset_seen),
     .front_empty     (front_empty),
     .edge_valid      (edge_valid),
     .edge_pol        (edge_pol),

@@ -3,6 +3,7 @@ module tie_lane_control (
   input  logic       reset,
   input  logic       arm,
   input  logic       adc_stopped,
+  input  logic       adc_reset_seen,
   input  logic       front_empty,
   input  logic       back_busy,
   input  logic       mark_pending,
@@ -34,6 +35,8 @@ module tie_lane_control (
   state_t     state_q;
   logic [6:0] clear_index_q;
   logic       drain_done;
+  logic       adc_reset_seen_q;
+  logic       adc_reset_rise;
 
   assign drain_done = adc_stopped
                    && front_empty
@@ -89,13 +92,23 @@ module tie_lane_control (
   assign status_clearing = clear_active;
   assign mark_active = (state_q != STATE_IDLE);
 
+  // The synchronized ADC reset opens the core gate for one cycle as it rises. On an idle lane
+  // the read pointer and the detection state must clear with the write pointer, or the next
+  // access reads stale words, and a reset held low for long must not keep the gate open.
+  always_ff @(posedge clk) begin
+    adc_reset_seen_q <= adc_reset_seen;
+  end
+
+  assign adc_reset_rise = adc_reset_seen && !adc_reset_seen_q;
+
   // clock gate enables
   assign core_gate_enable = (state_q != STATE_IDLE)
                          || mark_pending
                          || table_read_pending
                          || ring_read_pending
                          || release_freeze
-                         || reset;
+                         || reset
+                         || adc_reset_rise;
   // The arm bit keeps both enables high in the idle cycle before a clear (after an arming
   // write, or after a drain that held one), so that the top sees a wake term in every cycle
   // from the drain to the clear. In every other state it adds nothing.

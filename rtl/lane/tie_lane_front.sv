@@ -17,6 +17,7 @@ module tie_lane_front
   input  logic                   edge_hold,
   output logic                   adc_gate_enable,
   output logic                   adc_stopped,
+  output logic                   adc_reset_seen,
   output logic                   front_empty,
   output logic                   edge_valid,
   output logic                   edge_pol,
@@ -40,7 +41,6 @@ module tie_lane_front
   logic [95:0]             offer_data;
   logic                    write_clear;
   logic                    read_hold;
-  logic                    adc_reset_seen;
   logic                    adc_reset_flag;
   logic                    core_reset_flag;
   logic                    restart_clear;
