@@ -36,9 +36,7 @@ set_input_delay {*}$scan_outside -max 3000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 set data_outputs [get_ports {mark_tdata* mark_tvalid mark_tlast}]
 set_output_delay {*}$scan_outside -max 7000 $data_outputs
-# The stream side takes the scan clock through the memory clock's multiplexer, well before the
-# core registers that set the mean, and the tester does not strobe these outputs in shift.
-set_output_delay {*}$scan_outside -min 150 $data_outputs
+set_output_delay {*}$scan_outside -min 0 $data_outputs
 
 # register port
 # The port is a four-phase handshake with no clock, and its 1000 ps bound holds in every mode.

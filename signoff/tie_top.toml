@@ -46,25 +46,6 @@ name = "mark_tready"
 modes = ["func"]
 input_ns = [0.0, 1.0]
 
-# In shift the stream's outputs are launched by the stream side's registers, which take the
-# scan clock through the memory clock's multiplexer about 175 ps (SS) before the top's core
-# registers, whose mean the shift budgets count from since the core branch's delay chains.
-# The tester strobes only scan_out in shift, and the stream's receiver is held in test.
-[[timing.port]]
-name = "mark_tdata*"
-modes = ["shift"]
-output_ns = [0.15, 7.0]
-
-[[timing.port]]
-name = "mark_tvalid"
-modes = ["shift"]
-output_ns = [0.15, 7.0]
-
-[[timing.port]]
-name = "mark_tlast"
-modes = ["shift"]
-output_ns = [0.15, 7.0]
-
 [[timing.port]]
 name = "*"
 modes = ["shift"]
