@@ -48,6 +48,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/tie_top/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_FLOW_DIR)/tie_top/post_global_place.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_FLOW_DIR)/scripts/pre_repair_timing.tcl

@@ -1,4 +1,28 @@
+# The ADC buses, left unbuffered through placement, take their port buffers here. Each buffer
+# stands under its lane's pin, so that the wire up from the die edge is the ADC's load and a
+# live bus in front of a disarmed lane draws little from the top's cells.
+unset_dont_touch [get_nets adc_data*]
 source $::env(PROJECT_FLOW_DIR)/scripts/pre_cts.tcl
+set block [ord::get_db_block]
+set row_height [expr { round(0.27 * [$block getDbUnitsPerMicron]) }]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if { ![string match adc_data* $name] } {
+    continue
+  }
+  set buffer [$block findInst "port_buffer_[string map {[ _ ] _} $name]"]
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster tie_lane] } {
+      set pin [$iterm getBBox]
+      set lane_box [[$iterm getInst] getBBox]
+      $buffer setLocation [$pin xMin] [expr { [$lane_box yMin] - 2 * $row_height }]
+      $buffer setPlacementStatus PLACED
+      incr moved
+    }
+  }
+}
+utl::report "adc buses: $moved port buffers under their lanes' pins"
 source $::env(PROJECT_FLOW_DIR)/tie_top/places.tcl
 source $::env(PROJECT_FLOW_DIR)/tie_top/scan_clock.tcl
 
