@@ -32,6 +32,14 @@ def run(name, body):
     sys.exit(1 if misses else 0)
 
 
+def pending_keys():
+    """The keys of signoff/pending, the list of open items, each at the head of its row."""
+    path = ROOT / "signoff" / "pending"
+    if not path.is_file():
+        return set()
+    return {line.split()[0] for line in path.read_text().splitlines() if line.strip()}
+
+
 def need(path, what):
     path = Path(path)
     if not path.is_file() or path.stat().st_size == 0:

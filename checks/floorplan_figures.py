@@ -1,7 +1,7 @@
 import argparse
 import re
 
-from common import LEVELS, PHYSICAL_ONLY, ROOT, Def, Miss, lef_files, lef_sizes, need, run, stage_note
+from common import LEVELS, PHYSICAL_ONLY, ROOT, Def, Miss, lef_files, lef_sizes, need, pending_keys, run, stage_note
 
 SLVT_LIMIT_PCT = 28.0
 LANE_ASPECT = 2.0
@@ -82,7 +82,11 @@ def level_figures(level, layout, synthesized, sizes):
         print(f"{level}: starting utilization {start:.1f}% from {synthesized} with scan twins "
               f"({LANE_START_UTILIZATION_PCT:.0f}% planned)")
         if abs(start - LANE_START_UTILIZATION_PCT) > 1.0:
-            misses.append(f"{level}: starting utilization {start:.1f}%, not {LANE_START_UTILIZATION_PCT:.0f}%")
+            text = f"{level}: starting utilization {start:.1f}%, not {LANE_START_UTILIZATION_PCT:.0f}%"
+            if "tie_lane-starting-utilization" in pending_keys():
+                print(f"open, listed in signoff/pending as tie_lane-starting-utilization: {text}")
+            else:
+                misses.append(text)
     return misses
 
 

@@ -223,7 +223,9 @@ def main():
         phases = figures(text, PHASES, "windows")
         margin = arguments["margin_ns"]
         windows = {"load": (phases["load_start_ns"] + margin, phases["load_end_ns"] - margin),
-                   "idle": (phases["idle_start_ns"] + margin, phases["idle_end_ns"] - margin)}
+                   "idle": (phases["idle_start_ns"] + margin, phases["idle_end_ns"] - margin),
+                   "live": (phases["idle_start_ns"] + margin, phases["idle_end_ns"] - margin)}
+        live_from = phases["idle_start_ns"] + 1.0
         for name, (start, end) in windows.items():
             if end - start < 1000.0:
                 raise Miss(f"the {name} window {start:.1f} to {end:.1f} ns is under 1 us")
@@ -237,7 +239,8 @@ def main():
             saif = work / f"{name}.saif"
             saif.unlink(missing_ok=True)
             activity = arguments["activity"].format(file=saif, scope=SCOPE, start_ps=round(start * 1e3))
-            text = simulate(arguments["simulate"], netlist, "power_bench", includes + ["+test=workload", f"+stop_ns={end}"],
+            live = [f"+live_from_ns={live_from}"] if name == "live" else []
+            text = simulate(arguments["simulate"], netlist, "power_bench", includes + ["+test=workload", f"+stop_ns={end}"] + live,
                             work, name, activity)
             error = BENCH_ERROR.search(text)
             if error:
@@ -249,7 +252,7 @@ def main():
                 raise Miss(f"{saif} lasts {saif_duration_ns(saif):.3f} ns, not the {end - start:.3f} ns of its window")
             return text, saif
 
-        with ThreadPoolExecutor(2) as pool:
+        with ThreadPoolExecutor(3) as pool:
             runs = dict(zip(windows, pool.map(window_run, windows)))
 
         # the netlist must be in the same phases as the RTL over both windows; the runs are
@@ -265,26 +268,31 @@ def main():
         for name in windows:
             activity[name] = work / f"{name}_pins.saif"
             pin_activity(runs[name][1], activity[name], modules)
-        with ThreadPoolExecutor(min(2, max(1, arguments["jobs"]))) as pool:
+        with ThreadPoolExecutor(min(3, max(1, arguments["jobs"]))) as pool:
             results = dict(zip(windows, pool.map(lambda name: power(arguments, inputs, activity[name], work, name), windows)))
-        load, idle = results["load"], results["idle"]
-
-        def share(key):
-            return 100.0 * idle[key] / load[key]
-
-        lanes = sorted(key for key in load if key.startswith("u_lane"))
-        worst = max(lanes, key=share)
+        load = results["load"]
         print(f"standard-cell power at {arguments['corner']} over windows of the workload on the netlists: "
               + ", ".join(f"{label} {start:.1f} to {end:.1f} ns ({(end - start) / 1e3:.2f} us)"
                           for label, (start, end) in zip(("full load", "disarmed"), windows.values())))
-        print(f"{'level':<24}{'full load mW':>14}{'idle mW':>10}{'idle share':>12}")
-        rows = [(f"lane ({worst}, highest)", worst), ("top own cells", "top"), ("whole design", "whole")]
-        for label, key in rows:
-            print(f"{label:<24}{load[key] * 1e3:>14.3f}{idle[key] * 1e3:>10.3f}{share(key):>11.1f}%")
-        print("lane idle shares: " + ", ".join(f"{lane} {share(lane):.1f}%" for lane in lanes))
-        over = [f"{lane} {share(lane):.1f}%" for lane in lanes if share(lane) > LIMIT_PCT]
-        misses = [f"lane idle power over {LIMIT_PCT:.0f}% of full load in {', '.join(over)}"] if over else []
-        misses += [f"{label} idle power is {share(key):.1f}% of full load" for label, key in rows[1:] if share(key) > LIMIT_PCT]
+        misses = []
+        for name, title in (("idle", "disarmed, buses as the bench leaves them"), ("live", "disarmed, live buses at 1 Gb/s")):
+            idle = results[name]
+
+            def share(key):
+                return 100.0 * idle[key] / load[key]
+
+            lanes = sorted(key for key in load if key.startswith("u_lane"))
+            worst = max(lanes, key=share)
+            print(title)
+            print(f"{'level':<24}{'full load mW':>14}{'idle mW':>10}{'idle share':>12}")
+            rows = [(f"lane ({worst}, highest)", worst), ("top own cells", "top"), ("whole design", "whole")]
+            for label, key in rows:
+                print(f"{label:<24}{load[key] * 1e3:>14.3f}{idle[key] * 1e3:>10.3f}{share(key):>11.1f}%")
+            print("lane idle shares: " + ", ".join(f"{lane} {share(lane):.1f}%" for lane in lanes))
+            over = [f"{lane} {share(lane):.1f}%" for lane in lanes if share(lane) > LIMIT_PCT]
+            misses += [f"{title}: lane idle power over {LIMIT_PCT:.0f}% of full load in {', '.join(over)}"] if over else []
+            misses += [f"{title}: {label} idle power is {share(key):.1f}% of full load"
+                       for label, key in rows[1:] if share(key) > LIMIT_PCT]
         return misses
 
     run("idle power", body)
