@@ -419,7 +419,8 @@ Clocks
      - every root in shift mode
 
 The four sources are asynchronous to each other, and so are the eight ADC clocks. Setup
-uncertainty is 3% of each period (33.3, 76.8, 60 and 300 ps) and hold uncertainty 8 ps.
+uncertainty is 3% of each period (33.3, 76.8, 60 and 300 ps) and hold uncertainty 8 ps. An ADC
+clock may stop only while its lane is idle, and must run before the lane is armed.
 
 Arrival is from the level's clock pin to each sink's clock pin. Insertion is the latest arrival
 and skew the latest less the earliest, over the sinks listed.
@@ -715,7 +716,8 @@ others, must be held low for at least 64 ns. The derivation is in *Yadkin-TIE sp
        and ring pointer cleared. The mark queues, the merger and the global counters are
        cleared, and marks in them are lost uncounted. The ADC side of each input FIFO restarts
        with it. The stream finishes a list in progress and discards the lists still waiting.
-       Tables and rings keep their contents.
+       Tables and rings keep their contents. Edges in the pipeline when the reset comes may or may
+       not reach the table and the ring.
    * - ``adc_rst_n<n>``
      - ``adc_clk<n>``, lane n
      - 64 ns (25 cycles)

@@ -46,7 +46,7 @@ Every bus is a packed vector. n is 0 to 7.
      - 1
      - ``core_clk``
      - west
-     - start strobe, high for one cycle
+     - start strobe, high for one cycle. Two strobes are at least two cycles apart.
    * - ``timebase_epoch``
      - in
      - 48
@@ -464,9 +464,10 @@ apart, sample i in bits 12i+11 to 12i and sample 0 the oldest. The lane takes ev
 runs and ignores the bus otherwise.
 
 ``timebase_start`` is high for one ``core_clk`` cycle, with ``timebase_epoch`` valid in that cycle.
-Every lane sees the strobe in the same cycle. In each lane, the first FIFO word read after the
-strobe while the lane is armed, or the first word after arming when the strobe came earlier, gets
-the word number ``timebase_epoch``. Timestamps count on from it.
+Two strobes are at least two cycles apart. Every lane sees the strobe in the same cycle. In each
+lane, the first FIFO word read after the strobe while the lane is armed, or the first word after
+arming when the strobe came earlier, gets the word number ``timebase_epoch``. Timestamps count on
+from it.
 
 
 Register port
@@ -838,7 +839,8 @@ Written to the edge ring for every edge the loop takes while the ring is not fro
      - the edge's pattern broke the DDJ limit
    * - 58:52
      - ``pattern``
-     - the seven bits before the edge, bit 52 the nearest
+     - the seven bits before the edge, bit 52 the nearest. For a restart edge, the history as the
+       edge before it left it (0 for the first edge after arming).
    * - 51:34
      - ``TIE18``
      - TIE in 2^-F samples, signed, saturated, 0 when ``tie_valid`` is 0
@@ -875,7 +877,8 @@ Sent on ``mark_tdata``. The lane's ``mark_data`` carries bits 60:0.
      - 1 for a rising edge
    * - 56:50
      - ``pattern``
-     - the seven bits before the edge, bit 50 the nearest
+     - the seven bits before the edge, bit 50 the nearest. For a restart edge, the history as the
+       edge before it left it (0 for the first edge after arming).
    * - 49:0
      - ``T``
      - timestamp in 2^-8 samples, ``(T >> (F - 8)) mod 2^50``
@@ -989,7 +992,8 @@ in, the order is free and either result shown is correct.
        The loop is not affected.
    * - reads on a disarmed lane
      - registers, counters, table entries and ring slots read normally. The macro's clock gate opens
-       for the access and closes after it.
+       for the access and closes after it. No word is taken from the input FIFO, also after an ADC
+       reset of the idle lane.
    * - table read during CLEAR
      - waits until CLEAR ends and returns 0, because the CLEAR writes pass through the forwarding
        stages

@@ -116,6 +116,11 @@ Clocks and modes
      - test pin, top north edge
      - every root in scan shift
 
+The core clock runs at 1.111 ns. Each ADC clock may run from 2.56 to 3.0 ns and the memory clock
+from 2.0 to 2.2 ns, each with up to 20 ps of cycle-to-cycle jitter. The throughput figures are given
+at 2.56 ns. An ADC clock may stop only while its lane is idle, and must run before the lane is
+armed.
+
 The core clock, the memory clock and the eight ADC clocks are asynchronous to one another. Setup
 uncertainty is 3% of each period (33.3 ps, 76.8 ps, 60 ps and 300 ps). Hold uncertainty is 8 ps.
 Setup is closed at SS and FF, and hold at SS, TT and FF.
@@ -274,7 +279,7 @@ The lane's pipeline runs as follows. Every step after the input FIFO runs on ``c
      - word count, sample index and fraction
    * - edge queue
      - ``core_clk``
-     - 16 edges, up to two in and one out a cycle
+     - 16 + 2 (4 + ceil(F / 2)) edges (32 at F = 8), up to two in and one out a cycle
    * - tracking loop
      - ``core_clk``
      - one edge a cycle, TIE, run length and pattern
@@ -299,9 +304,8 @@ ADC side counts as stopped once the echo has fallen again.
 The ADC side counts every word in an 8-bit sequence counter, including a word that it cannot write
 because the FIFO is full. The counter restarts at 0 at every start of writing, and after an ADC
 reset or a core reset. Each FIFO entry carries the word with its sequence number. Arming sets the
-core's read pointer to the synchronized write pointer, which drops any word left in the FIFO by an
-ADC reset while the core clock was gated. No word is read on that edge, since the read pointer can
-still hold its value from before such a reset, and the FIFO would then look full of stale words.
+core's read pointer to the synchronized write pointer, so that no word written before the arming is
+read, and no word is read on that edge.
 
 The core side counts words since arming in two counters. ``w_local`` is the count that the loop
 uses. Only its low 13 bits are kept, since only those reach the loop time. ``word_report`` is the
@@ -392,19 +396,21 @@ because the words lost during it cannot be counted. Both word counters carry on 
 Edge queue
 ----------
 
-The queue holds 16 edges. Each holds the polarity, the restart flag, ``ts_valid``, the low 13 bits
-of the edge's ``w_local`` and the reported timestamp T, 67 + F bits (75 at F = 8). The loop time t
-is rebuilt at the head from the 13 word bits and the low F + 3 bits of T. Up to two edges enter and
-one leaves a cycle.
+The queue holds ``D = 16 + 2 (4 + ceil(F / 2))`` edges (32 at F = 8, 36 at F = 12). Each holds the
+polarity, the restart flag, ``ts_valid``, the low 13 bits of the edge's ``w_local`` and the reported
+timestamp T, 67 + F bits (75 at F = 8). The loop time t is rebuilt at the head from the 13 word bits
+and the low F + 3 bits of T. Up to two edges enter and one leaves a cycle.
 
 The queue keeps a credit count of the edges queued, the edges in flight between detection and the
 queue, and four for a word in detection. Reading a FIFO word adds four. A word leaving detection
 gives back four less its crossings (none for a word with four or more), each edge leaving the queue
-gives back one, and a word is read only while the count is at most 12. The queue therefore never
+gives back one, and a word is read only while the count is at most D - 4. The queue therefore never
 overflows. An edge reaches the queue ``5 + ceil(F / 2)`` core cycles after its word is read (9 at
 F = 8): the read, detection, selection, the crossing slot, the divider input register and the
-divider stages. The loop takes the head each cycle unless it is held for one cycle by a bounded
-table read (see `Register access in the lane`_).
+divider stages. Up to ``2 (4 + ceil(F / 2))`` edges are in flight at once, four in selection and two
+in each later stage. The depth gives them entries of their own beside the 16, so that they never
+take room from the backlog (see `Throughput and FIFO depth`_). The loop takes the head each cycle
+unless it is held for one cycle by a bounded table read (see `Register access in the lane`_).
 
 Tracking loop
 -------------
@@ -638,7 +644,8 @@ merger, so a stream held by ``mark_tready`` delays it.
 
 The lane's core clock gate is open while the lane is clearing, armed or draining, while its mark
 queue holds a mark, while a table or ring read is pending, in the cycle of a ``RING_CTRL.release``
-write and while the core domain's reset is active. The pattern table's gate (``pt_clk_en``) is open
+write, while the core domain's reset is active and for one cycle as the lane's ADC reset-active
+term, synchronized into ``core_clk``, rises. The pattern table's gate (``pt_clk_en``) is open
 while the lane is clearing, armed or draining, while a table read is pending, while the core
 reset is active and, from release 1.3, while the lane is idle with its ``CTRL`` arm bit 1, which is
 the one cycle between an arming write (or the end of a drain that held one) and the first cycle of
@@ -724,7 +731,8 @@ returned every list (see `Core reset alone`_). ``MARK_STATUS`` bit 2 (merger sta
 two cases. A list is handed over in a cycle in which its fill is 128, or its fill is above 0,
 ``MARK_CTRL`` gives a timeout T above 0, T or more cycles have passed since its last beat, and no
 grant is outstanding. A list that stops filling is thus handed over about T + 1 cycles after its last
-beat. A timeout of 0 hands a list over only when full.
+beat. Its first beat reaches ``mark_tdata`` about T + 35 core cycles after the ADC word of its last
+mark is captured, at the nominal clocks. A timeout of 0 hands a list over only when full.
 
 Mark list hand-over
 -------------------
@@ -860,7 +868,8 @@ covers the following chain, taken one step after another at the slowest clock (`
      -
      - 46.85 ns
 
-64 ns is 25 cycles of the slowest clock and leaves 17 ns for the input's own path and phase.
+64 ns is 25 cycles of the slowest clock and leaves 17 ns for the input's own path and phase. At
+the longest ADC period, 3.0 ns, the chain takes 54.3 ns, and 64 ns (21 cycles) leaves 9.7 ns.
 Finishing a stream packet after a core reset is not part of it, since the stream side does that on
 its own after the reset is released (see `Core reset alone`_).
 
@@ -871,7 +880,8 @@ Core reset alone
 
 - Every lane is disarmed and idle, its registers return to their reset values and its counters,
   snapshots, timebase register, ``strobe_pending``, ``ts_valid``, ring freeze and ``ring_wptr`` are
-  cleared. Pattern tables and edge rings keep their contents. The next arming clears the tables.
+  cleared. Pattern tables and edge rings keep their contents. Edges in the pipeline when the reset
+  comes may or may not reach the table and the ring. The next arming clears the tables.
 - ``cfg_ack`` and ``mark_valid`` are held low and ``cfg_req`` is ignored while the lane's core
   reset-active term is high.
 - Each lane's ADC side sees the core reset-active term synchronized. It writes nothing, clears its
@@ -906,7 +916,10 @@ synchronizer:
   during the reset, and writing resumes with sequence number 0. The next edge is a restart edge, and
   timestamps are valid again from the next start strobe.
 - If the lane drains, the ADC side counts as stopped and the drain completes.
-- If the lane is idle, nothing is seen.
+- If the lane is idle, the term opens its core clock gate for one cycle as it rises, so the core
+  side clears as above. No word is read, then or after the next arming, and the counters and
+  ``STATUS`` keep their values apart from ``ts_valid``. A reset held for long leaves the gate
+  closed after that cycle.
 
 Memory-clock reset alone
 ------------------------
@@ -1430,15 +1443,19 @@ two edges a word or slightly more on every lane (for example a unit interval jus
 so the phase drifts) and must show 86.8% or a little above, with no edge lost. The workload run of
 the testbench measured 87.01% with no edge lost.
 
-A word with three or four crossings puts one or two edges more than the average into the queue. The
-queue's 16 entries, less the four kept free for the word in detection, hold 12 edges of backlog,
-which the loop works off at 0.304 edges a word. The FIFO must first cover its own pointer round trip.
-A written word reaches the core side's synchronizer in at most three core cycles (1.3 words), and a
-read slot returns to the ADC side in at most three ADC cycles plus a core cycle (3.4 words), 4.7
-words in all. The eight entries leave three words more to hold input while the detector waits for
-room in the queue. A stimulus that offers more than 2.304 edges a word for long, such as a 1010
-pattern at 1 Gb/s (2.56 edges a word), fills about 12 + 3 x 2.56 = 20 edges of storage in about 80
-words, after which words are lost and counted.
+A word with three or four crossings puts one or two edges more than the average into the queue. Of
+the queue's D entries (see `Edge queue`_), 2 (4 + ceil(F / 2)) are held for the edges in flight and
+four for the word in detection, so 12 edges of backlog remain at every F from 8 to 12. The loop
+works them off at 0.304 edges a word. A word of four crossings adds 4 - 2.304 = 1.696 edges to the
+backlog, so runs of r such words between runs of r empty words, two edges a word on average, lose
+nothing for r up to 7 (11.9 edges). The FIFO must first cover its own pointer round trip. A written
+word reaches the core side's synchronizer in at most three core cycles (1.3 words), and a read slot
+returns to the ADC side in at most three ADC cycles plus a core cycle (3.4 words), 4.7 words in all.
+The eight entries leave three words more to hold input while the detector waits for room in the
+queue. A stimulus that offers more than 2.304 edges a word for long, such as a 1010 pattern at
+1 Gb/s (2.56 edges a word), adds 0.256 edges a word to the backlog. The queue's 12 edges and the
+three FIFO words (7.7 edges), 19.7 edges in all, then take at least 76 words to fill at every F.
+Only after that are words lost and counted.
 
 Pattern table round trip
 ------------------------
@@ -1640,8 +1657,11 @@ branch of ``core_clk`` once no lane is armed, clearing or draining, every mark q
 are empty and no register access is under way, and it stops the stream side once no list is pending.
 What still toggles is the ``core_clk`` tree up to the lanes' pins and the branch gates, the eight
 ADC clocks' port buffers, multiplexers and the buffers on the lanes' ``adc_clk`` pins, the ``mem_clk`` tree up to the stream side's gate, the
-synchronizers, the timebase's west start register, the branch enable's registers and leakage. With the channels disarmed and the clocks
-running at their sources, standard-cell power must be at most 15% of full-load power at each level,
+synchronizers, the timebase's west start register, the branch enable's registers and leakage. An ADC keeps converting while its lane is disarmed, so
+its data path toggles too: the top's wires from the ``adc_data`` pins to the lane's pins, which the
+ADC drives and which carry no cell of the top, and in the lane the input buffers and hold delay
+cells in front of the capture registers, whose clock is stopped. With the channels disarmed and the
+clocks running at their sources, standard-cell power must be at most 15% of full-load power at each level,
 and for the top's own cells. RVT is the default threshold voltage, with LVT and SLVT only where
 timing needs them, and SLVT at most 28% of the cells at each level.
 
@@ -1810,9 +1830,10 @@ stops a lane from arming again; it is no longer needed for the bit to be right.
    * - a list with the stream side, ``mark_tready`` low
      - 0 until the list's last beat and its return
    * - a ``timebase_start`` on its way to the lanes
-     - 0 if the port samples in the strobe's cycle or the two cycles after it. Seen from the
-       requester the window is wider, since a strobe that opens a closed branch lets the port take a
-       waiting request one cycle earlier
+     - 0 if the port samples in the strobe's cycle or the two cycles after it. Counted from the
+       first cycle n in which the synchronized request is 1, a read returns 0 for a strobe in cycles
+       n - 1 to n + 1 with the branch open and n - 1 to n + 2 with it closed, because a closed branch
+       makes the port sample one cycle later unless a strobe in cycle n - 1 has opened it
    * - core reset alone
      - not readable while the reset-active term is high, since ``reg_ack`` stays low and the port
        takes no request. Then 0 (with bit 2 set) until the stream side's discard has cleared and its

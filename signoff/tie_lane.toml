@@ -110,7 +110,7 @@ reason = "each domain's reset-active term, registered, into the other domain, so
 [[crossing]]
 scheme = "qualified"
 from = ["u_front.u_input_fifo.entry_q"]
-reason = "FIFO words, written one ADC cycle before the write pointer moves and read only below the synchronized write pointer"
+reason = "FIFO words, each written on the same ADC edge as the write pointer that covers it, and read only after that pointer has passed both synchronizer stages into the core domain"
 
 [[extra_bench]]
 top = "tie_lane_tb"
