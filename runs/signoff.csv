@@ -24,16 +24,16 @@ tie_top,bench_idle_start_ns,24218.2
 tie_top,bench_load_end_ns,22267.8
 tie_top,bench_load_start_ns,1194.3
 tie_top,bench_lost_edges,0
-tie_top,cell_area_um2,1625.16
+tie_top,cell_area_um2,1658.61
 tie_top,core_area_um2,120280
 tie_top,die_area_um2,122040
 tie_top,excepted_endpoints,735
 tie_top,exceptions,26
-tie_top,hold_slack_ns,0.005651
+tie_top,hold_slack_ns,0.009912
 tie_top,max_delays_ns,21.671
 tie_top,period_ns,1.111
-tie_top,power_mw,231.458
-tie_top,setup_slack_ns,0.050852
+tie_top,power_mw,245.566
+tie_top,setup_slack_ns,0.039428
 tie_top,synth_cells,3483
 tie_top,timed_endpoints,11148
-tie_top,wire_length_um,375217
+tie_top,wire_length_um,353705
