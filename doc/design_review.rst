@@ -21,7 +21,10 @@ were reported (findings 29 to 33) and checked against the patched RTL, its testb
 change's trial layout. Release 1.3's spare-cell plan and its fix of finding 29 were reviewed given
 only the requirements, the specification and the interface, and five faults were reported
 (findings 34 to 38). Each was checked against the RTL, the standby testbench and the placed
-layouts with spares.
+layouts with spares. Release 1.4's deeper edge queue, the ADC reset's term in the lane's core gate,
+the stream outputs' hold repair and the unbuffered ADC buses were reviewed given the requirements
+and the changed RTL, constraints and flow scripts, and three faults were reported (findings 39 to
+41). Each was checked against the RTL, the benches and the trial layouts.
 
 Bench runs are named by their ``+test=`` argument to the top-level testbench. The twelve runs
 (``workload``, ``limits_marks``, ``crossings_runs``, ``saturation``, ``table_read``,
@@ -418,3 +421,33 @@ lane's sign-off timing in shift mode at FF have run and pass.
        release 1.2's version, which the verification environment reads, and the standby
        procedure of the interface gives the same result on both releases.
      - the top's sign-off ``equiv`` and ``rtl``
+   * - 39
+     - An idle lane whose ``adc_rst_n`` stays low, or whose ADC clock stops while its reset term is
+       high, keeps its core clock gate open for as long as the synchronized term is high, so its
+       whole core side is clocked while disarmed (4,500 edges in 4,500 cycles in a simulation).
+     - medium
+     - Held. The term now opens the gate for one cycle as it rises, which is enough for the read
+       pointer, the sequence, the hysteresis and the restart state to clear, and a reset held for
+       long leaves the gate closed.
+     - the idle ADC reset bench's held-reset case, which counts the lane's gated core clock edges
+       and fails on a gate that follows the level
+   * - 40
+     - The flow estimated the stream outputs' shift offset from the functional clocks' arrivals
+       (52.4 ps at FF), which leaves out the scan clock's own path to the memory multiplexer and the
+       registers behind the core branch; the sign-off's figures give about 101 ps, so a path
+       repaired exactly to the estimate would miss shift hold.
+     - medium
+     - Held. After the tree the flow now selects the scan clock, measures the mean arrival of all
+       the top's registers against the stream registers' at FF, and repairs the outputs for that
+       offset with the hold uncertainty and 15 ps more.
+     - the top's sign-off ``slack`` in shift at FF; the flow log's ``stream outputs`` line
+   * - 41
+     - The edge queue's 2 (4 + ceil(F / 2)) entries for edges in flight are more than the tested
+       bounds need: a queue of 16 + 2 ceil(F / 2) entries met the 76-word 1010 bound and runs of up
+       to 12 four-crossing words in simulation, at 600 flip-flops less at F = 8.
+     - low
+     - Did not hold as a fault. The credit counts an edge in flight for as long as it exists, so a
+       full pipeline holds that many credits, and only the deeper queue leaves 12 entries of
+       backlog whatever the pipeline holds, as the specification derives. The smaller queue meets
+       the cases tried, not the derivation.
+     - the burst bench at F = 8 and F = 12

@@ -1252,3 +1252,74 @@ Figures of release 1.3 against release 1.2:
 
 Every other section's floorplan, pin, supply, clocking and scan description holds for release
 1.3; the scan chains keep their lengths, since no spare flip-flop joins them.
+
+Release 1.4
+===========
+
+Release 1.4 changes no port, pin, clock, reset, mode or register. What changes for integration:
+
+- The shift-mode minimum output delay of ``mark_tdata``, ``mark_tvalid`` and ``mark_tlast`` is 0
+  again, as the port budgets above give it, in the constraints and the sign-off configuration.
+- Each ``adc_data`` bit meets one BUFx2 port buffer of the top, under its lane's pin, and no other
+  top cell; the pin's input capacitance is that buffer's.
+- An ADC reset on an idle lane clears the lane's read side as well, so no word written before it
+  is read afterwards (*Yadkin-TIE specification*, "ADC reset alone").
+- The lane's edge queue is deeper, and the lane's power on the workload rises accordingly.
+
+Figures of release 1.4 against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.3 (closing run (1.3))
+     - Release 1.4 (closing run (1.4))
+   * - top setup at SS, hold at FF, sign-off
+     - +50.9 ps, +5.7 ps
+     - +39.4 ps, +9.9 ps
+   * - lane setup at SS, hold at FF, sign-off
+     - +38.5 ps, +9.2 ps
+     - +44.4 ps, +10.1 ps
+   * - stream outputs' hold at FF in shift (minimum output delay 0)
+     - not timed at 0 (budget +150 ps)
+     - +67.7 ps
+   * - timing through both levels, setup at SS and hold at FF
+     - +37.9 ps, +5.7 ps (ports +58.9 ps, +5.7 ps)
+     - +41.9 ps, +9.9 ps (ports +47.7 ps, +19.1 ps)
+   * - ``core_clk`` skew and insertion through both levels, SS
+     - 53.6 ps, 531.9 ps
+     - 80.4 ps, 505.7 ps
+   * - ``core_clk`` skew and insertion through both levels, FF
+     - 40.4 ps, 324.8 ps
+     - 57.2 ps, 307.5 ps
+   * - ADC skew and insertion, SS
+     - 5.7 ps, 249.6 ps
+     - 4.9 ps, 227.9 ps
+   * - shift window, every lane, edge and corner
+     - -29.2 to -3.4 ps
+     - -25.6 to +10.9 ps
+   * - clock slew at TT, sign-off (top, lane)
+     - 41.5 ps, 27.0 ps
+     - 31.9 ps, 28.0 ps
+   * - standard-cell area (top's own logic, lane)
+     - 1,625.2 um2, 5,688.8 um2
+     - 1,658.6 um2, 6,358.2 um2, spares included
+   * - hold buffers, share of cell area (top, lane)
+     - 4.54%, 3.20%
+     - 8.35%, 2.89%
+   * - idle share, TT, testbench's window (top's own cells, highest lane, whole design)
+     - 13.3%, 4.8%, 4.5%
+     - 13.8%, 4.3%, 4.1%
+   * - idle share, TT, every ADC bus at 1 Gb/s (top's own cells, highest lane, whole design)
+     - not measured
+     - 17.2%, 5.2%, 4.9%
+   * - static IR drop (top, lane)
+     - 1.28% VDD, 1.65% VSS; 0.31% VDD, 0.36% VSS
+     - 1.28% VDD, 1.66% VSS; 0.34% VDD, 0.37% VSS
+   * - power on the workload (top with lanes and memories, lane)
+     - 231.5 mW, 12.81 mW
+     - 245.6 mW, 14.60 mW
+
+Every other section's floorplan, pin, supply, clocking and scan description holds for release
+1.4.

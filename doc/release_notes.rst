@@ -1,6 +1,89 @@
 Yadkin-TIE release notes
 ========================
 
+Release 1.4
+-----------
+
+Commit: the commit that adds this entry. Closing run: ``make`` on a clean checkout of 97afd52 with
+an empty build folder and 8 threads, then, in the same folder at c2dd27b (whose commits after
+97afd52 change only ``runs/signoff.csv`` and ``signoff/pending``), the commands of ``make
+signoff`` one by one and ``make handoff``, as the README describes. The release bars were not run.
+
+Release 1.4 mends two defects of the RTL and two weak points of the constraints, the flow and the
+idle-power measurement, and lays both levels out again.
+
+- The lane's edge queue holds 16 + 2 (4 + ceil(F / 2)) edges (32 at F = 8), so that the edges in
+  flight between detection and the queue no longer take room from its 12 edges of backlog. Runs
+  of four-crossing words between empty words at two edges a word had lost up to 781 words in
+  4,000, and a 64-word 1010 burst up to 2 (*Yadkin-TIE specification*, "Edge queue", "Throughput
+  and FIFO depth").
+- An ADC reset on an idle lane opens the lane's core clock gate for one cycle as its synchronized
+  term rises, so the read pointer and the detection state clear with the write pointer. An access
+  that opened the idle lane's clock had read stale words (``LOST_WORDS`` 0 to 248, ring writes
+  and mark beats of edges that the lane never made) ("ADC reset alone").
+- The flow repairs the stream outputs for 75 ps of hold (it had repaired 25 ps, with the wrong
+  sign), and after the clock tree for the shift offset that it measures with the scan clock. The
+  shift-mode minimum output delay of ``mark_tdata``, ``mark_tvalid`` and ``mark_tlast`` is 0
+  again, in the constraints and the sign-off configuration.
+- Each ADC data bit has one port buffer, under its lane's pin, in place of the flow's chains of
+  up to three buffers. The idle-power check also measures the disarmed window with every ADC bus
+  at 1 Gb/s, since the testbench's window holds each bus still after its first word.
+
+Ports, registers, modes and the outline are unchanged, and ``ID`` still reads 0x00020008.
+
+Sign-off
+^^^^^^^^
+
+Both levels pass the sign-off in the closing run. The block is **not signed off**, because three
+of the project's own figures miss their targets and stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - ``tie_lane``
+     - ``tie_top``
+   * - whole sign-off
+     - SIGNOFF PASS, 27 passed, 7 not applicable
+     - SIGNOFF PASS, 29 passed, 5 not applicable
+   * - setup and hold, SS/TT/FF, both modes
+     - +44.4 ps at SS, +10.1 ps at FF
+     - +39.4 ps at SS, +9.9 ps at FF; through both levels +41.9 ps and +9.9 ps; stream outputs'
+       shift hold +67.7 ps at FF
+   * - ``core_clk`` skew and insertion through both levels
+     - (both levels)
+     - 80.4 ps and 505.7 ps at SS, 57.2 ps and 307.5 ps at FF; shift window -25.6 to +10.9 ps
+   * - static IR drop
+     - 0.34% VDD, 0.37% VSS (limit 1%)
+     - 1.28% VDD, 1.66% VSS (limit 2%)
+   * - hold buffers
+     - 2.89% of cell area (limit 8%)
+     - 8.35% (limit 10%)
+   * - idle against full-load power, TT
+     - 4.3% at most in the testbench's window, 5.2% with live ADC buses (limit 15%)
+     - 13.8% of the top's own cells in the testbench's window; **17.2% with every ADC bus at
+       1 Gb/s, open**; whole design 4.1% and 4.9%
+   * - lane utilization
+     - **65.8% at start (58% planned) and 71.0% placed (56 to 66%), open**; 73.3% routed
+     - (the die and channels of release 1.3)
+   * - mutants
+     - 27 of 30, 15 of 20
+     - 26 of 30, 17 of 20
+   * - own checks
+     - scan shift, timing through both levels, clock skew and insertion with the shift window,
+       hold area, floorplan figures (with the starting utilization open), the spare check, the
+       four-state reset check, the lane's idle ADC reset test, the idle ADC reset bench, the burst
+       bench, the branch's wake-up bench and the standby bench on the RTL and the final netlists
+       pass; idle power fails on its live-bus window; the clock-path slew check does not apply
+     - as for the lane
+
+Known limitations
+^^^^^^^^^^^^^^^^^
+
+- The three open items above, the top's global-route overflow (46 edges, the detailed router
+  clean) and the limitations of release 1.3 stand, as the README's open items list them.
+
 Release 1.3
 -----------
 

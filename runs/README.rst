@@ -58,6 +58,13 @@ top 1.3 spares, trial 3        GDS           n/a       n/a        n/a    n/a    
 top 1.3 spares, trial 4        GDS           n/a       n/a        -1.7   22        0     n/a
 lane closing run of 1.3        GDS           +38.5     0.0        +9.2   0         0     5,689
 top closing run of 1.3         GDS           +50.9     0.0        +5.7   11        0     1,625
+top 1.4, trial 1               GDS           +50.7     0.0        +7.9   23        0     n/a
+lane 1.4, trial 2              GDS           +26.1     0.0        +11.6  1         0     6,130 (71%)
+top 1.4, trial 2               GDS           +64.1     0.0        +10.5  12        0     n/a
+lane 1.4, trial 3              GDS           +29.9     0.0        +11.3  1         0     n/a
+top 1.4, trial 3               GDS           +50.9     0.0        +7.9   89        0     n/a
+lane closing run of 1.4        GDS           +44.4     0.0        +10.1  2         0     6,358
+top closing run of 1.4         GDS           +39.4     0.0        +9.9   46        0     1,659
 =============================  ============  ========  =========  =====  ========  ====  ===============
 
 Lane place 1 lost the flip-flops' clocks in the scan swap, so its slack is not a timing
@@ -105,6 +112,13 @@ after the tree. Trial 4 gave gates and plain registers on the free clock chains 
 hold is the sign-off's in shift at FF. The closing run adds the timebase inputs' hold margin
 after the tree alone; its slack, hold and area are the sign-offs'.
 
+The rows of release 1.4 (``release_1_4.rst``) are full builds of both levels. Trial 1 is release
+1.3's RTL with the stream outputs' new hold repair, trial 2 adds the deeper edge queue and the
+first ADC reset mend, trial 3 one port buffer an ADC bit, and the closing run the one-cycle ADC
+reset term and the shift offset measured with the scan clock. Slack and hold are the sign-off's
+timing on each build, but for trial 2, whose figures are the flow's final report; area is the
+sign-off's cell area, or the flow's with its utilization.
+
 The top branch trials built the tree for the branch gate's copies of release 1.1, and the
 first closing run of 1.1 is the top of ``make`` on a clean checkout of bc8f050; their slack is
 the flow's final report (setup, the worst corner), and the record is ``top_idle_power.rst``.
@@ -145,6 +159,9 @@ Records
   against release 1.1 and the changed paths before and after.
 - ``base_release_1_3.rst``: release 1.3's new base, its spare cells as built, the standby fix
   and its test, the trials of the top's layout with spares and the top's global-route overflow.
+- ``release_1_4.rst``: release 1.4's mends (the deeper edge queue, the ADC reset's opening of an
+  idle lane's core clock, the stream outputs' hold, one port buffer an ADC bit), their benches
+  before and after, and the idle power with live ADC buses.
 - ``mutant_survivors.rst``: the surviving mutants of both levels and why each survives.
 - ``signoff_tie_lane.txt`` and ``signoff_tie_top.txt``: the verdict lines of the sign-off of
   the lane and of the top in the closing run of release 1.3.
@@ -156,5 +173,5 @@ Pictures
 
 ``tie_lane_place.png`` and ``tie_top_place.png`` show the placed levels, and
 ``tie_lane_route.png`` and ``tie_top_route.png`` the routed ones, without their supply
-straps, all from the closing run of release 1.3. Its spare clusters are too small to tell apart
+straps, all from the closing run of release 1.4. Its spare clusters are too small to tell apart
 at these scales. They are made by ``make images`` from the DEF of each level.

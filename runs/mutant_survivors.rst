@@ -1,6 +1,41 @@
 Surviving mutants
 =================
 
+Release 1.4
+-----------
+
+The draws of release 1.4's closing run, with each level's configuration as it stands (the lane's
+with its extra lane bench, the top's with the standby bench), caught 27 of 30 and 15 of 20 at the
+lane and 26 of 30 and 17 of 20 at the top. The deeper edge queue and the ADC reset's gate term
+changed the RTL, so the draws differ from release 1.3's; survivors of the same line as before
+keep the reasons given further below.
+
+=====  =========  ====================================================================================
+Level  Survivor   Why no check of the draw sees it
+=====  =========  ====================================================================================
+lane   2, 109     They corrupt the queue's second write slot (the second edge of a cycle lands in the
+                  wrong entry, or an entry takes the second record in place of its own). The burst
+                  bench (``make check-burst``), which puts two edges a cycle into the queue behind a
+                  backlog, catches both, tried by hand on the mutated RTL; the sign-off's draw does
+                  not run it. Why the draw's benches miss them was not traced.
+lane   24, 25     As 24 and 25 of release 1.3 below.
+lane   94         It holds the ADC clock gate open, as survivor 95 of release 1.3.
+lane   96         The selector's free flag stuck at 1. Not traced.
+lane   99         As 99 of release 1.3 below.
+lane   100        The arming flush in CLEAR cycles 1 to 127 in place of cycle 0. An ADC reset now
+                  clears an idle lane's read pointer with its write pointer, so no stale word is left
+                  at arming and the flush finds the FIFO empty in every cycle of CLEAR; release 1.3's
+                  idle ADC reset check caught it through the stale word that no longer exists.
+top    4          Lane 3's ADC gate hold cycle stuck at 0 closes the gate one ADC edge early, as
+                  survivor 3 of release 1.3.
+top    7, 100     Lane 2's and lane 5's edge queue write slots, like the lane's 2 and 109; not tried
+                  on the burst bench and not traced.
+top    25, 26     As 25 and 26 of release 1.3 below.
+top    96         As 96 of release 1.3 below.
+top    98         As 98 of release 1.3 below.
+=====  =========  ====================================================================================
+
+
 At a release only each level's own bench counts, so the figures below come from the top-level
 testbench alone at both levels, on the RTL with the input FIFO's flush term (the fix for the idle
 ADC reset miss, see below). The release run's bars (``make release`` on a clean checkout of
