@@ -5,9 +5,10 @@ Release 1.4
 -----------
 
 Commit: the commit that adds this entry. Closing run: ``make`` on a clean checkout of 97afd52 with
-an empty build folder and 8 threads, then, in the same folder at c2dd27b (whose commits after
-97afd52 change only ``runs/signoff.csv`` and ``signoff/pending``), the commands of ``make
-signoff`` one by one and ``make handoff``, as the README describes. The release bars were not run.
+an empty build folder and 8 threads, then, in the same folder, the commands of ``make signoff``
+one by one (the lane's sign-off at b18d221, the top's at c2dd27b, whose commits after 97afd52
+change only ``runs/signoff.csv`` and ``signoff/pending``) and ``make handoff``, as the README
+describes. The release bars were not run.
 
 Release 1.4 mends two defects of the RTL and two weak points of the constraints, the flow and the
 idle-power measurement, and lays both levels out again.

@@ -20,10 +20,10 @@ for one cycle, so no stale FIFO word is read afterwards; the flow repairs the st
 with the right sign and for their shift offset, whose shift-mode budget is 0 again; and each ADC
 data bit has one port buffer under its lane. Its closing run started from a clean checkout of
 97afd52 with an empty build folder and 8 threads: `make` built both levels, byte for byte the
-trial build from which the sign-off's record figures were taken (c2dd27b, which changes only
-`runs/signoff.csv` and `signoff/pending` after 97afd52). In the same folder at c2dd27b the commands
-of `make signoff` ran one by one: the lane's sign-off, the top's sign-off, then the project's own
-checks and the four-state reset check. `make handoff` followed; the release bars were not run.
+trial build from which the sign-off's record figures were taken (b18d221 and c2dd27b, whose
+commits after 97afd52 change only `runs/signoff.csv` and `signoff/pending`). In the same folder
+the commands of `make signoff` ran one by one: the lane's sign-off at b18d221, the top's sign-off
+at c2dd27b, then the project's own checks and the four-state reset check. `make handoff` followed; the release bars were not run.
 Both sign-offs give `SIGNOFF PASS` (lane 27 checks passed, top 29). The design is **not signed off** at
 release 1.4, because three of the project's own figures miss their targets and stand in
 `signoff/pending`: the lane's starting and placed utilization, since the deeper queue came after
@@ -154,6 +154,11 @@ the change's record says which it does.
   in the macro band (`runs/base_release_1_3.rst`); release 1.4's trials rose from 12 to 89 and 46
   edges once the ADC buses took one buffer each under the lanes, where it was not traced further.
 - The top's hold slack is thin: +9.9 ps (+5.7 ps in release 1.3) at FF in the top's sign-off.
+  Its hold buffers take 8.35% of its own cell area against 10% (4.54% in release 1.3): the stream
+  outputs' repair for their shift offset adds delay cells on all 70 outputs, and the ADC buses'
+  repair chains, which counted in the area, are gone.
+- The deeper edge queue shifts its entries on every edge the loop takes, so the lane's power on
+  the workload rose from 12.81 to 14.60 mW.
 - The architecture's finer budgets for the top's core clock (lane pins within 20 ps, macros and
   top flip-flops within 15 ps of the lanes' mean) are not met; the specification's limit
   through both levels is (see the skew row).
