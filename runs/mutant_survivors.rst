@@ -4,20 +4,22 @@ Surviving mutants
 Release 1.4
 -----------
 
-The draws of release 1.4's closing run, with each level's configuration as it stands (the lane's
-with its extra lane bench, the top's with the standby bench), caught 27 of 30 and 15 of 20 at the
-lane and 26 of 30 and 17 of 20 at the top. The deeper edge queue and the ADC reset's gate term
+The draws of release 1.4's closing run, with each level's configuration as it stood then (the
+lane's with its extra lane bench, the top's with the standby bench), caught 27 of 30 and 15 of 20
+at the lane and 26 of 30 and 17 of 20 at the top. The burst bench then joined both draws as an
+extra bench, and ``signoff run ... --only coverage,mutants`` on the same sources caught the lane's
+2 and 109 as well (28 of 30 and 16 of 20); the top's draw stayed at 26 of 30 and 17 of 20, with
+the same survivors. The deeper edge queue and the ADC reset's gate term
 changed the RTL, so the draws differ from release 1.3's; survivors of the same line as before
 keep the reasons given further below.
 
 =====  =========  ====================================================================================
 Level  Survivor   Why no check of the draw sees it
 =====  =========  ====================================================================================
-lane   2, 109     They corrupt the queue's second write slot (the second edge of a cycle lands in the
-                  wrong entry, or an entry takes the second record in place of its own). The burst
-                  bench (``make check-burst``), which puts two edges a cycle into the queue behind a
-                  backlog, catches both, tried by hand on the mutated RTL; the sign-off's draw does
-                  not run it. Why the draw's benches miss them was not traced.
+lane   2, 109     Caught by the burst bench since it joined the draw. They corrupt the queue's second
+                  write slot (the second edge of a cycle lands in the wrong entry, or an entry takes
+                  the second record in place of its own), which the top-level testbench's cases do
+                  not show; why was not traced.
 lane   24, 25     As 24 and 25 of release 1.3 below.
 lane   94         It holds the ADC clock gate open, as survivor 95 of release 1.3.
 lane   96         The selector's free flag stuck at 1. Not traced.
@@ -28,8 +30,8 @@ lane   100        The arming flush in CLEAR cycles 1 to 127 in place of cycle 0.
                   idle ADC reset check caught it through the stale word that no longer exists.
 top    4          Lane 3's ADC gate hold cycle stuck at 0 closes the gate one ADC edge early, as
                   survivor 3 of release 1.3.
-top    7, 100     Lane 2's and lane 5's edge queue write slots, like the lane's 2 and 109; not tried
-                  on the burst bench and not traced.
+top    7, 100     Lane 2's and lane 5's edge queue write slots (slot 0's entry compare, slot 1's
+                  value). The burst bench in the draw does not catch them either; not traced.
 top    25, 26     As 25 and 26 of release 1.3 below.
 top    96         As 96 of release 1.3 below.
 top    98         As 98 of release 1.3 below.

@@ -116,3 +116,13 @@ reason = "FIFO words, each written on the same ADC edge as the write pointer tha
 top = "tie_lane_tb"
 files = ["models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv", "tb/tie_lane_tb.sv"]
 plusargs = ["+test=reset", "+test=quiet", "+test=traffic", "+test=crossings", "+test=idle_adc_reset"]
+
+[[extra_bench]]
+top = "tie_burst_tb"
+files = ["rtl/top/tie_top.sv", "rtl/top/tie_top_branch_enable.sv", "rtl/top/tie_top_mark_merger.sv",
+  "rtl/top/tie_top_mark_stream.sv", "rtl/top/tie_top_register_port.sv", "rtl/top/tie_top_reset_hold.sv",
+  "rtl/top/tie_top_timebase.sv", "models/fakeregfile_128x64.sv", "models/fakeregfile_64x64.sv",
+  "tb/tie_tb_model_pkg.sv", "tb/tie_tb_adc.sv", "tb/tie_tb_reg_port.sv", "tb/tie_tb_stream_sink.sv",
+  "tests/burst/tie_burst_tb.sv"]
+inc = ["tb"]
+plusargs = ["+period_ns=1.111"]

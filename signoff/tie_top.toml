@@ -32,6 +32,13 @@ files = ["tb/tie_tb_model_pkg.sv", "tb/tie_tb_adc.sv", "tb/tie_tb_reg_port.sv", 
 inc = ["tb"]
 plusargs = ["+seed=1"]
 
+[[extra_bench]]
+top = "tie_burst_tb"
+files = ["tb/tie_tb_model_pkg.sv", "tb/tie_tb_adc.sv", "tb/tie_tb_reg_port.sv", "tb/tie_tb_stream_sink.sv",
+  "tests/burst/tie_burst_tb.sv"]
+inc = ["tb"]
+plusargs = ["+period_ns=1.111"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tie_top_func.sdc"]

@@ -69,7 +69,7 @@ recorded from release 1.4's layouts before the closing sign-offs.
 | testbench runs | every run passes | 25 of 25 bench items at the top (the standby bench among them) and 16 of 16 at the lane, and 24 of 24 gate-level items at each level on the final netlists | bench and gatesim of both sign-offs |
 | idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench | `make check-lane-idle-reset` |
 | branch wake-up: every wake case in the first three closed cycles | no missed update, no gate below the branch enabled while it is closed | BENCH PASS | `make check-branch-wake`, and the RTL's assertions in every simulation |
-| mutants caught | 85% overall, 70% in control logic | top 26 of 30 (86.7%) and 17 of 20 (85%); lane 27 of 30 (90%) and 15 of 20 (75%) | both sign-offs |
+| mutants caught | 85% overall, 70% in control logic | top 26 of 30 (86.7%) and 17 of 20 (85%); lane 27 of 30 (90%) and 15 of 20 (75%); with the burst bench in the draw since 8041a5d, lane 28 of 30 (93.3%) and 16 of 20 (80%), top unchanged | both sign-offs; `signoff run ... --only coverage,mutants` on the closing run's sources after the burst bench joined the draw |
 | line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% | both sign-offs |
 | no unknown control output after a 64 ns reset | none | none: 109 control signals known after reset in three release orders | `make reset-x` |
 | lane setup and hold, SS/TT/FF, both modes | met | setup +44.4 ps at SS, hold +10.1 ps at FF | lane sign-off |
@@ -170,8 +170,10 @@ the change's record says which it does.
   flow, is the final judge of that hold (+67.7 ps at FF in the closing run).
 - The top's spares do not reach the middle of the channels between the lanes (up to about
   70 um), where only the scan clock's trunk stands.
-- Surviving mutants: 4 of 30 and 3 of 20 at the top (26 caught against a bar of 26), and 3 of 30 and 5 of 20 at the lane. The lane's survivors 2 and 109 corrupt the queue's second write
-  slot; the burst bench catches both, but the sign-off's draw does not run that bench. Each is
+- Surviving mutants: 4 of 30 and 3 of 20 at the top (26 caught against a bar of 26), and 2 of 30
+  and 4 of 20 at the lane once the burst bench joined both levels' draws after the closing run
+  (the closing sign-offs ran without it: the lane then left 3 and 5). Two of the top's survivors
+  sit in lane instances' edge queue write slots and were not traced. Each other survivor is
   traced by reading the RTL in `runs/mutant_survivors.rst`; that reasoning is no proof.
 - The `ID` of releases 1.3 and 1.4 keeps release 1.2's version, which the locked testbench reads,
   so software cannot tell them apart.
