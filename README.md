@@ -69,7 +69,7 @@ recorded from release 1.4's layouts before the closing sign-offs.
 | testbench runs | every run passes | 25 of 25 bench items at the top (the standby bench among them) and 16 of 16 at the lane, and 24 of 24 gate-level items at each level on the final netlists | bench and gatesim of both sign-offs |
 | idle ADC reset alone, then arming on a flat input | no edge, no ring write | none, in 6 of 6 rounds of the lane bench | `make check-lane-idle-reset` |
 | branch wake-up: every wake case in the first three closed cycles | no missed update, no gate below the branch enabled while it is closed | BENCH PASS | `make check-branch-wake`, and the RTL's assertions in every simulation |
-| mutants caught | 85% overall, 70% in control logic | top 26 of 30 (86.7%) and 17 of 20 (85%); lane 27 of 30 (90%) and 15 of 20 (75%); with the burst bench in the draw since 8041a5d, lane 28 of 30 (93.3%) and 16 of 20 (80%), top unchanged | both sign-offs; `signoff run ... --only coverage,mutants` on the closing run's sources after the burst bench joined the draw |
+| mutants caught | 85% overall, 70% in control logic | top 26 of 30 (86.7%) and 17 of 20 (85%); lane 27 of 30 (90%) and 15 of 20 (75%); with the burst bench in the draw since a2a1c75, lane 28 of 30 (93.3%) and 16 of 20 (80%), top unchanged | both sign-offs; `signoff run ... --only coverage,mutants` on the closing run's sources after the burst bench joined the draw |
 | line and branch coverage | 90% | top 99.4% and 99.2%, lane 99.2% and 99.1% | both sign-offs |
 | no unknown control output after a 64 ns reset | none | none: 109 control signals known after reset in three release orders | `make reset-x` |
 | lane setup and hold, SS/TT/FF, both modes | met | setup +44.4 ps at SS, hold +10.1 ps at FF | lane sign-off |
