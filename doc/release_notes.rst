@@ -69,8 +69,8 @@ of the project's own figures miss their targets and stand in ``signoff/pending``
      - **65.8% at start (58% planned) and 71.0% placed (56 to 66%), open**; 73.3% routed
      - (the die and channels of release 1.3)
    * - mutants
-     - 27 of 30, 15 of 20
-     - 26 of 30, 17 of 20
+     - 27 of 30, 15 of 20; 28 of 30 and 16 of 20 with the burst bench in the draw (a2a1c75)
+     - 26 of 30, 17 of 20, also with the burst bench
    * - own checks
      - scan shift, timing through both levels, clock skew and insertion with the shift window,
        hold area, floorplan figures (with the starting utilization open), the spare check, the

@@ -206,10 +206,10 @@ unconnected supplies and unclocked registers other than spare flip-flops, the eq
 placed lane with its RTL, the early sign-off of both levels (the top on its synthesized netlist,
 with the lane's views from its placement) and the floorplan and scan check with its spare part on
 both placed levels. That check reports the lane's placed utilization as open, since
-`signoff/pending` lists it. A clean run of `.ci/run` with an empty home folder passed at f27a03b,
-whose later commits change only documents, in 1,057 s (17.6 minutes) with nothing else running,
-and at 948fa04 in 900 s beside the closing run's lane sign-off on 8 threads; release 1.3's passed
-in 932 s alone.
+`signoff/pending` lists it. A clean run of `.ci/run` with an empty home folder passed at 84aed1b,
+whose later commits change only documents, in 1,027 s (17.1 minutes) with nothing else running,
+and before the burst bench joined the mutant draws at f27a03b in 1,057 s alone and at 948fa04 in
+900 s beside the closing run's lane sign-off on 8 threads; release 1.3's passed in 932 s alone.
 
 `make` alone builds both levels to GDS and draws the layout pictures. `make signoff` runs the
 sign-off of the lane and of the top, then the project's own checks (`make signoff-checks`, the
