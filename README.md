@@ -179,8 +179,8 @@ the change's record says which it does.
   so software cannot tell them apart.
 - The idle ADC reset bench covers neither a reset that falls nor one that is released while the
   ADC clock is stopped, nor a held reset after a core reset or after an ADC reset and `CTRL` 0.
-- The timeout figure of "Mark merger" (first beat about T + 35 core cycles after the last mark's
-  word is captured) was not measured; a count of the RTL's stages gives about T + 32.
+- No test in the tree holds the design to the bound that "Mark merger" gives for a list's first
+  beat after its hand-over timeout.
 - Release 1.2's changed top was not compared with release 1.1's netlist with only the three
   changed read data inputs freed (review finding 32).
 - The saturation run uses a 3.0 ns ADC clock, because its case offers 2.5 edges a word,
