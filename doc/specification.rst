@@ -731,10 +731,10 @@ returned every list (see `Core reset alone`_). ``MARK_STATUS`` bit 2 (merger sta
 two cases. A list is handed over in a cycle in which its fill is 128, or its fill is above 0,
 ``MARK_CTRL`` gives a timeout T above 0, T or more cycles have passed since its last beat, and no
 grant is outstanding. A list that stops filling is thus handed over about T + 1 cycles after its last
-beat. Its first beat is on ``mark_tdata``, with ``mark_tvalid`` high, in a ``mem_clk`` cycle that
-starts T + 25 + ceil(F / 2) to T + 33 + ceil(F / 2) core cycles after the ``adc_clk`` edge that
-captures the ADC word of its last mark (T + 29 to T + 37 at F = 8), at the nominal clocks and with
-the stream side idle. A timeout of 0 hands a list over only when full.
+beat. With ``mark_tready`` high, its first beat transfers on a rising edge of ``mem_clk``
+T + 25 + ceil(F / 2) to T + 33 + ceil(F / 2) core cycles after the ``adc_clk`` edge that captures
+the ADC word of its last mark (T + 29 to T + 37 at F = 8), at the nominal clocks and with the stream
+side idle. A timeout of 0 hands a list over only when full.
 
 Mark list hand-over
 -------------------
